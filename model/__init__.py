@@ -1,0 +1,1 @@
+# Sealane-TMU reference model package
