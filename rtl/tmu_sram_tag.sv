@@ -1,0 +1,21 @@
+// Tag SRAM wrapper
+
+module tmu_sram_tag (
+    input  logic        clk,
+    input  logic        enable,
+    input  logic        write,
+    input  logic [6:0]  address,
+    input  logic [63:0] write_data,
+    output logic [63:0] read_data
+);
+
+    fakeram7_128x64 memory (
+        .rd_out (read_data),
+        .addr_in(address),
+        .we_in  (write),
+        .wd_in  (write_data),
+        .clk    (clk),
+        .ce_in  (enable)
+    );
+
+endmodule
