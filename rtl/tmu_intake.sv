@@ -43,7 +43,7 @@ module tmu_intake (
     } request_t;
 
     // Request buffer, entry 0 oldest
-    request_t         request_q [DEPTH];
+    request_t [DEPTH-1:0] request_q;
     logic [1:0]       request_count_q;
     logic             req_ready_q;
     logic             push;
@@ -79,6 +79,7 @@ module tmu_intake (
     logic [13:0]      offer_y;
     logic [10:0]      offer_slice;
     logic [2:0]       offer_desc;
+    logic             offer_written;
     logic [1:0]       offer_samples;
     logic             offer_color_64;
     logic [13:0]      aligned_x;
@@ -106,12 +107,10 @@ module tmu_intake (
     logic              arithmetic_clock;
 
     // Request buffer control
-    assign incoming = '{
-        config_packet: req_data[127],
-        config_desc:   req_data[70:68],
-        config_word:   req_data[66:64],
-        value:         req_data[63:0]
-    };
+    assign incoming.config_packet = req_data[127];
+    assign incoming.config_desc = req_data[70:68];
+    assign incoming.config_word = req_data[66:64];
+    assign incoming.value = req_data[63:0];
     assign push = req_valid & req_ready_q;
     assign pop = lookup_accepted | config_execute;
     assign count_after_pop = request_count_q - {1'b0, pop};
@@ -271,8 +270,10 @@ module tmu_intake (
     assign offer_y = offer_value[29:16];
     assign offer_slice = offer_value[42:32];
     assign offer_desc = offer_value[50:48];
-    assign offer_samples = (samples_q[offer_desc] == 2'd3) ? 2'd2 : samples_q[offer_desc];
-    assign offer_color_64 = color_64_q[offer_desc];
+    // A descriptor never written holds unknown words, so its groups report 8x and 32-bit colors
+    assign offer_written = written_q[offer_desc];
+    assign offer_samples = (~offer_written | (samples_q[offer_desc] == 2'd3)) ? 2'd2 : samples_q[offer_desc];
+    assign offer_color_64 = offer_written & color_64_q[offer_desc];
 
     // Align to the group's first pixel: 2x clears x[0] and y[0], 4x clears x[0]
     assign aligned_x = {offer_x[13:1], offer_x[0] & (offer_samples == 2'd2)};
@@ -281,7 +282,7 @@ module tmu_intake (
     assign lookup_set = {offer_y[4:2], offer_x[5:2]};
     assign lookup_tag = {offer_desc, offer_slice, offer_y[13:5], offer_x[13:6]};
     assign lookup_desc = offer_desc;
-    assign lookup_null = ~written_q[offer_desc];
+    assign lookup_null = ~offer_written;
     assign lookup_samples = offer_samples;
     assign lookup_color_64 = offer_color_64;
     assign lookup_px = aligned_x[1:0];

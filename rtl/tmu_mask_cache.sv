@@ -149,7 +149,7 @@ module tmu_mask_cache (
     logic [63:0]   bank_read_data [8];
 
     // Wait queue
-    entry_t        queue_q [8];
+    entry_t [7:0]  queue_q;
     logic [7:0]    queue_occupied_q;
     logic [7:0]    queue_ready_q;
     logic [2:0]    queue_head_q;
@@ -177,7 +177,7 @@ module tmu_mask_cache (
     output_t       arriving;
 
     // Output register and skid
-    output_t       output_q [2];
+    output_t [1:0] output_q;
     logic [1:0]    output_valid_q;
     logic          output_transfer;
     logic          output_keep;
@@ -275,15 +275,7 @@ module tmu_mask_cache (
     assign queue_read = queue_grant & b_space & ~head.group.null_group;
     assign queue_pop = queue_grant & b_space;
 
-    always_comb begin
-        if (fill_write_q) begin
-            bank_address = fill_line;
-        end else if (queue_empty_q) begin
-            bank_address = {l_set_q, hit_valid[1]};
-        end else begin
-            bank_address = head.line;
-        end
-    end
+    assign bank_address = fill_write_q ? fill_line : (queue_empty_q ? {l_set_q, hit_valid[1]} : head.line);
 
     assign bank_write = fill_write_q;
     assign bank_enable = {8{fill_write_q}} | ({8{direct_read}} & bank_select({l_group_q.py, l_group_q.px[1]}, l_group_q.samples)) | ({8{queue_read}} & bank_select({head.group.py, head.group.px[1]}, head.group.samples));
@@ -338,14 +330,12 @@ module tmu_mask_cache (
     always_ff @(posedge l_clock) begin
         l_set_q <= lookup_set;
         l_tag_q <= lookup_tag;
-        l_group_q <= '{
-            null_group: lookup_null,
-            desc:       lookup_desc,
-            samples:    lookup_samples,
-            color_64:   lookup_color_64,
-            px:         lookup_px,
-            py:         lookup_py
-        };
+        l_group_q.null_group <= lookup_null;
+        l_group_q.desc <= lookup_desc;
+        l_group_q.samples <= lookup_samples;
+        l_group_q.color_64 <= lookup_color_64;
+        l_group_q.px <= lookup_px;
+        l_group_q.py <= lookup_py;
     end
 
     // Keep the row and the arithmetic for a group that stays in L
@@ -427,7 +417,9 @@ module tmu_mask_cache (
 
     // Wait queue
     assign head = queue_q[queue_head_q];
-    assign push_entry = '{group: l_group_q, color_base: l_color_base, line: {l_set_q, l_way}};
+    assign push_entry.group = l_group_q;
+    assign push_entry.color_base = l_color_base;
+    assign push_entry.line = {l_set_q, l_way};
     assign push_ready = l_null | l_hit_valid | (l_hit & fill_write_q & (fill_line == {l_set_q, l_hit_way}));
 
     for (genvar i = 0; i < 8; i++) begin : queue_entry
@@ -452,20 +444,8 @@ module tmu_mask_cache (
         assign queue_q[i] = stored_q;
 
         // An entry is ready once its line is written
-        always_comb begin
-            queue_occupied_next[i] = queue_occupied_q[i];
-            queue_ready_next[i] = queue_ready_q[i];
-            if (queue_pop && queue_head_q == 3'(i)) begin
-                queue_occupied_next[i] = 1'b0;
-            end
-            if (fill_write_q && queue_q[i].line == fill_line) begin
-                queue_ready_next[i] = 1'b1;
-            end
-            if (load) begin
-                queue_occupied_next[i] = 1'b1;
-                queue_ready_next[i] = push_ready;
-            end
-        end
+        assign queue_occupied_next[i] = load | (queue_occupied_q[i] & ~(queue_pop & (queue_head_q == 3'(i))));
+        assign queue_ready_next[i] = load ? push_ready : (queue_ready_q[i] | (fill_write_q & (queue_q[i].line == fill_line)));
     end
 
     assign queue_head_next = queue_head_q + {2'd0, queue_pop};
@@ -518,11 +498,9 @@ module tmu_mask_cache (
     // Register the mask words; unread words are zero
     assign first_word = bank_read_data[{inflight_q.group.py, inflight_q.group.px[1]}];
     assign second_word = bank_read_data[{inflight_q.group.py[1], 1'b1, inflight_q.group.px[1]}];
-    assign arriving = '{
-        group:      inflight_q.group,
-        color_base: inflight_q.color_base,
-        mask:       {inflight_q.group.samples == 2'd0 ? second_word : 64'd0, first_word} & {128{~inflight_q.group.null_group}}
-    };
+    assign arriving.group = inflight_q.group;
+    assign arriving.color_base = inflight_q.color_base;
+    assign arriving.mask = {inflight_q.group.samples == 2'd0 ? second_word : 64'd0, first_word} & {128{~inflight_q.group.null_group}};
 
     // Output register and skid
     assign output_keep = output_valid_q[0] & ~output_transfer;
