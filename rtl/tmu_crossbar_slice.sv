@@ -7,10 +7,11 @@ module tmu_crossbar_slice (
     output logic [7:0]       lane
 );
 
-    always_comb begin
-        for (int k = 0; k < 8; k++) begin
-            lane[k] = enable[k] & source[select[k]];
-        end
+    for (genvar k = 0; k < 8; k++) begin : lanes
+        logic [3:0] index;
+
+        assign index = select[k];
+        assign lane[k] = enable[k] & source[index];
     end
 
 endmodule

@@ -200,29 +200,22 @@ module tmu_fetch_tracker #(
 
     assign a_beat_pairs = a_second ? a_pair_count - 4'd4 : a_pair_count;
 
-    always_comb begin
-        for (int j = 0; j < 4; j++) begin
-            logic [2:0]  pair;
-            logic [1:0]  pixel;
-            logic [2:0]  fragment;
-            logic        dx;
-            logic        dy;
-            logic [47:0] column;
-            logic [47:0] row;
-            logic [47:0] plane;
-            pair = {a_second, 2'(j)};
-            pixel = a_pair_pixel[pair];
-            fragment = a_pair_fragment[pair];
-            dx = pixel[0];
-            dy = pixel[1];
-            column = dx ? (a_color_64 ? 48'd8 : 48'd4) : 48'd0;
-            row = dy ? {24'd0, a_row_pitch} : 48'd0;
-            plane = (fragment[0] ? {8'd0, a_plane_stride} : 48'd0)
-                  + (fragment[1] ? {7'd0, a_plane_stride, 1'b0} : 48'd0)
-                  + (fragment[2] ? {6'd0, a_plane_stride, 2'b0} : 48'd0);
-            a_addr[48*j +: 48] = a_color_base + column + row + plane;
-            a_lanes[j] = a_beat_pairs > 4'(j);
-        end
+    for (genvar j = 0; j < 4; j++) begin : address_lanes
+        logic [1:0]  pixel;
+        logic [2:0]  fragment;
+        logic [47:0] column;
+        logic [47:0] row;
+        logic [47:0] plane;
+
+        assign pixel = a_second ? a_pair_pixel[j + 4] : a_pair_pixel[j];
+        assign fragment = a_second ? a_pair_fragment[j + 4] : a_pair_fragment[j];
+        assign column = pixel[0] ? (a_color_64 ? 48'd8 : 48'd4) : 48'd0;
+        assign row = pixel[1] ? {24'd0, a_row_pitch} : 48'd0;
+        assign plane = (fragment[0] ? {8'd0, a_plane_stride} : 48'd0)
+                     + (fragment[1] ? {7'd0, a_plane_stride, 1'b0} : 48'd0)
+                     + (fragment[2] ? {6'd0, a_plane_stride, 2'b0} : 48'd0);
+        assign a_addr[48*j +: 48] = a_color_base + column + row + plane;
+        assign a_lanes[j] = a_beat_pairs > 4'(j);
     end
 
     // Find address bit 2 of every pair
@@ -246,17 +239,19 @@ module tmu_fetch_tracker #(
     logic [7:0] pair_high;
     logic [7:0] a_lane_high;
 
-    always_comb begin
-        for (int p = 0; p < 8; p++) begin
-            pair_high[p] = address_high(a_color_base[2:0],
-                                        a_pair_pixel[p][0] & ~a_color_64,
-                                        a_pair_pixel[p][1] ? a_row_pitch[2:0] : 3'd0,
-                                        a_plane_stride[2:0],
-                                        a_pair_fragment[p]);
-        end
-        for (int k = 0; k < 8; k++) begin
-            a_lane_high[k] = pair_high[a_lane_pair[k]];
-        end
+    for (genvar p = 0; p < 8; p++) begin : address_pairs
+        logic [1:0] pixel;
+
+        assign pixel = a_pair_pixel[p];
+        assign pair_high[p] = address_high(a_color_base[2:0],
+                                           pixel[0] & ~a_color_64,
+                                           pixel[1] ? a_row_pitch[2:0] : 3'd0,
+                                           a_plane_stride[2:0],
+                                           a_pair_fragment[p]);
+    end
+
+    for (genvar k = 0; k < 8; k++) begin : address_high_lanes
+        assign a_lane_high[k] = pair_high[a_lane_pair[k]];
     end
 
     // Count fetches from transfer to beat; a beat frees its count at once

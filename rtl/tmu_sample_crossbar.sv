@@ -51,10 +51,17 @@ module tmu_sample_crossbar (
         .gated_clk  (select_clk)
     );
 
-    always_ff @(posedge select_clk) begin
-        for (int k = 0; k < 8; k++) begin
-            lane_source[k] <= {select_slot + 2'(select_lane_pair[k][2]), select_lane_pair[k][1:0]};
+    for (genvar k = 0; k < 8; k++) begin : select_lanes
+        logic [2:0] pair;
+
+        assign pair = select_lane_pair[k];
+
+        always_ff @(posedge select_clk) begin
+            lane_source[k] <= {select_slot + {1'b0, pair[2]}, pair[1:0]};
         end
+    end
+
+    always_ff @(posedge select_clk) begin
         lane_enable <= select_lane_valid;
         lane_high <= select_lane_high & {8{~select_color_64}};
         keep_high <= select_color_64;
@@ -81,13 +88,14 @@ module tmu_sample_crossbar (
     // Move a 32-bit color's high half down and clear bits 63:32
     logic [511:0] result;
 
-    always_comb begin
-        for (int b = 0; b < 32; b++) begin
-            for (int k = 0; k < 8; k++) begin
-                result[8*b + k] = lane_high[k] ? crossed[b + 32][k] : crossed[b][k];
-                result[8*(b + 32) + k] = keep_high & crossed[b + 32][k];
-            end
-        end
+    for (genvar b = 0; b < 32; b++) begin : halves
+        logic [7:0] low;
+        logic [7:0] high;
+
+        assign low = crossed[b];
+        assign high = crossed[b + 32];
+        assign result[8*b +: 8] = (lane_high & high) | (~lane_high & low);
+        assign result[8*(b + 32) +: 8] = {8{keep_high}} & high;
     end
 
     // Output register and skid
