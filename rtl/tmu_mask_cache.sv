@@ -145,6 +145,8 @@ module tmu_mask_cache (
     logic          queue_pop;
     logic [7:0]    bank_address;
     logic [7:0]    bank_enable;
+    logic [7:0]    direct_banks;
+    logic [7:0]    head_banks;
     logic          bank_write;
     logic [63:0]   bank_read_data [8];
 
@@ -278,7 +280,9 @@ module tmu_mask_cache (
     assign bank_address = fill_write_q ? fill_line : (queue_empty_q ? {l_set_q, hit_valid[1]} : head.line);
 
     assign bank_write = fill_write_q;
-    assign bank_enable = {8{fill_write_q}} | ({8{direct_read}} & bank_select({l_group_q.py, l_group_q.px[1]}, l_group_q.samples)) | ({8{queue_read}} & bank_select({head.group.py, head.group.px[1]}, head.group.samples));
+    assign direct_banks = bank_select({l_group_q.py, l_group_q.px[1]}, l_group_q.samples);
+    assign head_banks = bank_select({head.group.py, head.group.px[1]}, head.group.samples);
+    assign bank_enable = {8{fill_write_q}} | ({8{direct_read}} & direct_banks) | ({8{queue_read}} & head_banks);
     assign staging_count_next = staging_count_q + {1'b0, fill_transfer} - {1'b0, fill_write_q};
     assign fill_write_next = staging_count_next != 2'd0;
     assign fill_rsp_ready_next = 1'b1;
