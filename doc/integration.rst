@@ -1,0 +1,190 @@
+Sealane-TMU integration
+=======================
+
+Sealane-TMU is one hardened, flat block that you place once in each of the
+GPU's 96 texture units. It sits between the texture address unit (west), the
+filter (south) and the texture L1, whose tag array fills the notch in the
+block's north-east corner. This page gives what the chip team needs to place,
+clock, power, time and test it. The specification gives the derivations, and
+the interface specification gives the behaviour at the ports.
+
+Outline and pins
+----------------
+
+The outline is an L. Its bounding box is about 222 x 222 um, with a 111 x
+111 um notch in the north-east quarter (planned at 52% utilization). The final
+outline is set at trial synthesis and fixed at RTL freeze, and the LEF view
+carries it with the place of each pin. At the planned size one copy covers
+36,963 um2 of core, so the 96 copies take about 3.5 mm2.
+
+=================  ============================================  ====  =======
+Edge               Ports                                         Pins  Layers
+=================  ============================================  ====  =======
+West               ``clk``, ``rst_n``, ``scan_*``, ``req_*``     165   M4, M6
+South              ``sample_*``                                  514   M5, M7
+Notch, vertical    ``fill_req_*``, ``fill_rsp_*``                580   M4, M6
+Notch, horizontal  ``color_req_*``, ``color_rsp_*``              455   M5, M7
+=================  ============================================  ====  =======
+
+The north edge and the east edge carry no pins. The notch edges are the
+tight ones, at 0.19 um and 0.24 um a pin. Their pins run in data-flow order.
+On the vertical edge the fill request is near the inner corner and the fill
+return follows in bank order. On the horizontal edge the color request is
+near the inner corner and the color return follows bit-major
+(``color_rsp_data`` in index order). Route the L1's side in the same order to
+avoid crossings in the notch. The sample pins are bit-major, which is the
+order of ``sample_data``.
+
+The block uses M1 to M7 for signals and M8 and M9 for its power grid, so no
+chip signal can be routed over it.
+
+Clocking
+--------
+
+The block has one clock, ``clk``, entering on the west edge. It runs at
+943 ps in func mode and at 10 ns in shift mode. The block's own clock tree
+starts at the pin. Timing assumes 28 ps of setup and 8 ps of hold
+uncertainty, with 5% OCV on cells and nets and 10% on the SRAMs.
+
+The SRAM clock pins are driven about 50 ps ahead of the registers at FF,
+which is about 100 ps at SS. This pays for the SRAMs' 50 ps hold (55 ps with
+derate) without hold buffers at their pins. The offset is inside the block
+and needs nothing from you. It does not change the port timing, because the
+port registers are ordinary flops on the main tree.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low. It is shared with the texture L1,
+the texture address unit and the filter, and you must reset them together,
+so that no transfer is in flight across a reset. Hold ``rst_n`` low for at
+least 4 rising edges of ``clk``. The block registers it at the pin and again
+in each unit. Its ready and valid outputs are low from the third edge at
+which ``rst_n`` is sampled low, and ``req_ready`` rises at the third edge at
+which it is sampled high. Color beats that arrive in that time are dropped.
+Reset does not clear the SRAMs or the descriptor words, so software must
+write all five words of a descriptor after reset before sending groups to it.
+
+Port timing
+-----------
+
+The budgets are the specification's. Each port is registered inside the
+block, and the figures below are the delays that the chip's side may take,
+counted from the mean clock arrival at the block's port registers.
+
+=======================================  ================  ==================
+Interface                                Outside, func     Inside the block
+=======================================  ================  ==================
+Request (``req_*``)                      380 ps            535 ps
+Fill and color requests                  425 ps            490 ps
+Fill and color returns                   425 ps            490 ps
+Sample output (``sample_*``)             470 ps            445 ps
+Reset and test ports                     40% of 943 ps     538 ps
+All ports in shift mode                  40% of 10 ns      5,972 ps
+=======================================  ================  ==================
+
+A budget holds for each signal of an interface in both directions, so a
+ready input or output is held to its interface's figure. The block's ports
+were timed with ``BUFx4f_ASAP7_75t_L`` as driver and a 4 fF load. The
+minimum input and output delays are zero. Skew of the port registers against
+the mean arrival is checked at sign-off.
+
+L1 interface rules
+------------------
+
+The interface specification defines the formats. These are the rules that
+the L1 must keep.
+
+- Fill requests carry a 64-byte line address in ``fill_req_data[47:0]``, and
+  bits 63:48 are zero. At most four fills are outstanding.
+- Fills return in request order, one 512-bit beat each, with byte ``i`` of
+  the line at ``fill_rsp_data[8i+7:8i]``.
+- Color returns come in fetch order, one 256-bit beat for each fetch, at
+  most one a cycle, and at the earliest at the edge after the fetch's
+  transfer. The color return has no ready, so the L1 must never hold a beat
+  back for the block.
+- A return lane is the aligned 64-bit word that holds the lane's address,
+  also for 32-bit colors. Do not shift a 32-bit color down to bits 31:0. The
+  block picks the half by address bit 2.
+- The full rate of eight samples a cycle needs each color beat within
+  TRACKER_DEPTH edges of its fetch transfer (32 at the default). While the
+  L1 meets that, at most TRACKER_DEPTH fetches are outstanding. An L1 that
+  is slower must accept TRACKER_DEPTH + 1, because a raised
+  ``color_req_valid`` is never withdrawn.
+- In the base revision ``fill_rsp_ready`` is low only in reset. In the ECO
+  revision it is also low while both fill staging lines are full and no
+  write is granted, so the L1 must keep ``fill_rsp_valid`` and its data
+  until the transfer.
+
+Scan
+----
+
+All flops are scan flops, in 16 chains of about 700 flops that run from
+``scan_in[i]`` to ``scan_out[i]``. Shift runs at 100 MHz with ``scan_en`` held
+at 1. ``scan_en`` is also the test enable of the block's clock gates, so all
+gated clocks run during shift. Hold ``scan_en`` low in func mode. The chains
+are built from ``SDFH`` cells, which have only a ``QN`` output, so each chain
+inverts from stage to stage. The hand-off netlist contains the stitched chains
+for pattern generation.
+
+Power grid and bumps
+--------------------
+
+VDD and VSS run as M1 and M2 rails, joined by M5 straps to an M8 and M9 mesh.
+The block assumes package bumps above it as 16 um pads on a 40 um square
+array for each rail, the VSS array offset from the VDD array by half a pitch
+(20 um in both directions). Each pad feeds its rail's M9 straps beneath it
+at several points. If your bump plan differs, the block's IR result does not
+hold.
+
+The block's static drop limit is 3% (21 mV at 0.7 V) on each rail, from the
+pads to the cells, at TT on the workload's activity. Power is estimated at
+about 115 mW a copy (3.1 W/mm2, about 11 W for all 96 copies), with the SRAM
+share taken on the high side. The drop above the pads, in the package and
+the chip's own grid, adds to the block's. Share the chip's limit out between
+the levels with that in mind.
+
+Hand-off views
+--------------
+
+Both revisions are delivered with the same set of views. The Makefile builds
+them from a clean checkout.
+
+=========  =============================================================
+View       Use
+=========  =============================================================
+GDS        the block's layout, merged into the chip for DRC, LVS and tape-out
+LEF        outline, pins and blockages, for chip floorplan and routing
+Liberty    timing model of the ports, one file for each corner, for chip STA
+Netlist    the routed Verilog netlist, for chip simulation, LVS and
+           equivalence, with the scan chains
+SPEF       the block's parasitics, for flat timing of the chip with the
+           netlist
+SDC        the block's constraints in each mode, with the port budgets
+=========  =============================================================
+
+Each Liberty view is written in a session with only its own corner loaded,
+from constraints without a driving cell on the clock port, so that its hold
+arcs are not made better than the layout. For the final hold check at the
+chip, time the block flat from its netlist and SPEF. Hold inside a block is
+usually a few picoseconds worse in flat timing than alone.
+
+Revisions
+---------
+
+=========  =========================================================================
+Revision   What differs
+=========  =========================================================================
+Base       a staged fill takes the banks in the next cycle, ahead of reads, and
+           ``fill_rsp_ready`` is low only in reset
+ECO        reads keep the banks until fill staging is full, a fill has waited four
+           cycles, or no read needs them, and ``fill_rsp_ready`` can fall
+=========  =========================================================================
+
+The ECO revision is built from the frozen base database by a script. Its
+macros, clock tree and power grid are those of the base revision, and it adds
+at most 150 cells and moves at most 300, all near the bank control logic.
+The outline, the pins and the port budgets are the same, so you can swap one
+revision for the other without changing the chip's floorplan. The ECO
+revision comes with its script and its equivalence result. Use it only once
+the L1 supports back-pressure on fill returns.
