@@ -187,7 +187,7 @@ trackers and sends a fill request for the line address
 
     mask_base + slice x mask_slice_stride + ty x mask_tile_pitch x 64 + tx x 64
 
-A lookup stalls in L while all four fill trackers are busy.
+A miss stalls in L while all four fill trackers are busy.
 
 Replay
 ~~~~~~
@@ -392,8 +392,8 @@ is about 100 ps there. A fill-staging flop reaches a bank's ``wd_in`` about
 33 ps after its clock at FF (estimate). With no offset it would need 63 ps
 (55 ps of hold and 8 ps of uncertainty). The 50 ps offset brings it to about
 83 ps, which leaves about 20 ps of hold margin with no buffers at the crowded
-SRAM pins. The register-to-SRAM paths pay for the
-offset at SS out of their slack of about 760 ps (estimate). SRAM-to-register
+SRAM pins. The register-to-SRAM paths pay for the offset at SS out of their
+slack of about 760 ps (estimate). SRAM-to-register
 paths gain it. The tag-to-bank path runs from SRAM to SRAM, so the nine cache
 SRAMs are balanced against each other and that path sees no offset.
 
@@ -408,8 +408,9 @@ Reset
 ``rst_n`` is synchronous and active low. There are no asynchronous resets,
 since ASAP7's scan flops have none. The top registers ``rst_n`` at the pin in
 one ``tmu_reset_stage``, and each unit has its own further stage, so a unit
-sees reset two edges after the pin. Only control state is reset, including the record of which descriptors have
-been written. Data registers, descriptor words and SRAM contents are not.
+sees reset two edges after the pin. Only control state is reset, including
+the record of which descriptors have been written. Data registers, descriptor
+words and SRAM contents are not.
 
 ==========================  ===============================================
 Edge at which ``rst_n``     What changes
@@ -417,7 +418,7 @@ Edge at which ``rst_n``     What changes
 first sampled low           the pin stage goes low
 second sampled low          the unit stages go low
 third sampled low           control state is cleared, all ready and valid
-                            output is low, color beats are dropped
+                            outputs are low, color beats are dropped
 first sampled high          the pin stage goes high
 second sampled high         the unit stages go high
 third sampled high          the units leave reset and ``req_ready`` rises
@@ -469,9 +470,10 @@ Bounding box               side = sqrt(36,900 / 0.75) = 222 um,                 
 
 A scan flop (``SDFHx1``) is 0.36 um2 and the average other cell is taken as
 0.075 um2. With a 222 um box the L has 36,963 um2, which gives 52.0%.
-Trial synthesis replaces the cell estimate, the outline is fixed at RTL
-freeze, and the measured cell count, area and outline are recorded in the run
-records of those runs. The die and core are L-shaped polygons.
+Trial synthesis replaces the cell estimate, and the outline is fixed at RTL
+freeze. The measured cell count, area and outline are recorded in the run
+records of trial synthesis and of the first floorplan. The die and core are
+L-shaped polygons.
 
 Regions
 ~~~~~~~
@@ -510,8 +512,8 @@ Pin edges
 ~~~~~~~~~
 
 The pin counts below are recomputed from the port widths of the interface
-specification, and they match the plan's 1,714 signal pins, 1,035 of them on
-the notch. The pitch is the edge length over the pin count, and the last
+specification. They add up to 1,714 signal pins, 1,035 of them on the
+notch. The pitch is the edge length over the pin count, and the last
 column splits it over the edge's two layers.
 
 .. list-table::
@@ -581,7 +583,7 @@ rail. The figures below are estimates that the sign-off IR check replaces.
 Quantity                              Value       Derivation
 ====================================  ==========  ==========================================================
 Limit                                 21 mV       3% of 0.7 V
-Block power                           115 mW      plan estimate, at the workload's activity
+Block power                           115 mW      estimate, at the workload's activity
 SRAM share                            56 mW       8 x 2.5 + 4 x 4 + 1.5 = 37.5 mW of estimates, plus about
                                                   1.4 mW for each of 13 SRAMs from their Liberty
 Power density                         3.1 W/mm2   115 mW / 36,963 um2
