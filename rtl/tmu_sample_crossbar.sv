@@ -37,10 +37,11 @@ module tmu_sample_crossbar (
         read_register <= read_data;
     end
 
-    // Lane selects of the group being crossed
+    // One-hot selects of the group being crossed: the SRAM of its first beat,
+    // and each lane's pair, none for a lane with no fragment
     logic            select_clk;
-    logic [7:0][3:0] lane_source;
-    logic [7:0]      lane_enable;
+    logic [3:0]      beat_rotate;
+    logic [7:0][7:0] lane_select;
     logic [7:0]      lane_high;
     logic            keep_high;
 
@@ -52,17 +53,13 @@ module tmu_sample_crossbar (
     );
 
     for (genvar k = 0; k < 8; k++) begin : select_lanes
-        logic [2:0] pair;
-
-        assign pair = select_lane_pair[k];
-
         always_ff @(posedge select_clk) begin
-            lane_source[k] <= {select_slot + {1'b0, pair[2]}, pair[1:0]};
+            lane_select[k] <= {7'd0, select_lane_valid[k]} << select_lane_pair[k];
         end
     end
 
     always_ff @(posedge select_clk) begin
-        lane_enable <= select_lane_valid;
+        beat_rotate <= 4'd1 << select_slot;
         lane_high <= select_lane_high & {8{~select_color_64}};
         keep_high <= select_color_64;
     end
@@ -79,8 +76,8 @@ module tmu_sample_crossbar (
 
         tmu_crossbar_slice slice (
             .source(source),
-            .select(lane_source),
-            .enable(lane_enable),
+            .rotate(beat_rotate),
+            .select(lane_select),
             .lane  (crossed[b])
         );
     end
