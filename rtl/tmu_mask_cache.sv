@@ -657,4 +657,14 @@ module tmu_mask_cache (
         end
     end
 
+    // Overflow and protocol checks
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assert (!(l_push && queue_count_q == 4'd8));
+            assert (!(fill_transfer && staging_count_q == 2'd2 && !fill_write_q));
+            assert (!(fill_transfer && allocate_pointer_q == return_pointer_q));
+            assert (!(output_keep && output_valid_q[1] && inflight_valid_q));
+        end
+    end
+
 endmodule
