@@ -15,66 +15,62 @@ module tmu_return_buffer (
     output logic [1023:0] read_data
 );
 
-    // Return register and staging
-    logic         return_valid;
-    logic [7:0]   return_slot;
-    logic [255:0] return_data;
-    logic         staged_valid;
-    logic [7:0]   staged_slot;
-    logic [255:0] staged_data;
-    logic         stage_load;
+    // Return registers by slot parity; consecutive beats never share one, so a
+    // beat can wait there for the next write cycle without a separate staging copy
+    logic         even_valid;
+    logic [7:1]   even_slot;
+    logic [255:0] even_data;
+    logic         odd_valid;
+    logic [7:1]   odd_slot;
+    logic [255:0] odd_data;
+    logic         even_arrive;
+    logic         odd_arrive;
 
-    assign stage_load = return_valid & ~write_cycle;
+    assign even_arrive = color_rsp_valid & ~arrived_slot[0];
+    assign odd_arrive = color_rsp_valid & arrived_slot[0];
 
     // Alternate write and read cycles, and number arriving beats
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             write_cycle <= 1'b0;
             arrived_slot <= '0;
-            return_valid <= 1'b0;
-            staged_valid <= 1'b0;
+            even_valid <= 1'b0;
+            odd_valid <= 1'b0;
         end else begin
             write_cycle <= ~write_cycle;
             if (color_rsp_valid) begin
                 arrived_slot <= arrived_slot + 1'b1;
             end
-            return_valid <= color_rsp_valid;
-            staged_valid <= stage_load;
+            even_valid <= even_arrive | (even_valid & ~write_cycle);
+            odd_valid <= odd_arrive | (odd_valid & ~write_cycle);
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (color_rsp_valid) begin
-            return_slot <= arrived_slot;
-        end
-        if (stage_load) begin
-            staged_slot <= return_slot;
-        end
-    end
+    logic even_clk;
+    logic odd_clk;
 
-    logic return_clk;
-    logic staged_clk;
-
-    tmu_clock_gate return_gate (
+    tmu_clock_gate even_gate (
         .clk        (clk),
-        .enable     (color_rsp_valid),
+        .enable     (even_arrive),
         .test_enable(scan_en),
-        .gated_clk  (return_clk)
+        .gated_clk  (even_clk)
     );
 
-    tmu_clock_gate staged_gate (
+    tmu_clock_gate odd_gate (
         .clk        (clk),
-        .enable     (stage_load),
+        .enable     (odd_arrive),
         .test_enable(scan_en),
-        .gated_clk  (staged_clk)
+        .gated_clk  (odd_clk)
     );
 
-    always_ff @(posedge return_clk) begin
-        return_data <= color_rsp_data;
+    always_ff @(posedge even_clk) begin
+        even_slot <= arrived_slot[7:1];
+        even_data <= color_rsp_data;
     end
 
-    always_ff @(posedge staged_clk) begin
-        staged_data <= return_data;
+    always_ff @(posedge odd_clk) begin
+        odd_slot <= arrived_slot[7:1];
+        odd_data <= color_rsp_data;
     end
 
     // Rows of a read; SRAMs below the first slot's take the next row
@@ -84,21 +80,25 @@ module tmu_return_buffer (
 
     // Write up to two beats in write cycles, read all four SRAMs in read cycles
     for (genvar m = 0; m < 4; m++) begin : srams
-        logic         take_return;
-        logic         take_staged;
+        logic         beat_valid;
+        logic [7:1]   beat_slot;
+        logic [255:0] beat_data;
+        logic         take_beat;
         logic         chip_enable;
         logic         write_enable;
         logic [5:0]   read_row;
         logic [5:0]   address;
         logic [255:0] write_data;
 
-        assign take_return = write_cycle & return_valid & (return_slot[1:0] == 2'(m));
-        assign take_staged = write_cycle & staged_valid & (staged_slot[1:0] == 2'(m));
+        assign beat_valid = (m % 2 == 1) ? odd_valid : even_valid;
+        assign beat_slot = (m % 2 == 1) ? odd_slot : even_slot;
+        assign beat_data = (m % 2 == 1) ? odd_data : even_data;
+        assign take_beat = write_cycle & beat_valid & (beat_slot[1] == 1'(m / 2));
         assign read_row = read_slot[7:2] + 6'(read_wrap[m]);
-        assign chip_enable = take_return | take_staged | (~write_cycle & read_valid);
+        assign chip_enable = take_beat | (~write_cycle & read_valid);
         assign write_enable = write_cycle;
-        assign address = write_cycle ? (take_return ? return_slot[7:2] : staged_slot[7:2]) : read_row;
-        assign write_data = take_return ? return_data : staged_data;
+        assign address = write_cycle ? beat_slot[7:2] : read_row;
+        assign write_data = beat_data;
 
         tmu_sram_return sram (
             .clk         (clk),
