@@ -156,7 +156,9 @@ four fills are outstanding.
 
 The L1 returns fills in the order of their requests, one 512-bit beat each,
 laid out as the line in memory (``fill_rsp_data[8i+7:8i]`` is byte ``i``).
-``fill_rsp_ready`` is low only while the block is in reset. A fill return
+In the base revision ``fill_rsp_ready`` is low only while the block is
+in reset. In the ECO revision it also falls while the two-line fill staging
+is full and no fill write is granted (section Revisions). A fill return
 that comes without an outstanding request is an error of the sender, and
 the block's behaviour after it is undefined.
 
@@ -212,12 +214,17 @@ stream of them runs at half rate.
 A hit that meets no contention raises ``color_req_valid`` at the seventh
 rising edge after the request's transfer edge, so that its first color
 fetch can transfer at the eighth. Contention here means an earlier group
-still waiting for its fill or its color fetch, a full color-fetch tracker,
-or ``color_req_ready`` low.
+still waiting for its fill or its color fetch, an earlier group of more
+than four pairs in mask decode, a full color-fetch tracker, a wait queue
+that has not yet drained after a miss, or ``color_req_ready`` low.
 
-At most ``TRACKER_DEPTH`` color fetches are outstanding: from a fetch's
-transfer until its beat arrives. ``TRACKER_DEPTH`` is a parameter of the
-top module, 32 by default and allowed from 24 to 40.
+A fetch is outstanding from its transfer until its beat arrives. The
+block raises ``color_req_valid`` for a new fetch only while no more than
+``TRACKER_DEPTH`` fetches will be outstanding after that edge, and it cannot
+withdraw a raised valid. So while the L1 returns every beat within
+``TRACKER_DEPTH`` edges at most ``TRACKER_DEPTH`` fetches are outstanding,
+and with a slower L1 at most ``TRACKER_DEPTH`` + 1. ``TRACKER_DEPTH`` is a
+parameter of the top module, 32 by default and allowed from 24 to 40.
 
 Reset
 -----
@@ -259,3 +266,24 @@ A fill write and a lookup in one cycle        In the base revision the fill writ
 Fill return while ``sample_ready`` is low     Taken; fills never wait for the output.
 A color beat during reset                     Dropped.
 ============================================  ===========================================
+
+Revisions
+---------
+
+The block is delivered in two revisions that differ only in how the mask
+cache shares its data banks between fill writes and lookups.
+
+=========  ====================================================================
+Revision   Fill write
+=========  ====================================================================
+base       A returned line is written in the cycle after it arrives, ahead of
+           any bank read. Lookups that meet a fill write wait in the queue.
+ECO        Bank reads keep the banks while a fill waits in the two-line
+           staging, until the staging is full or the oldest staged fill has
+           waited four cycles. A fill is also written in any cycle in which
+           no read needs the banks. ``fill_rsp_ready`` is low while the
+           staging is full and no write is granted.
+=========  ====================================================================
+
+Both revisions give the same sample stream, fill requests and color
+fetches for the same inputs. Only their timing differs.
