@@ -13,8 +13,8 @@ module tmu_mask_decode (
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic [1:0]          grp_px,
     input  logic [1:0]          grp_py,
-    /* verilator lint_on UNUSEDSIGNAL */
     input  logic [127:0]        grp_mask,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  logic [47:0]         grp_color_base,
     input  logic [23:0]         grp_row_pitch,
     input  logic [39:0]         grp_plane_stride,
@@ -64,15 +64,39 @@ module tmu_mask_decode (
         logic [39:0]    plane_stride;
     } d2_fields_t;
 
-    // Pixel index of a lane at a sample count
-    function automatic logic [1:0] lane_pixel(input logic [1:0] samples, input int lane);
-        if (samples == SAMPLES_2X) begin
-            return 2'(lane / 2);
+    // Lowest set bit, or the fallback when none is set
+    function automatic logic [2:0] lowest_set(input logic [7:0] bits, input logic [2:0] fallback);
+        logic [2:0] index;
+        index = fallback;
+        for (int i = 7; i >= 0; i--) begin
+            if (bits[i]) begin
+                index = 3'(i);
+            end
         end
-        if (samples == SAMPLES_4X) begin
-            return 2'(lane / 4);
+        return index;
+    endfunction
+
+    function automatic logic [3:0] count_ones(input logic [7:0] bits);
+        logic [3:0] total;
+        total = 4'd0;
+        for (int i = 0; i < 8; i++) begin
+            total = total + {3'd0, bits[i]};
         end
-        return 2'd0;
+        return total;
+    endfunction
+
+    function automatic logic [2:0] count_below(input logic [7:0] bits, input int limit);
+        logic [2:0] total;
+        total = 3'd0;
+        for (int i = 0; i < limit; i++) begin
+            total = total + {2'd0, bits[i]};
+        end
+        return total;
+    endfunction
+
+    // Three-bit field of a flat vector of eight
+    function automatic logic [2:0] field_of(input logic [23:0] fields, input logic [2:0] index);
+        return fields[3 * index +: 3];
     endfunction
 
     // Handshake state
@@ -98,38 +122,63 @@ module tmu_mask_decode (
     // D1: fragment index of each lane
     logic [7:0][3:0] lane_index;
     logic [7:0]      lane_valid;
-
-    always_comb begin
-        for (int k = 0; k < 8; k++) begin
-            if (grp_samples == SAMPLES_2X) begin
-                lane_index[k] = grp_mask[32 * (k / 2) + 4 * (k % 2) +: 4];
-                lane_valid[k] = lane_index[k][3:1] == 3'd0;
-            end else if (grp_samples == SAMPLES_4X) begin
-                lane_index[k] = grp_mask[32 * (k / 4) + 4 * (k % 4) +: 4];
-                lane_valid[k] = lane_index[k][3:2] == 2'd0;
-            end else begin
-                lane_index[k] = grp_px[0] ? grp_mask[32 + 4 * k +: 4] : grp_mask[4 * k +: 4];
-                lane_valid[k] = ~lane_index[k][3];
-            end
-            lane_valid[k] = lane_valid[k] & ~grp_null;
-        end
-    end
-
-    // D1: first lane of each lane's pair
+    logic [7:0][7:0] same_pair;
     logic [7:0][2:0] first_lane;
     logic [7:0]      first_use;
 
-    always_comb begin
-        for (int k = 0; k < 8; k++) begin
-            first_lane[k] = 3'(k);
-            first_use[k] = lane_valid[k];
-            for (int j = k - 1; j >= 0; j--) begin
-                if (lane_valid[k] && lane_valid[j] && lane_pixel(grp_samples, j) == lane_pixel(grp_samples, k) && lane_index[j][2:0] == lane_index[k][2:0]) begin
-                    first_lane[k] = 3'(j);
-                    first_use[k] = 1'b0;
-                end
+    for (genvar k = 0; k < 8; k++) begin : d1_lane
+        logic [3:0] index_2x;
+        logic [3:0] index_4x;
+        logic [3:0] index_8x;
+        logic       valid_2x;
+        logic       valid_4x;
+        logic       valid_8x;
+
+        assign index_2x = grp_mask[32 * (k / 2) + 4 * (k % 2) +: 4];
+        assign index_4x = grp_mask[32 * (k / 4) + 4 * (k % 4) +: 4];
+        assign index_8x = grp_px[0] ? grp_mask[32 + 4 * k +: 4] : grp_mask[4 * k +: 4];
+        assign valid_2x = index_2x[3:1] == 3'd0;
+        assign valid_4x = index_4x[3:2] == 2'd0;
+        assign valid_8x = ~index_8x[3];
+
+        always_comb begin
+            if (grp_samples == SAMPLES_2X) begin
+                lane_index[k] = index_2x;
+                lane_valid[k] = ~grp_null & valid_2x;
+            end else if (grp_samples == SAMPLES_4X) begin
+                lane_index[k] = index_4x;
+                lane_valid[k] = ~grp_null & valid_4x;
+            end else begin
+                lane_index[k] = index_8x;
+                lane_valid[k] = ~grp_null & valid_8x;
             end
         end
+
+        // Find earlier lanes with the same pixel and fragment
+        for (genvar j = 0; j < 8; j++) begin : earlier
+            if (j < k) begin : compare
+                localparam bit SAME_PIXEL_2X = (j / 2) == (k / 2);
+                localparam bit SAME_PIXEL_4X = (j / 4) == (k / 4);
+                logic same_pixel;
+
+                always_comb begin
+                    if (grp_samples == SAMPLES_2X) begin
+                        same_pixel = SAME_PIXEL_2X;
+                    end else if (grp_samples == SAMPLES_4X) begin
+                        same_pixel = SAME_PIXEL_4X;
+                    end else begin
+                        same_pixel = 1'b1;
+                    end
+                end
+
+                assign same_pair[k][j] = lane_valid[k] & lane_valid[j] & same_pixel & (lane_index[j][2:0] == lane_index[k][2:0]);
+            end else begin : none
+                assign same_pair[k][j] = 1'b0;
+            end
+        end
+
+        assign first_lane[k] = lowest_set(same_pair[k], 3'(k));
+        assign first_use[k] = lane_valid[k] & ~|same_pair[k];
     end
 
     // D1 register and its skid
@@ -139,19 +188,18 @@ module tmu_mask_decode (
     logic       d1_clk;
     logic       skid_clk;
 
-    always_comb begin
-        d1_next.null_group = grp_null;
-        d1_next.color_64 = grp_color_64;
-        d1_next.samples = grp_samples;
-        for (int k = 0; k < 8; k++) begin
-            d1_next.fragment[k] = lane_index[k][2:0];
-        end
-        d1_next.lane_valid = lane_valid;
-        d1_next.first_use = first_use;
-        d1_next.first_lane = first_lane;
-        d1_next.color_base = grp_color_base;
-        d1_next.row_pitch = grp_row_pitch;
-        d1_next.plane_stride = grp_plane_stride;
+    assign d1_next.null_group = grp_null;
+    assign d1_next.color_64 = grp_color_64;
+    assign d1_next.samples = grp_samples;
+    assign d1_next.lane_valid = lane_valid;
+    assign d1_next.first_use = first_use;
+    assign d1_next.first_lane = first_lane;
+    assign d1_next.color_base = grp_color_base;
+    assign d1_next.row_pitch = grp_row_pitch;
+    assign d1_next.plane_stride = grp_plane_stride;
+
+    for (genvar k = 0; k < 8; k++) begin : d1_fragment
+        assign d1_next.fragment[k] = lane_index[k][2:0];
     end
 
     tmu_clock_gate d1_gate (
@@ -179,48 +227,72 @@ module tmu_mask_decode (
 
     // D2: pair index of each first use
     logic [7:0][2:0] pair_of_lane;
-    logic [3:0]      pair_total;
+    logic [23:0]     pair_of_lane_flat;
 
-    always_comb begin
-        pair_total = 4'd0;
-        for (int j = 0; j < 8; j++) begin
-            pair_of_lane[j] = pair_total[2:0];
-            pair_total = pair_total + {3'd0, d1_q.first_use[j]};
-        end
+    for (genvar j = 0; j < 8; j++) begin : d2_prefix
+        assign pair_of_lane[j] = count_below(d1_q.first_use, j);
     end
+
+    assign pair_of_lane_flat = pair_of_lane;
+
+    logic [1:0] d1_samples;
+
+    assign d1_samples = d1_q.samples;
 
     // D2: compact pairs and map lanes
     d2_fields_t d2_next;
     d2_fields_t d2_q;
     logic       d2_clk;
 
-    always_comb begin
-        d2_next.null_group = d1_q.null_group;
-        d2_next.color_64 = d1_q.color_64;
-        d2_next.samples = d1_q.samples;
-        d2_next.pair_count = pair_total;
-        for (int m = 0; m < 8; m++) begin
-            d2_next.pair_pixel[m] = 2'd0;
-            d2_next.pair_fragment[m] = 3'd0;
-            for (int j = m; j < 8; j++) begin
-                if (d1_q.first_use[j] && pair_of_lane[j] == 3'(m)) begin
-                    d2_next.pair_pixel[m] = d2_next.pair_pixel[m] | lane_pixel(d1_q.samples, j);
-                    d2_next.pair_fragment[m] = d2_next.pair_fragment[m] | d1_q.fragment[j];
+    assign d2_next.null_group = d1_q.null_group;
+    assign d2_next.color_64 = d1_q.color_64;
+    assign d2_next.samples = d1_q.samples;
+    assign d2_next.pair_count = count_ones(d1_q.first_use);
+    assign d2_next.lane_valid = d1_q.lane_valid;
+    assign d2_next.color_base = d1_q.color_base;
+    assign d2_next.row_pitch = d1_q.row_pitch;
+    assign d2_next.plane_stride = d1_q.plane_stride;
+
+    for (genvar m = 0; m < 8; m++) begin : d2_pair
+        logic [7:0]      pick;
+        logic [8:0][1:0] pixel_chain;
+        logic [8:0][2:0] fragment_chain;
+
+        // Pair m is the first use whose count of earlier first uses is m
+        assign pixel_chain[0] = 2'd0;
+        assign fragment_chain[0] = 3'd0;
+
+        for (genvar j = 0; j < 8; j++) begin : lane
+            localparam logic [1:0] PIXEL_2X = 2'(j / 2);
+            localparam logic [1:0] PIXEL_4X = 2'(j / 4);
+            logic [1:0] pixel;
+
+            if (j < m) begin : below
+                assign pick[j] = 1'b0;
+            end else begin : candidate
+                assign pick[j] = d1_q.first_use[j] & (pair_of_lane[j] == 3'(m));
+            end
+
+            always_comb begin
+                if (d1_samples == SAMPLES_2X) begin
+                    pixel = PIXEL_2X;
+                end else if (d1_samples == SAMPLES_4X) begin
+                    pixel = PIXEL_4X;
+                end else begin
+                    pixel = 2'd0;
                 end
             end
+
+            assign pixel_chain[j + 1] = pixel_chain[j] | ({2{pick[j]}} & pixel);
+            assign fragment_chain[j + 1] = fragment_chain[j] | ({3{pick[j]}} & d1_q.fragment[j]);
         end
-        d2_next.lane_valid = d1_q.lane_valid;
-        for (int k = 0; k < 8; k++) begin
-            d2_next.lane_pair[k] = 3'd0;
-            for (int j = 0; j <= k; j++) begin
-                if (d1_q.first_lane[k] == 3'(j)) begin
-                    d2_next.lane_pair[k] = pair_of_lane[j];
-                end
-            end
-        end
-        d2_next.color_base = d1_q.color_base;
-        d2_next.row_pitch = d1_q.row_pitch;
-        d2_next.plane_stride = d1_q.plane_stride;
+
+        assign d2_next.pair_pixel[m] = pixel_chain[8];
+        assign d2_next.pair_fragment[m] = fragment_chain[8];
+    end
+
+    for (genvar k = 0; k < 8; k++) begin : d2_lane
+        assign d2_next.lane_pair[k] = field_of(pair_of_lane_flat, d1_q.first_lane[k]);
     end
 
     tmu_clock_gate d2_gate (
