@@ -188,19 +188,24 @@ module tmu_mask_decode (
     logic       d1_clk;
     logic       skid_clk;
 
-    assign d1_next.null_group = grp_null;
-    assign d1_next.color_64 = grp_color_64;
-    assign d1_next.samples = grp_samples;
-    assign d1_next.lane_valid = lane_valid;
-    assign d1_next.first_use = first_use;
-    assign d1_next.first_lane = first_lane;
-    assign d1_next.color_base = grp_color_base;
-    assign d1_next.row_pitch = grp_row_pitch;
-    assign d1_next.plane_stride = grp_plane_stride;
+    logic [7:0][2:0] fragment;
 
     for (genvar k = 0; k < 8; k++) begin : d1_fragment
-        assign d1_next.fragment[k] = lane_index[k][2:0];
+        assign fragment[k] = lane_index[k][2:0];
     end
+
+    assign d1_next = {
+        grp_null,
+        grp_color_64,
+        grp_samples,
+        fragment,
+        lane_valid,
+        first_use,
+        first_lane,
+        grp_color_base,
+        grp_row_pitch,
+        grp_plane_stride
+    };
 
     tmu_clock_gate d1_gate (
         .clk        (clk),
@@ -244,14 +249,9 @@ module tmu_mask_decode (
     d2_fields_t d2_q;
     logic       d2_clk;
 
-    assign d2_next.null_group = d1_q.null_group;
-    assign d2_next.color_64 = d1_q.color_64;
-    assign d2_next.samples = d1_q.samples;
-    assign d2_next.pair_count = count_ones(d1_q.first_use);
-    assign d2_next.lane_valid = d1_q.lane_valid;
-    assign d2_next.color_base = d1_q.color_base;
-    assign d2_next.row_pitch = d1_q.row_pitch;
-    assign d2_next.plane_stride = d1_q.plane_stride;
+    logic [7:0][1:0] pair_pixel;
+    logic [7:0][2:0] pair_fragment;
+    logic [7:0][2:0] lane_pair;
 
     for (genvar m = 0; m < 8; m++) begin : d2_pair
         logic [7:0]      pick;
@@ -287,13 +287,27 @@ module tmu_mask_decode (
             assign fragment_chain[j + 1] = fragment_chain[j] | ({3{pick[j]}} & d1_q.fragment[j]);
         end
 
-        assign d2_next.pair_pixel[m] = pixel_chain[8];
-        assign d2_next.pair_fragment[m] = fragment_chain[8];
+        assign pair_pixel[m] = pixel_chain[8];
+        assign pair_fragment[m] = fragment_chain[8];
     end
 
     for (genvar k = 0; k < 8; k++) begin : d2_lane
-        assign d2_next.lane_pair[k] = field_of(pair_of_lane_flat, d1_q.first_lane[k]);
+        assign lane_pair[k] = field_of(pair_of_lane_flat, d1_q.first_lane[k]);
     end
+
+    assign d2_next = {
+        d1_q.null_group,
+        d1_q.color_64,
+        d1_q.samples,
+        count_ones(d1_q.first_use),
+        pair_pixel,
+        pair_fragment,
+        d1_q.lane_valid,
+        lane_pair,
+        d1_q.color_base,
+        d1_q.row_pitch,
+        d1_q.plane_stride
+    };
 
     tmu_clock_gate d2_gate (
         .clk        (clk),
