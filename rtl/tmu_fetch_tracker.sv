@@ -66,6 +66,25 @@ module tmu_fetch_tracker #(
         return (pointer == LAST_ENTRY) ? '0 : pointer + 1'b1;
     endfunction
 
+    // Read one entry as an AND-OR of the decoded pointer
+    function automatic entry_t read_entry(input entry_t [ENTRIES-1:0] table_in, input logic [POINTER_WIDTH-1:0] pointer);
+        entry_t found;
+        found = '0;
+        for (int i = 0; i < ENTRIES; i++) begin
+            found = found | (table_in[i] & {$bits(entry_t){pointer == POINTER_WIDTH'(i)}});
+        end
+        return found;
+    endfunction
+
+    function automatic logic [1:0] read_beats(input logic [ENTRIES-1:0][1:0] beats_in, input logic [POINTER_WIDTH-1:0] pointer);
+        logic [1:0] found;
+        found = '0;
+        for (int i = 0; i < ENTRIES; i++) begin
+            found = found | (beats_in[i] & {2{pointer == POINTER_WIDTH'(i)}});
+        end
+        return found;
+    endfunction
+
     // Stage A handshake
     logic a_valid;
     logic a_second;
@@ -108,6 +127,7 @@ module tmu_fetch_tracker #(
     entry_t [ENTRIES-1:0]   entry;
     entry_t                 new_entry;
     entry_t                 cross_entry;
+    logic [ENTRIES-1:0][1:0] entry_beats;
     logic [POINTER_WIDTH-1:0] write_pointer;
     logic [POINTER_WIDTH-1:0] issue_pointer;
     logic [POINTER_WIDTH-1:0] issue_pointer_second;
@@ -342,12 +362,13 @@ module tmu_fetch_tracker #(
         end
 
         assign entry[i] = stored;
+        assign entry_beats[i] = stored.beats;
     end
 
     // Decide the next read batch in write cycles
     assign issue_pointer_second = next_entry(issue_pointer);
-    assign first_beats = entry[issue_pointer].beats;
-    assign second_beats = entry[issue_pointer_second].beats;
+    assign first_beats = read_beats(entry_beats, issue_pointer);
+    assign second_beats = read_beats(entry_beats, issue_pointer_second);
     assign slots_ready = arrived_slot - issue_slot;
     assign first_ready = (unread_count != '0) & (slots_ready >= 8'(first_beats));
     assign second_ready = (unread_count > COUNT_WIDTH'(1)) & (slots_ready >= 8'(first_beats) + 8'(second_beats));
@@ -386,7 +407,7 @@ module tmu_fetch_tracker #(
     end
 
     // Hand the next group to the crossbar
-    assign cross_entry = entry[cross_pointer];
+    assign cross_entry = read_entry(entry, cross_pointer);
     assign select_lane_valid = cross_entry.lane_valid;
     assign select_lane_pair = cross_entry.lane_pair;
     assign select_lane_high = cross_entry.lane_high;
