@@ -99,7 +99,8 @@ module tmu_mask_decode (
         return fields[3 * index +: 3];
     endfunction
 
-    // Handshake state
+    // grp_ready comes from a register, so it cannot see dec_ready fall. A group taken
+    // while D1 cannot move waits in the skid, and grp_ready drops until the skid drains.
     logic       d1_valid;
     logic       skid_valid;
     logic       d2_valid;
