@@ -20,8 +20,8 @@ def color_word(aligned_address, salt):
     return z ^ (z >> 31)
 
 
-def color_value(address, color_64, salt):
-    word = color_word(address & ~7 & ADDRESS_MASK, salt)
+def color_value(address, color_64, colors):
+    word = colors(address & ~7 & ADDRESS_MASK)
     if color_64:
         return word
     if address & 4:
@@ -165,13 +165,16 @@ class GroupResult:
 class SealaneTmu:
     """Order-level model: requests in, fill requests, color fetches and sample beats out.
 
+    memory maps a line address to its 512-bit line; colors maps an aligned 64-bit
+    word address to its word, by default the testbench's hash of the address.
+
     Fill requests are exact while no set sees a third tile between invalidations;
     past that the block's choice of victim also depends on timing.
     """
 
-    def __init__(self, memory, salt):
+    def __init__(self, memory, salt=0, colors=None):
         self.memory = memory
-        self.salt = salt
+        self.colors = colors if colors else (lambda aligned: color_word(aligned, salt))
         self.descriptors = [Descriptor() for _ in range(8)]
         self.cache = MaskCache()
         self.fills = []
@@ -248,7 +251,7 @@ class SealaneTmu:
         sample = 0
         for lane, pair in enumerate(lane_pair):
             if pair is not None:
-                sample |= color_value(addresses[pair], desc.color_64, self.salt) << (64 * lane)
+                sample |= color_value(addresses[pair], desc.color_64, self.colors) << (64 * lane)
         result.sample = sample
         self.fetches.extend(result.fetches)
         self.samples.append(sample)
