@@ -66,25 +66,6 @@ module tmu_fetch_tracker #(
         return (pointer == LAST_ENTRY) ? '0 : pointer + 1'b1;
     endfunction
 
-    // Read one entry as an AND-OR of the decoded pointer
-    function automatic entry_t read_entry(input entry_t [ENTRIES-1:0] table_in, input logic [POINTER_WIDTH-1:0] pointer);
-        entry_t found;
-        found = '0;
-        for (int i = 0; i < ENTRIES; i++) begin
-            found = found | (table_in[i] & {$bits(entry_t){pointer == POINTER_WIDTH'(i)}});
-        end
-        return found;
-    endfunction
-
-    function automatic logic [1:0] read_beats(input logic [ENTRIES-1:0][1:0] beats_in, input logic [POINTER_WIDTH-1:0] pointer);
-        logic [1:0] found;
-        found = '0;
-        for (int i = 0; i < ENTRIES; i++) begin
-            found = found | (beats_in[i] & {2{pointer == POINTER_WIDTH'(i)}});
-        end
-        return found;
-    endfunction
-
     // Stage A handshake
     logic a_valid;
     logic a_second;
@@ -127,10 +108,10 @@ module tmu_fetch_tracker #(
     entry_t [ENTRIES-1:0]   entry;
     entry_t                 new_entry;
     entry_t                 cross_entry;
-    logic [ENTRIES-1:0][1:0] entry_beats;
     logic [POINTER_WIDTH-1:0] write_pointer;
     logic [POINTER_WIDTH-1:0] issue_pointer;
     logic [POINTER_WIDTH-1:0] issue_pointer_second;
+    logic [POINTER_WIDTH-1:0] issue_pointer_third;
     logic [POINTER_WIDTH-1:0] cross_pointer;
     logic [COUNT_WIDTH-1:0]   entry_count;
     logic [COUNT_WIDTH-1:0]   unread_count;
@@ -160,10 +141,15 @@ module tmu_fetch_tracker #(
     logic [1:0] first_beats;
     logic [1:0] second_beats;
     logic [7:0] slots_ready;
+    logic [4:0] slots_at_least;
+    logic [4:0] first_need;
+    logic [4:0] pair_need;
+    logic [COUNT_WIDTH-1:0] unread_base;
     logic       first_ready;
     logic       second_ready;
     logic       issue;
     logic [2:0] issue_beats;
+    logic [7:0] issue_slot_next;
 
     // Decide stage A movement
     assign a_fetch = ~a_null & (a_pair_count != 4'd0);
@@ -220,21 +206,40 @@ module tmu_fetch_tracker #(
 
     assign a_beat_pairs = a_second ? a_pair_count - 4'd4 : a_pair_count;
 
+    // Add three terms into a sum and a carry word
+    function automatic logic [95:0] carry_save(input logic [47:0] a, input logic [47:0] b, input logic [47:0] c);
+        logic [46:0] carry;
+        carry = (a[46:0] & b[46:0]) | (a[46:0] & c[46:0]) | (b[46:0] & c[46:0]);
+        return {carry, 1'b0, a ^ b ^ c};
+    endfunction
+
     for (genvar j = 0; j < 4; j++) begin : address_lanes
         logic [1:0]  pixel;
         logic [2:0]  fragment;
         logic [47:0] column;
         logic [47:0] row;
-        logic [47:0] plane;
+        logic [47:0] plane_one;
+        logic [47:0] plane_two;
+        logic [47:0] plane_four;
+        logic [95:0] first_left;
+        logic [95:0] first_right;
+        logic [95:0] second;
+        logic [95:0] third;
 
         assign pixel = a_second ? a_pair_pixel[j + 4] : a_pair_pixel[j];
         assign fragment = a_second ? a_pair_fragment[j + 4] : a_pair_fragment[j];
         assign column = pixel[0] ? (a_color_64 ? 48'd8 : 48'd4) : 48'd0;
         assign row = pixel[1] ? {24'd0, a_row_pitch} : 48'd0;
-        assign plane = (fragment[0] ? {8'd0, a_plane_stride} : 48'd0)
-                     + (fragment[1] ? {7'd0, a_plane_stride, 1'b0} : 48'd0)
-                     + (fragment[2] ? {6'd0, a_plane_stride, 2'b0} : 48'd0);
-        assign a_addr[48*j +: 48] = a_color_base + column + row + plane;
+        assign plane_one = fragment[0] ? {8'd0, a_plane_stride} : 48'd0;
+        assign plane_two = fragment[1] ? {7'd0, a_plane_stride, 1'b0} : 48'd0;
+        assign plane_four = fragment[2] ? {6'd0, a_plane_stride, 2'b0} : 48'd0;
+
+        // Reduce six terms to two in three carry-save layers, then add once
+        assign first_left = carry_save(a_color_base, row, plane_one);
+        assign first_right = carry_save(plane_two, plane_four, column);
+        assign second = carry_save(first_left[47:0], first_left[95:48], first_right[47:0]);
+        assign third = carry_save(second[47:0], second[95:48], first_right[95:48]);
+        assign a_addr[48*j +: 48] = third[47:0] + third[95:48];
         assign a_lanes[j] = a_beat_pairs > 4'(j);
     end
 
@@ -362,18 +367,75 @@ module tmu_fetch_tracker #(
         end
 
         assign entry[i] = stored;
-        assign entry_beats[i] = stored.beats;
+    end
+
+    // Read entries as an AND-OR over decoded pointers
+    logic [ENTRIES-1:0] first_hit;
+    logic [ENTRIES-1:0] second_hit;
+    logic [ENTRIES-1:0] cross_hit;
+
+    for (genvar i = 0; i < ENTRIES; i++) begin : pointer_decode
+        assign first_hit[i] = issue_pointer == POINTER_WIDTH'(i);
+        assign second_hit[i] = issue_pointer_second == POINTER_WIDTH'(i);
+        assign cross_hit[i] = cross_pointer == POINTER_WIDTH'(i);
+    end
+
+    for (genvar b = 0; b < $bits(entry_t); b++) begin : entry_read
+        logic [ENTRIES-1:0] column;
+
+        for (genvar i = 0; i < ENTRIES; i++) begin : rows
+            assign column[i] = entry[i][b];
+        end
+
+        assign cross_entry[b] = |(column & cross_hit);
+    end
+
+    for (genvar b = 0; b < 2; b++) begin : beats_read
+        logic [ENTRIES-1:0] column;
+
+        for (genvar i = 0; i < ENTRIES; i++) begin : rows
+            assign column[i] = entry[i].beats[b];
+        end
+
+        assign first_beats[b] = |(column & first_hit);
+        assign second_beats[b] = |(column & second_hit);
     end
 
     // Decide the next read batch in write cycles
-    assign issue_pointer_second = next_entry(issue_pointer);
-    assign first_beats = read_beats(entry_beats, issue_pointer);
-    assign second_beats = read_beats(entry_beats, issue_pointer_second);
+    // Compare arrived beats against the batch's beats as one-hot needs, so the
+    // entry read meets only a few gates
     assign slots_ready = arrived_slot - issue_slot;
-    assign first_ready = (unread_count != '0) & (slots_ready >= 8'(first_beats));
-    assign second_ready = (unread_count > COUNT_WIDTH'(1)) & (slots_ready >= 8'(first_beats) + 8'(second_beats));
+    assign slots_at_least[0] = 1'b1;
+    assign slots_at_least[1] = |slots_ready;
+    assign slots_at_least[2] = |slots_ready[7:1];
+    assign slots_at_least[3] = |slots_ready[7:2] | &slots_ready[1:0];
+    assign slots_at_least[4] = |slots_ready[7:2];
+    assign first_need = 5'd1 << first_beats;
+    assign pair_need = first_need << second_beats;
+    assign first_ready = (unread_count != '0) & |(first_need & slots_at_least);
+    assign second_ready = (unread_count > COUNT_WIDTH'(1)) & |(pair_need & slots_at_least);
     assign issue = write_cycle & first_ready & ~read_fail & (~select_valid | output_room);
     assign issue_beats = 3'(first_beats) + (second_ready ? 3'(second_beats) : 3'd0);
+
+    // Select the next issue slot among the five it can be
+    logic [4:0][7:0] slot_after;
+    logic [4:0]      slot_need;
+
+    for (genvar k = 0; k < 5; k++) begin : slot_steps
+        assign slot_after[k] = issue_slot + 8'(k);
+    end
+
+    assign slot_need = second_ready ? pair_need : first_need;
+
+    always_comb begin
+        issue_slot_next = '0;
+        for (int k = 0; k < 5; k++) begin
+            issue_slot_next = issue_slot_next | (slot_after[k] & {8{slot_need[k]}});
+        end
+    end
+
+    assign issue_pointer_third = next_entry(issue_pointer_second);
+    assign unread_base = unread_count + COUNT_WIDTH'(a_alloc) + (read_fail ? (data_stage_pair ? COUNT_WIDTH'(2) : COUNT_WIDTH'(1)) : '0);
 
     // Land the batch in the read register, or roll it back
     assign cross_push = select_valid & output_room;
@@ -407,7 +469,6 @@ module tmu_fetch_tracker #(
     end
 
     // Hand the next group to the crossbar
-    assign cross_entry = read_entry(entry, cross_pointer);
     assign select_lane_valid = cross_entry.lane_valid;
     assign select_lane_pair = cross_entry.lane_pair;
     assign select_lane_high = cross_entry.lane_high;
@@ -419,6 +480,7 @@ module tmu_fetch_tracker #(
         if (!rst_n) begin
             write_pointer <= '0;
             issue_pointer <= '0;
+            issue_pointer_second <= POINTER_WIDTH'(1);
             cross_pointer <= '0;
             entry_count <= '0;
             unread_count <= '0;
@@ -433,16 +495,20 @@ module tmu_fetch_tracker #(
 
             if (read_fail) begin
                 issue_pointer <= data_stage_pointer;
+                issue_pointer_second <= next_entry(data_stage_pointer);
                 issue_slot <= data_stage_slot;
             end else if (issue) begin
-                issue_pointer <= second_ready ? next_entry(issue_pointer_second) : issue_pointer_second;
-                issue_slot <= issue_slot + 8'(issue_beats);
+                issue_pointer <= second_ready ? issue_pointer_third : issue_pointer_second;
+                issue_pointer_second <= second_ready ? next_entry(issue_pointer_third) : issue_pointer_third;
+                issue_slot <= issue_slot_next;
             end
 
             entry_count <= entry_count + COUNT_WIDTH'(a_alloc) - COUNT_WIDTH'(cross_push);
-            unread_count <= unread_count + COUNT_WIDTH'(a_alloc)
-                          - (issue ? (second_ready ? COUNT_WIDTH'(2) : COUNT_WIDTH'(1)) : '0)
-                          + (read_fail ? (data_stage_pair ? COUNT_WIDTH'(2) : COUNT_WIDTH'(1)) : '0);
+            if (issue) begin
+                unread_count <= second_ready ? unread_base - COUNT_WIDTH'(2) : unread_base - COUNT_WIDTH'(1);
+            end else begin
+                unread_count <= unread_base;
+            end
 
             if (select_load) begin
                 cross_pointer <= next_entry(cross_pointer);
