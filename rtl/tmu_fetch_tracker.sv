@@ -92,16 +92,16 @@ module tmu_fetch_tracker #(
     logic [39:0]      a_plane_stride;
 
     // Stage F state
-    logic             o_full;
-    logic             s_full;
-    logic             o_free;
-    logic             o_load;
-    logic             s_load;
+    logic             request_full;
+    logic             skid_full;
+    logic             request_free;
+    logic             request_load;
+    logic             skid_load;
     logic             fetch_transfer;
     logic             fetch_ok;
-    logic             o_full_next;
-    logic [191:0]     s_addr;
-    logic [3:0]       s_lanes;
+    logic             request_full_next;
+    logic [191:0]     skid_addr;
+    logic [3:0]       skid_lanes;
     logic [FETCH_WIDTH-1:0] fetch_count;
 
     // Entry bookkeeping
@@ -148,14 +148,13 @@ module tmu_fetch_tracker #(
     logic       first_ready;
     logic       second_ready;
     logic       issue;
-    logic [2:0] issue_beats;
     logic [7:0] issue_slot_next;
 
     // Decide stage A movement
     assign a_fetch = ~a_null & (a_pair_count != 4'd0);
     assign a_two = a_fetch & (a_pair_count > 4'd4);
     assign entry_free = (entry_count != ENTRY_LIMIT) | cross_push;
-    assign f_room = ~s_full;
+    assign f_room = ~skid_full;
     assign a_step = a_valid & (a_second ? f_room : (entry_free & (~a_fetch | f_room)));
     assign a_leave = a_step & (a_second | ~a_two);
     assign a_alloc = a_step & ~a_second;
@@ -198,8 +197,8 @@ module tmu_fetch_tracker #(
         a_plane_stride <= dec_plane_stride;
     end
 
-    // Form the beat's four color addresses; decode gives pixel 0 at 8x and 0 or 1 at 4x,
-    // so the pixel index is the offset (dx, dy) at every sample count
+    // Form the beat's four color addresses. Decode gives pixel 0 at 8x and pixel 0 or 1
+    // at 4x, so the pixel index is the offset (dx, dy) at every sample count.
     logic [3:0]   a_beat_pairs;
     logic [191:0] a_addr;
     logic [3:0]   a_lanes;
@@ -279,7 +278,8 @@ module tmu_fetch_tracker #(
         assign a_lane_high[k] = pair_high[a_lane_pair[k]];
     end
 
-    // Count fetches from transfer to beat; a beat frees its count at once
+    // Count fetches from transfer to beat. A beat frees its count at the edge at which
+    // it arrives, so F may raise a fetch at a full count when a beat arrives with it.
     logic count_within;
     logic count_below;
 
@@ -299,48 +299,48 @@ module tmu_fetch_tracker #(
     end
 
     // Move beats through the output register and skid
-    assign o_free = ~o_full | fetch_transfer;
-    assign o_load = o_free & (s_full | a_beat);
-    assign s_load = a_beat & o_full;
-    assign o_full_next = o_free ? (s_full | a_beat) : 1'b1;
+    assign request_free = ~request_full | fetch_transfer;
+    assign request_load = request_free & (skid_full | a_beat);
+    assign skid_load = a_beat & request_full;
+    assign request_full_next = request_free ? (skid_full | a_beat) : 1'b1;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            o_full <= 1'b0;
-            s_full <= 1'b0;
+            request_full <= 1'b0;
+            skid_full <= 1'b0;
             color_req_valid <= 1'b0;
         end else begin
-            o_full <= o_full_next;
-            s_full <= (s_full | a_beat) & ~o_free;
-            color_req_valid <= (color_req_valid & ~color_req_ready) | (o_full_next & fetch_ok);
+            request_full <= request_full_next;
+            skid_full <= (skid_full | a_beat) & ~request_free;
+            color_req_valid <= (color_req_valid & ~color_req_ready) | (request_full_next & fetch_ok);
         end
     end
 
-    logic o_clk;
-    logic s_clk;
+    logic request_clk;
+    logic skid_clk;
 
-    tmu_clock_gate o_gate (
+    tmu_clock_gate request_gate (
         .clk        (clk),
-        .enable     (o_load),
+        .enable     (request_load),
         .test_enable(scan_en),
-        .gated_clk  (o_clk)
+        .gated_clk  (request_clk)
     );
 
-    tmu_clock_gate s_gate (
+    tmu_clock_gate skid_gate (
         .clk        (clk),
-        .enable     (s_load),
+        .enable     (skid_load),
         .test_enable(scan_en),
-        .gated_clk  (s_clk)
+        .gated_clk  (skid_clk)
     );
 
-    always_ff @(posedge o_clk) begin
-        color_req_addr <= s_full ? s_addr : a_addr;
-        color_req_lanes <= s_full ? s_lanes : a_lanes;
+    always_ff @(posedge request_clk) begin
+        color_req_addr <= skid_full ? skid_addr : a_addr;
+        color_req_lanes <= skid_full ? skid_lanes : a_lanes;
     end
 
-    always_ff @(posedge s_clk) begin
-        s_addr <= a_addr;
-        s_lanes <= a_lanes;
+    always_ff @(posedge skid_clk) begin
+        skid_addr <= a_addr;
+        skid_lanes <= a_lanes;
     end
 
     // Write the group's entry at F
@@ -401,9 +401,9 @@ module tmu_fetch_tracker #(
         assign second_beats[b] = |(column & second_hit);
     end
 
-    // Decide the next read batch in write cycles
-    // Compare arrived beats against the batch's beats as one-hot needs, so the
-    // entry read meets only a few gates
+    // Decide the next read batch of one or two groups in write cycles. Arrived beats
+    // are compared with the batch's beats as one-hot needs, so the entry read meets
+    // only a few gates.
     assign slots_ready = arrived_slot - issue_slot;
     assign slots_at_least[0] = 1'b1;
     assign slots_at_least[1] = |slots_ready;
@@ -415,7 +415,6 @@ module tmu_fetch_tracker #(
     assign first_ready = (unread_count != '0) & |(first_need & slots_at_least);
     assign second_ready = (unread_count > COUNT_WIDTH'(1)) & |(pair_need & slots_at_least);
     assign issue = write_cycle & first_ready & ~read_fail & (~select_valid | output_room);
-    assign issue_beats = 3'(first_beats) + (second_ready ? 3'(second_beats) : 3'd0);
 
     // Select the next issue slot among the five it can be
     logic [4:0][7:0] slot_after;
@@ -437,7 +436,9 @@ module tmu_fetch_tracker #(
     assign issue_pointer_third = next_entry(issue_pointer_second);
     assign unread_base = unread_count + COUNT_WIDTH'(a_alloc) + (read_fail ? (data_stage_pair ? COUNT_WIDTH'(2) : COUNT_WIDTH'(1)) : '0);
 
-    // Land the batch in the read register, or roll it back
+    // Land the batch in the read register, or roll it back. A batch is read before the
+    // register is known to be free, since a sample_ready stall can still come. When
+    // the register is busy as the data arrive, the batch is dropped and read again.
     assign cross_push = select_valid & output_room;
     assign register_free = ~register_pending & (~select_valid | cross_push);
     assign land = data_stage_valid & register_free;
@@ -459,7 +460,7 @@ module tmu_fetch_tracker #(
 
     always_ff @(posedge clk) begin
         read_stage_pair <= second_ready;
-        read_stage_fetch <= issue_beats != 3'd0;
+        read_stage_fetch <= ~slot_need[0];
         read_stage_pointer <= issue_pointer;
         read_stage_slot <= issue_slot;
         data_stage_pair <= read_stage_pair;

@@ -15,8 +15,8 @@ module tmu_return_buffer (
     output logic [1023:0] read_data
 );
 
-    // Return registers by slot parity; consecutive beats never share one, so a
-    // beat can wait there for the next write cycle without a separate staging copy
+    // Return registers by slot parity. Consecutive beats never share one, so a beat
+    // waits in its register for the next write cycle and needs no staging copy.
     logic         even_valid;
     logic [7:1]   even_slot;
     logic [255:0] even_data;
@@ -73,7 +73,7 @@ module tmu_return_buffer (
         odd_data <= color_rsp_data;
     end
 
-    // Rows of a read; SRAMs below the first slot's take the next row
+    // Find each SRAM's row of a read; SRAMs below the first slot's take the next row
     logic [3:0] read_wrap;
 
     assign read_wrap = {1'b0, read_slot[1:0] == 2'd3, read_slot[1], read_slot[1:0] != 2'd0};
@@ -88,7 +88,6 @@ module tmu_return_buffer (
         logic         write_enable;
         logic [5:0]   read_row;
         logic [5:0]   address;
-        logic [255:0] write_data;
 
         assign beat_valid = (m % 2 == 1) ? odd_valid : even_valid;
         assign beat_slot = (m % 2 == 1) ? odd_slot : even_slot;
@@ -98,14 +97,13 @@ module tmu_return_buffer (
         assign chip_enable = take_beat | (~write_cycle & read_valid);
         assign write_enable = write_cycle;
         assign address = write_cycle ? beat_slot[7:2] : read_row;
-        assign write_data = beat_data;
 
         tmu_sram_return sram (
             .clk         (clk),
             .chip_enable (chip_enable),
             .write_enable(write_enable),
             .address     (address),
-            .write_data  (write_data),
+            .write_data  (beat_data),
             .read_data   (read_data[256*m +: 256])
         );
     end
