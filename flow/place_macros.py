@@ -59,7 +59,6 @@ def place(inst, orient, x, y):
     offset = ((pin.yMin() + pin.yMax()) // 2 - m4_origin) % m4_step
     inst.setLocation(x, y - offset if y - offset >= bottom else y + m4_step - offset)
     inst.setPlacementStatus("FIRM")
-    halo = um(halo_um)
     odb.dbBox_create(inst, halo, halo, halo, halo)
 
 
@@ -84,10 +83,15 @@ return_height = returns[0].getMaster().getHeight()
 # and the notch edge.
 step = um(0.054)
 bank_channel = -(-um(min_row_um + 2 * halo_um + 0.5) // step) * step
-tag_space = um(6.48)
+
+# The tag SRAM hangs from the upper row, halo to halo, so that no thin strip of rows lies
+# above it. The rows below it are at least one M8 pitch (8 um) tall, so that their M5
+# straps reach both nets' mesh straps.
+halo = um(halo_um)
+tag_strip = um(8.64)
 pair_x = [left, left + 2 * bank_width + bank_channel]
 upper_y = top - bank_height
-band = tag_height + 2 * tag_space
+band = tag_height + 4 * halo + tag_strip
 lower_y = upper_y - band - bank_height
 for row, (y, orients) in enumerate(((lower_y, ("MY", "R0")), (upper_y, ("R180", "MX")))):
     for pair in range(2):
@@ -97,7 +101,7 @@ for row, (y, orients) in enumerate(((lower_y, ("MY", "R0")), (upper_y, ("R180", 
 
 # Tag SRAM at the centre of the four pairs, in the band that holds the bank control
 tag_x = site(pair_x[1] - tag_width // 2)
-place(tags[0], "R0", tag_x, lower_y + bank_height + tag_space)
+place(tags[0], "R0", tag_x, upper_y - 2 * halo - tag_height)
 
 # Return buffer, south-east quarter: a 2x2 block around a vertical channel, the left column
 # mirrored. The lower row is flipped so that all read ports face the middle of the channel.
@@ -136,7 +140,6 @@ for inst in tags + banks + returns:
           f"at ({box.xMin() / dbu:.3f}, {box.yMin() / dbu:.3f})")
 
 # Keep cells out of each halo, for the global placer too, which reads no halo
-halo = um(halo_um)
 for _, box in boxes:
     odb.dbBlockage_create(block, max(left, box.xMin() - halo), max(bottom, box.yMin() - halo),
                           min(right, box.xMax() + halo), min(top, box.yMax() + halo))
