@@ -19,11 +19,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAMs have a typical view only, so their arcs and checks take 10%.
+# The SRAMs have a typical view only, so their arcs take 10% either way and their setup
+# and hold checks grow by 10%.
 set sram_cells [get_lib_cells {*/fakeram7_128x64 */fakeram_256x64 */fakeram7_64x256}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
-set_timing_derate -early 0.90 -cell_check $sram_cells
+set_timing_derate -early 1.10 -cell_check $sram_cells
 set_timing_derate -late 1.10 -cell_check $sram_cells
 
 # Every port at 40% of the shift period, from the mean clock arrival
