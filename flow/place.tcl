@@ -10,6 +10,13 @@ file mkdir $reports
 estimate_parasitics -placement
 repair_design
 detailed_placement
+estimate_parasitics -placement
+puts [format "\[place\] SS setup before timing repair: WNS %.1f ps, TNS %.1f ps" \
+    [sta::worst_slack -max] [sta::total_negative_slack -max]]
+
+# Repair setup at SS, which may take SLVT cells, then legalize again
+repair_timing -setup -setup_margin 0
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 
