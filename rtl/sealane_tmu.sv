@@ -1,7 +1,7 @@
 // Sealane-TMU top
 
 module sealane_tmu #(
-    parameter int TRACKER_DEPTH = 32
+    parameter int TRACKER_DEPTH = 24
 ) (
     input  logic          clk,
     input  logic          rst_n,
