@@ -79,12 +79,4 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 flow_settings
 
-# Record the outline for later steps
-set record [open $out/floorplan.tcl w]
-puts $record "set floorplan_width $width"
-puts $record "set floorplan_notch $half"
-puts $record "set floorplan_margin $margin"
-puts $record "set floorplan_cell_area $cell_area"
-close $record
-
 write_db $out/2_1_outline.odb
