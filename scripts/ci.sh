@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# CI steps
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+mkdir -p build/ci
+passed=0
+failed=0
+names=()
+
+# Record one step's verdict
+finish() {
+    local name=$1 status=$2
+    if [ "$status" -eq 0 ]; then
+        echo "[ci] PASS $name"
+        passed=$((passed + 1))
+    else
+        echo "[ci] FAIL $name (log: build/ci/$name.log)"
+        tail -n 30 "build/ci/$name.log"
+        failed=$((failed + 1))
+    fi
+}
+
+# Start the function checks beside the flow
+echo "[ci] function checks started"
+make ci-function > build/ci/function.log 2>&1 &
+function_pid=$!
+
+# Run the reference model's self-test
+echo "[ci] reference model self-test started"
+python3 -m model.sealane_tmu --self-test > build/ci/model.log 2>&1
+finish model $?
+
+# Run the flow to global placement, then the early sign-off
+echo "[ci] flow through placement started"
+make ci-flow > build/ci/flow.log 2>&1
+flow_status=$?
+finish flow $flow_status
+if [ "$flow_status" -eq 0 ]; then
+    echo "[ci] early sign-off started"
+    make ci-early > build/ci/early.log 2>&1
+    finish early $?
+else
+    echo "[ci] FAIL early (not run: the flow failed)"
+    failed=$((failed + 1))
+fi
+
+wait "$function_pid"
+finish function $?
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
