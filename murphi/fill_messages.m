@@ -499,6 +499,11 @@ invariant "data: a valid line holds its tile's masks"
   end end;
 
 -- Fill staging
+invariant "staging: a pending line is awaited by the wait queue"
+  forall s : set_t do forall w : way_t do
+    pending[s][w] -> queue_names(s, w)
+  end end;
+
 invariant "staging: a staged fill has a lookup waiting for it"
   returned > 0 -> queue_count > 0;
 

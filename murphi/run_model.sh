@@ -25,17 +25,25 @@ mkdir -p "$build"
 # Select revision, fault and size by rewriting constants
 eco=false
 [ "$revision" = eco ] && eco=true
-size_edits=""
+: > "$verifier.sed"
 if [ "$size" = deep ]; then
-    size_edits="-e s/^\(  QUEUE_DEPTH :\).*;/\1 8;/ -e s/^\(  TILES :\).*;/\1 3;/ -e s/^\(  SET0_TILES :\).*;/\1 2;/ -e s/^\(  TRACKERS :\).*;/\1 2;/"
+    cat > "$verifier.sed" <<'EDITS'
+s/^  QUEUE_DEPTH : .*;/  QUEUE_DEPTH : 8;/
+s/^  TILES : .*;/  TILES : 3;/
+s/^  SET0_TILES : .*;/  SET0_TILES : 2;/
+s/^  TRACKERS : .*;/  TRACKERS : 2;/
+EDITS
 fi
-# shellcheck disable=SC2086
 sed -e "s/^  ECO : .*;/  ECO : $eco;/" \
     -e "s/^  FAULT : .*;/  FAULT : $fault;/" \
-    $size_edits \
+    -f "$verifier.sed" \
     "$source_dir/$model.m" > "$verifier.m"
 if ! grep -q "^  ECO : $eco;" "$verifier.m" || ! grep -q "^  FAULT : $fault;" "$verifier.m"; then
     echo "FAIL $name: revision or fault constant not found in $model.m"
+    exit 1
+fi
+if [ "$size" = deep ] && ! grep -q "^  QUEUE_DEPTH : 8;" "$verifier.m"; then
+    echo "FAIL $name: size constants not found in $model.m"
     exit 1
 fi
 
