@@ -1,0 +1,40 @@
+Run table
+=========
+
+Each row is one run of the flow that decided something. Its record, where
+there is one, gives the tool's own lines, the diagnosis and the fix.
+Slack is at the SS corner in func mode, in ps. Cell area excludes macros,
+taps and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Worst hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - trial-place-32
+     - a283ce9
+     - placed, ideal clocks
+     - +0.7
+     - 0
+     - not timed
+     - 0
+     - not run
+     - not recorded
+   * - trial-place-24
+     - 26c07bb
+     - placed, ideal clocks
+     - +6.3
+     - 0
+     - not timed
+     - 0
+     - not run
+     - 8,648 (flops as scan twins)
+
+Records: `Trial placement <trial_placement.rst>`_.

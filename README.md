@@ -1,0 +1,74 @@
+# Sealane-TMU
+
+Sealane-TMU is the multisample compressed-color sampler of a GPU texture
+unit. It takes sample-group requests from the texture address unit, reads
+each pixel's fragment mask through a 16 KB two-way mask cache, fetches the
+unique fragment colors from the texture L1 and hands eight 64-bit samples a
+cycle to the filter. It is one flat ASAP7 block with 13 SRAM macros, clocked
+at 1.06 GHz at SS, 0.63 V, 100 C, and it is placed 96 times on the chip.
+
+![Placed layout](doc/images/placed.png)
+
+The picture shows the placed trial database of run trial-place-24: the
+eight mask banks and the tag SRAM in the north-west quarter, the four
+return-buffer SRAMs around the crossbar channel in the south-east, and the
+notch for the texture L1's tag array in the north-east.
+
+**The design is not signed off.** It has been placed at full size; clock
+tree, routing, GDS and the whole sign-off run are still open.
+
+## Targets and results
+
+| Target | Specification | Result | Run, commit |
+|---|---|---|---|
+| Main clock | 943 ps at SS, 0.63 V, 100 C | placed WNS +6.3 ps, TNS 0, ideal clocks, flops not yet scan flops | trial-place-24, 26c07bb |
+| Scan shift | 10 ns, 16 chains | not run | |
+| Uncertainty | setup 28 ps, hold 8 ps | in the SDC of both modes; early sign-off sdc check passes | ci-early, 205043e |
+| Port budgets | request 380 ps, fill and color 425 ps, sample 470 ps | in the SDC; early sign-off sdc check passes | ci-early, 205043e |
+| Throughput | 8 samples a cycle on mask hits | 8.000 (workload run, L1 latency 24) | bench, addf4e4 |
+| Hit to color fetch | at most 7 cycles | 7 on every uncontended hit the bench checks | bench, addf4e4 |
+| SLVT share | at most 32% of cells | 0.1% (56 of 61,538) | trial-place-24, 26c07bb |
+| Outline | L-shaped, 52% starting utilization | 234.36 um box, 117.18 um notch, 52.19% | trial-place-24, 26c07bb |
+| Pin edges and layers | request west, samples south, L1 traffic on the notch; signals M1 to M7 | floorplan check passes | trial-place-24, 26c07bb |
+| Cell count | about 50,000 (estimate) | 60,559 at TRACKER_DEPTH 24, the nearest allowed depth | trial-place-24, 26c07bb |
+| Static IR drop | 3% per rail | not run | |
+| Functional ECO | at most 150 cells added, 300 moved | not started | |
+
+## Open
+
+- Scan chains, clock tree, routing, GDS and the whole sign-off run.
+- The functional ECO revision.
+- The planned size is corrected to about 60,000 cells: every allowed
+  TRACKER_DEPTH gives more than 50,000 (see the specification, section
+  Units).
+- Six mutants survive the sign-off mutant run; the specification's section
+  Verification lists them.
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `make ci` | The test command that CI runs: lock, design, bench, coverage and mutants on the RTL; the flow through placement with the floorplan checks; early sign-off on the placed database. |
+| `make model` | The protocol models of the mask cache (rumur). |
+| `make flow-place` | The flow through placement. |
+
+The project needs the `signoff` command (the sign-off), OpenROAD, Yosys
+with read_slang, Verilator, Icarus Verilog, KLayout and the ASAP7 platform
+of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` installs rumur.
+
+## Layout
+
+| Folder | Contents |
+|---|---|
+| rtl/ | SystemVerilog, one module per file |
+| sim/ | behavioural models of the three SRAMs |
+| tb/ | the self-checking top-level testbench |
+| model/ | the Python reference model |
+| murphi/ | the protocol models |
+| constraints/ | SDC for the func and shift modes |
+| flow/ | OpenROAD and Yosys stages, Python on OpenDB |
+| signoff/ | sign-off configuration and locked limits |
+| scripts/ | the project's own checks |
+| doc/ | specification, interface, integration notes, design review |
+| runs/ | run table and run records |
+| tests/cases/ | test inputs the project writes |
