@@ -5,7 +5,7 @@ Sealane-TMU is the multisample compressed-color sampler of one texture unit.
 It takes sample-group requests from the texture address unit, reads each
 pixel's 32-bit fragment mask through a 16 KB mask cache, fetches the unique
 fragment colors from the texture L1 and hands eight 64-bit samples a cycle to
-the filter. It is one flat ASAP7 block of about 50,000 standard cells and 13
+the filter. It is one flat ASAP7 block of about 60,000 standard cells and 13
 SRAM macros, clocked at 1.06 GHz (943 ps) at SS, 0.63 V, 100 C. The GPU
 places 96 copies, and the figures on this page are for one copy.
 
@@ -27,23 +27,24 @@ Units
      - Function
    * - Request intake
      - ``tmu_intake``
-     - 8 descriptors in registers
+     - 8 descriptors in registers, 3-request buffer
      - accepts requests, loads descriptors, forms set, tag, fill line address and color base
    * - Fragment-mask cache
      - ``tmu_mask_cache``
-     - 1 tag SRAM, 8 bank SRAMs, 2-line fill staging, 8-entry wait queue, 4 fill trackers
+     - 1 tag SRAM, 8 bank SRAMs, 2-line fill staging, 8-entry wait queue, 4 fill trackers,
+       output register and skid
      - lookup, misses, fills, bank arbitration
    * - Mask decode
      - ``tmu_mask_decode``
-     - pipeline registers
+     - D1 and D2 registers, one-group skid
      - fragment of each sample, unique pairs, sample map
    * - Color-fetch tracker
      - ``tmu_fetch_tracker``
-     - TRACKER_DEPTH + 6 entries
+     - TRACKER_DEPTH + 6 entries, fetch output register and skid
      - color addresses, color requests, return tracking, group order
    * - Return buffer
      - ``tmu_return_buffer``
-     - 4 return SRAMs, return staging
+     - 4 return SRAMs, even-slot and odd-slot beat registers
      - stores returned colors
    * - Sample crossbar
      - ``tmu_sample_crossbar``
@@ -77,9 +78,36 @@ The SRAMs sit behind wrappers.
      - 1,556 each
 
 Clock gates sit behind ``tmu_clock_gate`` and the reset pipeline behind
-``tmu_reset_stage``. The top module ``sealane_tmu`` has one parameter,
-TRACKER_DEPTH (32 by default, 24 to 40). It moves the size more than anything
-else, and it is set at trial synthesis to bring the cell count nearest 50,000.
+``tmu_reset_stage``.
+
+Size
+----
+
+The top module ``sealane_tmu`` has one parameter, TRACKER_DEPTH, which you may
+set from 24 to 40. It moves the size more than anything else, and it was to
+be chosen at trial synthesis to bring the cell count nearest the first
+estimate of 50,000 cells. Trial synthesis came out well above that estimate,
+and every allowed depth gives more than 50,000 cells. TRACKER_DEPTH is
+therefore 24 by default, the allowed depth nearest the estimate, and the
+planned size is corrected to about 60,000 cells.
+
+=========================================  ===============  =========================
+Item                                       Cells            Source
+=========================================  ===============  =========================
+Whole block at TRACKER_DEPTH 32            60,807           trial synthesis, before
+                                                            the depth was set to 24
+Intake, carry-save address arithmetic      about 14,000     trial synthesis
+Crossbar                                   about 8,000 to   trial synthesis
+                                           14,000
+Planned size at TRACKER_DEPTH 24           about 60,000     corrected estimate
+=========================================  ===============  =========================
+
+The two parts in the middle rows are larger than the first estimate allowed
+for, and they cause most of the difference. Neither depends on the depth.
+
+The tracker is built with TRACKER_DEPTH + 6 physical entries, 30 at the
+default depth. One entry covers the group in F, and up to five cover the
+edges from a beat's arrival to the output register (see Tracker size).
 
 Hit pipeline
 ------------
@@ -90,19 +118,37 @@ the rising edge at which the request transfers.
 ====  =====  ===============================================================
 Edge  Stage  Registered at the edge
 ====  =====  ===============================================================
-0     I0     the request, at the handshake
-1     I1     descriptor fields, set and tag (the tag SRAM takes its address)
-2     L      tag compare and way select, bank address and enable (the banks
-             take them, which is the fixed one-cycle path)
-3     B      the group's mask words
-4     D1     the fragment index of each sample and the unique pairs
-5     D2     pairs compacted into color slots, sample map
-6     A      up to four color addresses
-7     F      tracker entry and color request (``color_req_valid`` rises)
+0     I0     the request, in intake's request buffer
+1     I1     the group in the cache's stage L, its set in the tag SRAM, and
+             its color base and fill line address as six carry-save rows
+2     L      bank address and enable in the banks (the fixed one-cycle
+             path), and the group in the bank read stage
+3     B      the group's mask words, in the cache's output register
+4     D1     the fragment index of each lane and the lanes of first use
+5     D2     the unique pairs, compacted, and the lane map
+6     A      the decoded group, in the tracker's stage A
+7     F      up to four color addresses in the fetch output register
+             (``color_req_valid`` rises), and the group's tracker entry
 ====  =====  ===============================================================
 
-The color-base multiply starts in I1 and has I1, L and B to finish, because
-the cache hands ``grp_color_base`` to decode at the end of B.
+Intake offers the group at the head of its buffer to the cache in I1. In that
+cycle it reads the group's descriptor, forms the set and the tag, and
+addresses the tag SRAM. The cache answers in the next cycle with
+``lookup_accepted``, which is registered. A group that is not taken is
+offered again in the next cycle and reads the tag SRAM again, which is how
+the lookup behind a miss is replayed (see Replay).
+
+Intake holds up to three requests. Its ``req_ready`` is registered, and it is
+high only while the buffer would still have a free entry if nothing left it.
+An accepted group leaves the buffer one edge after it is taken, so three
+entries are needed to take one group a cycle.
+
+The fill line address and the color base are computed in two cycles. In I1
+intake reduces the partial products (slice times stride, row times pitch,
+the base and the column offset) to six rows in carry-save form and
+registers them. In L it finishes them with three more carry-save layers and
+one add, and the cache takes the results at the end of L. The color
+addresses are summed in the cycle after edge 6, from stage A's register.
 
 The interface specification requires ``color_req_valid`` at the seventh edge
 after the request's transfer on an uncontended hit, so that the first fetch
@@ -168,6 +214,11 @@ queue's head is ready to read is held in L until the queue has drained. The
 queue then empties after a long miss, and later hits take the direct path
 again. Any other hit, and any miss, enters the wait queue.
 
+A bank read, direct or from the queue, starts only when the output register,
+its skid and the read in flight leave room for the group (see Hand-over to
+decode). A hit that could go straight to the banks but finds no room is held
+in L.
+
 The select of the bank address multiplexer comes from registers only (fill
 write granted, queue empty, queue head ready). The tag compare reaches only
 the multiplexer's data inputs and the bank enables. This keeps the fixed path
@@ -178,7 +229,9 @@ Misses and the victim rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A miss takes the set's LRU way unless that line is pending, or is named by a
-wait queue entry or by the group in B. It then takes the other way. When both
+wait queue entry or by the bank read in flight (stage B). It then takes the
+other way. Groups that have reached the cache's output register already hold
+their mask words and block nothing. A null group names no line. When both
 ways are blocked the lookup stalls in L until one is free.
 
 The miss writes the new tag into its row, together with the other way's tag
@@ -192,21 +245,33 @@ A miss stalls in L while all four fill trackers are busy.
 Replay
 ~~~~~~
 
-The tag write takes the tag SRAM for one cycle. The lookup behind the miss
-has already read its row in I1, before the write, so its copy may be stale.
-That lookup is replayed from I1 and reads the row again. A miss therefore
-costs two lookup cycles. Two misses to one set back to back give a hit on
-the pending line (same tile) or a miss on the other way (two tiles).
+The tag write takes the tag SRAM in the cycle after the miss. The group
+behind the miss has already read its row in I1, before the write, so its
+copy may be stale. The cache does not take that group, and it takes no group
+in the tag write cycle either, so intake offers the group again. The group
+then reads the row again in I1. The replay is unconditional, whatever the set
+of the next group, so a miss costs two lookup cycles. Two misses to one set
+back to back give a hit on the pending line (same tile) or a miss on the
+other way (two tiles).
 
 Wait queue
 ~~~~~~~~~~
 
-The queue has eight entries and keeps request order. Each entry holds what
-decode needs from the group and the line's set and way. The queue reads the
-banks for its head once the head's line is valid, one entry a cycle. Lookups
-go on while fills are outstanding, until the queue is full, and then stall in
-L. Groups leave the cache in request order because the direct path is used
-only with the queue empty.
+The queue has eight entries and keeps request order. Each entry holds the
+group's fields, its color base and the line's set and way. The queue reads
+the banks for its head once the head's line is valid, one entry a cycle.
+Lookups go on while fills are outstanding, until the queue is full, and then
+stall in L. Groups leave the cache in request order because the direct path
+is used only with the queue empty.
+
+Null groups
+~~~~~~~~~~~
+
+A group whose descriptor has not been written since reset is a null group.
+Intake passes it as 8x with 32-bit colors. It goes through L and the queue in
+order like a hit on a valid line, but its tag compare is ignored, it sends no
+fill, reads no bank and leaves the LRU bit as it is. It leaves the cache with
+a zero mask.
 
 Fills
 ~~~~~
@@ -218,15 +283,28 @@ read, and a read that wanted the banks in that cycle waits in the queue in
 its order. The write clears pending and sets valid. ``fill_rsp_ready`` is low
 only in reset. The functional ECO below changes this arbitration.
 
+Hand-over to decode
+~~~~~~~~~~~~~~~~~~~
+
+The cache hands groups to decode from an output register backed by a
+one-group skid. The mask words come from the banks, and a null group carries
+a zero mask. The row pitch and the plane stride are not stored in the cache.
+It reads them combinationally from intake's descriptors, selected by the
+descriptor index of the group in its output register. They stay stable while
+the group waits, because a configuration packet waits until every earlier
+group has passed stage A.
+
 Invalidation
 ~~~~~~~~~~~~
 
 A configuration packet waits at intake until every earlier group has left
-stage A (intake counts groups in and ``group_addressed`` pulses out) and
-``fills_idle`` shows no fill outstanding or staged. It then writes its word,
-and intake pulses ``invalidate_all`` for one cycle, which clears all lines'
-valid and pending bits. The tag rows are left as they are, so the next group
-to any tile misses.
+stage A and ``fills_idle`` shows no fill outstanding or staged. Intake counts
+the groups that the cache accepts, less the ``group_addressed`` pulses from
+the tracker. The tracker registers that pulse, so it comes one cycle after
+the group leaves stage A. The packet then writes its word, and intake pulses
+``invalidate_all`` for one cycle, which clears every line's valid bit. No
+line is pending at that point, because no fill is outstanding. The tag rows
+are left as they are, so the next group to any tile misses.
 
 Protocol checks
 ~~~~~~~~~~~~~~~
@@ -234,28 +312,70 @@ Protocol checks
 The fill and replay rules are model-checked before the cache's RTL is written
 (``make model``). One model covers the messages (fill request, fill return,
 staging, fill trackers), and the other covers the lookup pipeline cycle by
-cycle with its tables. Both cover the base revision and the ECO. The protocol
-models document gives their sizes and what they leave out.
+cycle with its tables. Both cover the base revision and the ECO. The document
+Sealane-TMU protocol models gives their sizes and what they leave out.
+
+Mask decode
+-----------
+
+Decode works in two stages. In D1 it takes each lane's 4-bit fragment index
+from the group's mask, with the lane order of the interface specification
+for the group's sample count. A lane has a fragment when its index is below
+the sample count and the group is not null. Each lane is compared with the
+earlier lanes of the same pixel, and a lane whose (pixel, fragment) pair no
+earlier lane has is a first use. In D2 the first uses are numbered in lane
+order as pairs 0 to 7, and each lane gets the number of its pair.
+
+======================  ================================================================
+Field to the tracker    Value
+======================  ================================================================
+``dec_pair_count``      number of first uses, 0 to 8
+``dec_pair_pixel``      pixel of pair ``j``, zero for ``j`` at and above the pair count
+``dec_pair_fragment``   fragment of pair ``j``, zero for ``j`` at and above the pair count
+``dec_lane_valid``      lane ``k``'s sample has a fragment
+``dec_lane_pair``       pair of lane ``k``, not used when the lane has no fragment
+======================  ================================================================
+
+``grp_ready`` comes from decode's registers, so it cannot see ``dec_ready``
+fall in the same cycle. Decode therefore holds a one-group skid behind D1. A
+group taken while D1 cannot move waits in the skid, and ``grp_ready`` stays
+low until the skid has drained into D1.
 
 Color fetch
 -----------
 
+Stage A
+~~~~~~~
+
 Decode hands each group to the tracker with its unique (pixel, fragment)
-pairs in lane order of first use. In A the tracker forms each pair's address
+pairs in lane order of first use. From stage A's register the tracker forms
+each pair's address
 
     dec_color_base + dx x size + dy x dec_row_pitch + f x dec_plane_stride
 
 where ``size`` is 4 or 8 bytes and (dx, dy) is the pixel's offset from the
-group's aligned pixel. Up to four addresses go into one fetch, lanes filled
-from 0. In F the tracker allocates the group's entry, gives out one return
-slot for each fetch, and registers the request.
+group's aligned pixel. The six terms are reduced in a carry-save tree before
+one add. Up to four addresses go into one fetch, lanes filled from 0. A group
+with five to eight pairs stays in A for two cycles, one for each fetch.
+
+The fetch output register has a one-fetch skid. Stage A moves on according to
+the skid's full flag, so ``color_req_ready`` does not reach ``dec_ready``.
+
+``dec_ready`` depends on registers only. Besides the tracker's own (stage A,
+the fetch skid and the entry count) it uses the crossbar's output skid flag,
+which decides whether the output stage takes a group at the next edge. An
+entry freed at an edge can then be allocated at that same edge. This is a
+register path, and ``sample_ready`` has no path to ``dec_ready``.
+
+When a group leaves stage A, the tracker writes its entry and pulses
+``group_addressed`` from a register in the next cycle, null groups included.
 
 Tracker entries
 ~~~~~~~~~~~~~~~
 
 The tracker holds each group in order from F until the output stage takes
-it. Groups that fetch nothing (no sample with a fragment, or a descriptor
-never written) take an entry with no beats, so they keep their place.
+it. Groups that fetch nothing (no sample with a fragment, or a null group)
+take an entry with no beats, so they keep their place.
 
 ==============  =====  ================================================================
 Field           Bits   Meaning
@@ -264,9 +384,14 @@ lane valid      8      lane ``k``'s sample has a fragment
 lane source     8 x 3  pair index of lane ``k`` (beat = pair / 4, color = pair mod 4)
 lane high       8      address bit 2 of lane ``k``'s pair
 color size      1      1 for 64-bit colors
-first slot      8      return slot of the group's first beat
 beats           2      0, 1 or 2
 ==============  =====  ================================================================
+
+An entry stores no return slot. Slots are given out and freed in group order,
+so running counters give them. One counter holds the next slot to read and
+moves on by each group's beats as the group is read. Another holds the SRAM
+of the first beat of the group being crossed and moves on by each group's
+beats as the group is crossed.
 
 The lane high bit and the color size are needed because the L1 returns the
 aligned 64-bit word that holds each address. A 32-bit color at an odd pixel
@@ -278,35 +403,41 @@ takes the group, and a freed entry can be allocated at the same edge.
 Outstanding fetches and the latency bound
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tracker counts a fetch from the edge at which it is loaded into the F
-register until the edge at which its beat arrives. F loads a fetch only while
-that count, less any beat arriving at the same edge, is at most
-TRACKER_DEPTH. ``color_rsp_valid`` reaches the load enable through two gates,
-so a beat frees its count at the edge at which it arrives.
+The tracker counts each fetch from its transfer until its beat arrives. It
+raises ``color_req_valid`` for a new fetch only while that count, after the
+edge, is at most TRACKER_DEPTH. ``color_rsp_valid`` reaches the valid's input
+through a few gates, so a beat frees its count at the edge at which it
+arrives.
 
-A fetch loaded at edge ``m`` transfers at ``m+1`` at the earliest, and at an
-L1 latency of L edges its beat arrives at ``m+1+L``. At one fetch a cycle the
-count holds L + 1 fetches, the one in F and L at the L1. The limit of
-TRACKER_DEPTH + 1 is met at L = TRACKER_DEPTH, so the full rate holds up to
-exactly TRACKER_DEPTH edges of latency. A slower L1 lowers the rate to
-(TRACKER_DEPTH + 1) / (L + 1) of full. At the default depth and a latency of
-33 that is 7.76 samples a cycle.
+At an L1 latency of L edges from transfer to beat, one fetch a cycle keeps L
+fetches counted. The full rate therefore holds up to exactly L =
+TRACKER_DEPTH, and at most TRACKER_DEPTH fetches are outstanding at the
+port, as the interface specification states.
 
-While the L1 keeps its latency within TRACKER_DEPTH edges, at most
-TRACKER_DEPTH fetches are outstanding at the port, as the interface
-specification states. A slower L1 can see TRACKER_DEPTH + 1, because a fetch
-that F has raised cannot be withdrawn.
+A slower L1 sees TRACKER_DEPTH + 1 fetches outstanding, because a fetch
+whose valid is raised cannot be withdrawn. A beat arriving at edge ``a`` lets
+the tracker raise a fetch at ``a``, which transfers at ``a+1``. Each of the
+TRACKER_DEPTH + 1 counts then carries one fetch every L + 1 edges.
+
+==============================  =========================================  ======================
+Rate at L > TRACKER_DEPTH       Samples a cycle                            Default depth, L = 40
+==============================  =========================================  ======================
+Planned                         8 (TRACKER_DEPTH + 1) / (L + 1)            4.88
+Limit at the port               8 (TRACKER_DEPTH + 1) / L                  5.00
+==============================  =========================================  ======================
 
 Tracker size
 ~~~~~~~~~~~~
 
-After its last beat arrives a group needs at most five more edges to reach
-the output register (see Return buffer). At one group a cycle and latency
-TRACKER_DEPTH, a group therefore holds its entry for TRACKER_DEPTH + 6 edges,
-from its load into F to its take by the output stage. The tracker is built
-with TRACKER_DEPTH + 6 entries (38 at the default depth, 30 to 46 over the
-allowed range). When ``sample_ready`` stays low, the entries fill and F stops
-loading.
+A group holds its entry from the edge at which F loads its first fetch, one
+edge before the transfer, until the output stage takes it. After the last
+beat arrives the group needs at most five more edges to reach the output
+register (see Return buffer). At one group a cycle and latency TRACKER_DEPTH,
+a group therefore holds its entry for TRACKER_DEPTH + 6 edges. One of them is
+spent in F, TRACKER_DEPTH at the L1, and five between the beat's arrival and
+the output register. The tracker is built with TRACKER_DEPTH + 6 entries (30
+at the default depth, 30 to 46 over the allowed range). When
+``sample_ready`` stays low, the entries fill and stage A stops.
 
 Return buffer
 -------------
@@ -317,14 +448,16 @@ lives in return SRAM ``s mod 4`` at row ``(s / 4) mod 64``. Slots are given out
 in issue order, so consecutive beats always fall in different SRAMs.
 
 The block keeps a free-running phase bit that reset clears, and it alternates
-writes and reads.
+write cycles and read cycles.
 
-- A beat is registered at the edge at which it arrives. A beat that arrives
-  before an even cycle waits in the return staging for the odd cycle that
-  follows.
-- In odd cycles up to two beats are written, each into its own SRAM.
-- In even cycles all four SRAMs are read, each at its own row. This brings up
-  to four consecutive slots, enough for the next two groups.
+- A beat is registered at the edge at which it arrives, in the even-slot or
+  the odd-slot beat register by the parity of its slot. Consecutive beats
+  never share a register, and a beat stays in its register until the next
+  write cycle, so these registers double as the return staging.
+- In write cycles up to two beats are written, each into its own SRAM
+  straight from its register.
+- In read cycles all four SRAMs are read, each at its own row. This brings
+  four consecutive slots, enough for the next two groups.
 - The 1,024 bits read are registered in the next cycle. Any access, and
   any idle cycle, changes an SRAM's ``rd_out``, so the crossbar never works
   from the SRAM outputs directly.
@@ -334,12 +467,29 @@ in the read register by ``a+4``. The crossbar takes the first group of the
 register in the cycle after it loads and the second group in the cycle after
 that, so the output register takes the group by edge ``a+5``.
 
+Read batches
+~~~~~~~~~~~~
+
+In each write cycle the tracker chooses the next read batch. A batch is the
+next group whose beats have all arrived, together with the group after it
+when that group's beats have also arrived. The batch is read in the next
+read cycle, and its data reach the read register one cycle later. A batch
+whose groups have no beats reads no SRAM and leaves the read register as it
+is.
+
+A batch is issued before the read register is known to be free, because a
+``sample_ready`` stall can still arrive in the meantime. If the register is
+still busy when the data come back, the batch is dropped, and the tracker
+goes back to it and reads it again. Reads are held off while the output
+stage is full, which is while the crossbar holds a group and the output skid
+is taken.
+
 Slots are freed when the output stage takes the group. The tracker's
 TRACKER_DEPTH + 6 entries hold at most two beats each, which bounds the slots
-in use at 92 at the largest depth. They form one window in issue order, well
-inside the 256 slots, so no unread slot can be overwritten even when
-``sample_ready`` is low for a long time. The depth costs nothing, since 64
-rows is the macro's size.
+in use at 60 at the default depth and 92 at the largest. They form one window
+in issue order, well inside the 256 slots, so no unread slot can be
+overwritten even when ``sample_ready`` is low for a long time. The depth
+costs nothing, since 64 rows is the macro's size.
 
 Crossbar
 --------
@@ -348,7 +498,8 @@ The crossbar works from the read register, which holds sixteen 64-bit colors
 (four SRAMs, four colors each). It gives each of the eight lanes any of the
 sixteen, one group in each cycle, and it holds the register while the output
 stage is full. The source of lane ``k`` is SRAM ``(first slot + pair / 4) mod 4``,
-color ``pair mod 4``. A lane whose sample has no fragment gives zero.
+color ``pair mod 4``, with the first slot taken from the tracker's running
+counter. A lane whose sample has no fragment gives zero.
 
 Each SRAM word stores its four colors bit-interleaved, with bit ``b`` of color
 ``c`` at ``4b+c``. The color return pins use the same order, and the sample
@@ -365,9 +516,11 @@ The half select is the one place where wires run across the stack. For each
 of the 8 lanes, bit ``b+32`` reaches bit ``b`` for ``b`` < 32, which is 256
 wires across half of the stack's 94 um, about 47 um long (estimate).
 
-The output stage is a register with a one-group skid, because
-``sample_ready`` is registered at the pin and the crossbar learns of a stall
-one cycle late.
+The output stage is a register with a one-group skid. The crossbar decides
+from registers only (the skid's flag) whether to send a group, so it cannot
+see ``sample_ready`` fall in the same cycle, and the skid takes the group
+that is already on its way. ``sample_ready`` reaches only the output
+register's clock gate and valid bits, through a few gates.
 
 Clocking
 --------
@@ -437,12 +590,13 @@ Scan and clock gating
 
 All flops are scan flops. ASAP7's ``SDFH`` has no asynchronous reset and
 only a ``QN`` output, so the chains invert from stage to stage. There are 16
-chains of about 700 flops (about 11,000 flops, an estimate until trial
-synthesis), stitched by placement. A load takes about 7 us at 100 MHz.
+chains of about 700 flops, stitched by placement. Trial synthesis at
+TRACKER_DEPTH 32 gave 10,763 flops, and depth 24 has a few hundred fewer. A
+load takes about 7 us at 100 MHz.
 
 Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind ``tmu_clock_gate``, one for
 each register group with an enable: descriptors, fill staging, wait queue,
-tracker entries, return staging, output skid, and other wide enabled
+tracker entries, return beat registers, output skids, and other wide enabled
 registers. ``scan_en`` is also the gates' test enable, so all gated clocks
 run during shift.
 
@@ -457,23 +611,28 @@ quarter is notched out for the texture L1's tag array. Utilization is the
 area of cells, taps and macros over the L-shaped core, measured at the
 floorplan with scan flops in, and it starts at 52%.
 
-=========================  ====================================================  ======================
-Item                       Planned                                               Measured
-=========================  ====================================================  ======================
-Macros (LEF)               361 + 8 x 702 + 4 x 1,556 = 12,204 um2                12,204 um2
-Standard cells and taps    11,000 x 0.36 + 39,000 x 0.075 = 6,885 um2,           set at trial synthesis
-                           taken as 7,000 um2 (estimate)
-Core at 52%                (12,204 + 7,000) / 0.52 = 36,900 um2                  set at trial synthesis
-Bounding box               side = sqrt(36,900 / 0.75) = 222 um,                  set at trial synthesis
+=========================  ====================================================  ==============================
+Item                       Planned                                               Trial at TRACKER_DEPTH 32
+=========================  ====================================================  ==============================
+Macros (LEF)               361 + 8 x 702 + 4 x 1,556 = 12,204 um2                12,203 um2
+Standard cells and taps    11,000 x 0.36 + 39,000 x 0.075 = 6,885 um2,           8,648 um2 of cells with flops
+                           taken as 7,000 um2 (estimate)                         as scan flops, about 119 um2
+                                                                                 of taps
+Core at 52%                (12,204 + 7,000) / 0.52 = 36,900 um2                  40,186 um2 (52.2%)
+Bounding box               side = sqrt(36,900 / 0.75) = 222 um,                  234.4 um, notch 117.2 um
                            notch 111 x 111 um
-=========================  ====================================================  ======================
+=========================  ====================================================  ==============================
 
 A scan flop (``SDFHx1``) is 0.36 um2 and the average other cell is taken as
 0.075 um2. With a 222 um box the L has 36,963 um2, which gives 52.0%.
-Trial synthesis replaces the cell estimate, and the outline is fixed at RTL
-freeze. The measured cell count, area and outline are recorded in the run
-records of trial synthesis and of the first floorplan. The die and core are
-L-shaped polygons.
+The flow sizes the L from the synthesized netlist, with every flop counted
+as its scan twin, so that utilization is 52%. The last column is the trial
+floorplan at a depth of 32, before the depth was set to 24. The larger cell
+count (see Size) grows the box from the planned 222 um to about 234 um. The
+outline is fixed at RTL freeze from the flow's result at the default depth.
+The pin pitches and the power figures below are derived for the planned
+222 um box, and they are a little looser at the trial size. The die and core
+are L-shaped polygons.
 
 Regions
 ~~~~~~~
@@ -666,9 +825,9 @@ ready is held to its interface's figure. Ports are driven by
    * - Reset and test ports
      - 40% of the period
      - 943 x 0.6 - 28 = 538 ps
-   * - All ports in shift                        4
-     - 0% of the period       1
-     - 0,000 x 0.6 - 28 = 5,972 ps
+   * - All ports in shift
+     - 40% of the period
+     - 10,000 x 0.6 - 28 = 5,972 ps
 
 The minimum input and output delays are zero, so port hold is checked with
 no help from outside.
@@ -714,3 +873,130 @@ a script on the frozen base database, with its RTL change as a patch that
 the build applies to a copy, so that the base revision still rebuilds as it
 was. It has its own sign-off configuration with the same limits and a frozen
 table, and its equivalence result is delivered with it.
+
+Verification
+------------
+
+Testbench
+~~~~~~~~~
+
+The self-checking top-level testbench drives the request port and models the
+mask memory behind the fill port, the texture L1's color return and the
+filter. It predicts every fill request, color fetch and sample beat from the
+interface specification and checks them in order. It also checks the
+seven-edge bound on each uncontended hit, the limits on outstanding fills and
+fetches, that no output is dropped or changed before its transfer, and the
+outputs during and after reset. You choose a run with ``+test=NAME``.
+Sign-off runs all eleven, the random run with ``+seed=7`` and the case run
+with ``+case=tests/cases/basic``.
+
+================  ==========================================================================
+Run               What it adds
+================  ==========================================================================
+workload          sustained hits at latency TRACKER_DEPTH, printing ``samples_per_cycle``
+                  over 4,000 cycles and failing below 8
+misses            misses back to back in one set (DR2), more than four misses outstanding,
+                  a full wait queue, a 200-cycle miss followed by hits that must meet the
+                  bound once the queue drains (DR5), victim choices with both lines named
+                  by waiting groups, refills with new data after invalidation and eviction
+                  (DR10)
+modes             every pair count from 0 to 8 on every sample count and color size, streams
+                  of two-fetch groups, coordinate and address extremes, and 32-bit colors at
+                  odd pixels (R2.1)
+backpressure      random readiness on the fill request, color fetch and sample ports at short
+                  and long latencies, then sets with more tiles than ways
+stall             ``sample_ready`` low for 400 and 700 cycles at full return traffic, with
+                  groups that fetch nothing and null groups (DR3)
+config            configuration packets in traffic (words 0 to 7, surfaces moved while their
+                  fills are outstanding), a descriptor never written and then written (DR6)
+reset             resets of exactly 4 edges in mid-traffic, with ``sample_ready`` low and
+                  returns in flight, at random moments and inside another reset's release,
+                  and a request in the first cycle after each reset
+latency           the seven-edge bound on isolated hits, pairs and bursts of hits, hits after
+                  two-fetch groups and after misses (DR9)
+longlat           color latency TRACKER_DEPTH + 16, where the rate must stay within the
+                  port limit and reach 90% of the planned rate (DR4)
+random            twelve phases of random latencies, readiness, configuration packets and
+                  null groups
+case              the reference model's case files, checked fill by fill, fetch by fetch and
+                  beat by beat
+================  ==========================================================================
+
+At the default depth the workload run gives 8.000 samples a cycle. The
+longlat run, at a latency of 40, gives 4.875 against a planned 4.88 and a
+port limit of 5.00, with 25 fetches outstanding at most.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The reference model is an order-level Python model of the interface
+specification. It takes the requests in order and gives the fill requests,
+color fetches and sample beats, with a two-way LRU model of the mask cache.
+Its fill requests are exact while no set sees a third tile between
+invalidations, because beyond that the block's victim also depends on
+timing. ``python3 -m model.sealane_tmu --self-test`` checks it against
+hand-worked cases.
+
+``python3 -m model.sealane_tmu --case basic --seed 1`` writes the case files
+in ``tests/cases``, which the case run replays. The basic case has 401
+requests (360 groups) over every sample count and color size, with null
+groups, groups without fragments and configuration packets in mid-stream.
+
+=============  ===============================================================
+Case file      Contents
+=============  ===============================================================
+``_param``     the salt of the testbench's color memory
+``_req``       the requests, in order
+``_mask``      the mask lines, each with its address
+``_fill``      the expected fill line addresses, in order
+``_fetch``     the expected color fetches (lanes and four addresses), in order
+``_sample``    the expected sample beats, in pin order
+=============  ===============================================================
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+``make model`` runs the two Murphi models of the mask cache, the fill
+messages and the lookup pipeline, in both revisions and with their seeded
+faults. It runs outside CI. The document Sealane-TMU protocol models
+describes what they check and what they leave out.
+
+Mutants
+~~~~~~~
+
+The sign-off mutant run changes the RTL one place at a time and runs the
+testbench on each change. Six mutants survived it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Mutant
+     - Why the testbench does not see it
+   * - Victim rule, a wait queue entry's naming of a way 1 line dropped
+       (its occupied and not-null term held at 0)
+     - The block then may evict a line that a waiting group still has to
+       read. The testbench's victim cases do not put a waiting way 1 group
+       in every queue entry at the moment of the choice. It needs a case
+       that fixes the victim choice with such a group in each entry.
+   * - Victim rule, the null test of the way 1 naming held at "not null"
+     - A null group is queued under way 0, so it never matches a way 1 line,
+       and no input can show this change.
+   * - Return SRAM 3, chip enable held at 1
+     - It adds reads in idle read cycles. In write cycles it rewrites the
+       row of the odd-slot register's beat, where SRAM 3 holds either that
+       same beat or a slot that has not yet arrived and is written when it
+       does. No read sees the change.
+   * - Decode's skid, the null bit held at 0
+     - Decode clears a null group's lane valid bits in D1, before the skid,
+       so the group has no pairs and fetches nothing with or without the
+       bit.
+   * - Decode, the null gate on the 2x lane valid removed
+     - A null group is always passed as 8x, so the 2x selection never sees
+       one.
+   * - Tracker, the null gate on the fetch removed
+     - A null group reaches stage A with no pairs, so it fetches nothing
+       either way.
+
+In the last three, a null group already reaches the gate as 8x with a zero
+mask, or with no pairs, so the gate changes no output.
