@@ -127,10 +127,14 @@ Word    Bits     Field                Meaning
 
 Reset clears only the record of which descriptors have been written. A
 descriptor counts as written once any of its words 0 to 4 has been written
-since reset. A group that names a descriptor never written is returned as
-eight zero samples, with no mask lookup and no color fetch. The words
-themselves are not cleared by reset: write all five before you send groups
-to a descriptor, or its results are undefined.
+since reset. A group that names a descriptor not written since reset is
+returned as eight zero samples, with no mask lookup and no color fetch.
+
+The descriptor words themselves are kept through reset. A descriptor that
+you write again after reset therefore needs only the words that change.
+Words never written since power-up are unknown. Write all five words of a
+descriptor once after power-up, before you send it a group, or the group's
+results are undefined.
 
 Masks
 -----
@@ -153,6 +157,12 @@ Mask fill request and return
 A lookup that misses sends one fill request. ``fill_req_data[47:0]`` is the
 line address (bits 5:0 zero), and ``fill_req_data[63:48]`` is zero. At most
 four fills are outstanding.
+
+Which lookups miss, and so which fills are sent, follows from the cache's
+geometry and victim rule. The specification gives both (Sealane-TMU
+specification, section Mask cache). While no set sees more than two tiles
+between invalidations, the fills follow from the request order alone. Past
+that, the victim also depends on timing.
 
 The L1 returns fills in the order of their requests, one 512-bit beat each,
 laid out as the line in memory (``fill_rsp_data[8i+7:8i]`` is byte ``i``).
@@ -224,7 +234,12 @@ block raises ``color_req_valid`` for a new fetch only while no more than
 withdraw a raised valid. So while the L1 returns every beat within
 ``TRACKER_DEPTH`` edges at most ``TRACKER_DEPTH`` fetches are outstanding,
 and with a slower L1 at most ``TRACKER_DEPTH`` + 1. ``TRACKER_DEPTH`` is a
-parameter of the top module, 32 by default and allowed from 24 to 40.
+parameter of the top module, 24 by default and allowed from 24 to 40.
+
+With an L1 slower than ``TRACKER_DEPTH`` edges the rate falls. At a latency
+of L edges (L > ``TRACKER_DEPTH``) from fetch transfer to beat, the block
+hands over at most 8 (``TRACKER_DEPTH`` + 1) / L samples a cycle. The
+testbench's longlat run checks this bound.
 
 Reset
 -----
@@ -234,7 +249,7 @@ the texture address unit and the filter, so no transfer is in flight across
 a reset. Hold it low for at least 4 rising edges of ``clk``.
 
 From the third rising edge at which ``rst_n`` is sampled low until the
-third rising edge after it is sampled high, every ready and valid output
+third rising edge at which it is sampled high, every ready and valid output
 (``req_ready``, ``fill_req_valid``, ``fill_rsp_ready``,
 ``color_req_valid``, ``sample_valid``) is low, and color return beats are
 dropped. Reset empties every queue, pipeline and buffer, clears every
