@@ -11,11 +11,13 @@ the interface specification gives the behaviour at the ports.
 Outline and pins
 ----------------
 
-The outline is an L. Its bounding box is about 222 x 222 um, with a 111 x
-111 um notch in the north-east quarter (planned at 52% utilization). The final
-outline is set at trial synthesis and fixed at RTL freeze, and the LEF view
-carries it with the place of each pin. At the planned size one copy covers
-36,963 um2 of core, so the 96 copies take about 3.5 mm2.
+The outline is an L. Its bounding box was planned at about 222 x 222 um,
+with a 111 x 111 um notch in the north-east quarter, at 52% utilization. The
+block has about 60,000 cells rather than the 50,000 first estimated, and a
+trial floorplan at a tracker depth of 32 came out at about 234 x 234 um with
+a 117 x 117 um notch and 40,186 um2 of core. Plan for about 3.9 mm2 of core
+for the 96 copies. The final outline is fixed at RTL freeze, and the LEF view
+carries it with the place of each pin.
 
 =================  ============================================  ====  =======
 Edge               Ports                                         Pins  Layers
@@ -27,9 +29,9 @@ Notch, horizontal  ``color_req_*``, ``color_rsp_*``              455   M5, M7
 =================  ============================================  ====  =======
 
 The north edge and the east edge carry no pins. The notch edges are the
-tight ones, at 0.19 um and 0.24 um a pin. Their pins run in data-flow order.
-On the vertical edge the fill request is near the inner corner and the fill
-return follows in bank order. On the horizontal edge the color request is
+tight ones, at about 0.19 um and 0.24 um a pin at the planned size. Their
+pins run in data-flow order. On the vertical edge the fill request is near
+the inner corner and the fill return follows in bank order. On the horizontal edge the color request is
 near the inner corner and the color return follows bit-major
 (``color_rsp_data`` in index order). Route the L1's side in the same order to
 avoid crossings in the notch. The sample pins are bit-major, which is the
@@ -62,8 +64,10 @@ least 4 rising edges of ``clk``. The block registers it at the pin and again
 in each unit. Its ready and valid outputs are low from the third edge at
 which ``rst_n`` is sampled low, and ``req_ready`` rises at the third edge at
 which it is sampled high. Color beats that arrive in that time are dropped.
-Reset does not clear the SRAMs or the descriptor words, so software must
-write all five words of a descriptor after reset before sending groups to it.
+Reset does not clear the SRAMs or the descriptor words. After reset, software
+needs to write again only the words of a descriptor that change, and any one
+word marks the descriptor as written. Words never written since power-up are
+unknown, so write all five words of each descriptor once after power-up.
 
 Port timing
 -----------
@@ -107,10 +111,12 @@ the L1 must keep.
   also for 32-bit colors. Do not shift a 32-bit color down to bits 31:0. The
   block picks the half by address bit 2.
 - The full rate of eight samples a cycle needs each color beat within
-  TRACKER_DEPTH edges of its fetch transfer (32 at the default). While the
+  TRACKER_DEPTH edges of its fetch transfer (24 at the default). While the
   L1 meets that, at most TRACKER_DEPTH fetches are outstanding. An L1 that
   is slower must accept TRACKER_DEPTH + 1, because a raised
-  ``color_req_valid`` is never withdrawn.
+  ``color_req_valid`` is never withdrawn. At a latency of L edges beyond
+  TRACKER_DEPTH the rate is at most 8 (TRACKER_DEPTH + 1) / L samples a
+  cycle.
 - In the base revision ``fill_rsp_ready`` is low only in reset. In the ECO
   revision it is also low while both fill staging lines are full and no
   write is granted, so the L1 must keep ``fill_rsp_valid`` and its data
