@@ -31,10 +31,10 @@ Notch, horizontal  ``color_req_*``, ``color_rsp_*``              455   M5, M7
 The north edge and the east edge carry no pins. The notch edges are the
 tight ones, at about 0.19 um and 0.24 um a pin at the planned size. Their
 pins run in data-flow order. On the vertical edge the fill request is near
-the inner corner and the fill return follows in bank order. On the horizontal edge the color request is
-near the inner corner and the color return follows bit-major
-(``color_rsp_data`` in index order). Route the L1's side in the same order to
-avoid crossings in the notch. The sample pins are bit-major, which is the
+the inner corner and the fill return follows in bank order. On the
+horizontal edge the color request is near the inner corner and the color
+return follows bit-major (``color_rsp_data`` in index order). Route the L1's
+side in the same order to avoid crossings in the notch. The sample pins are bit-major, which is the
 order of ``sample_data``.
 
 The block uses M1 to M7 for signals and M8 and M9 for its power grid, so no
@@ -114,9 +114,9 @@ the L1 must keep.
   TRACKER_DEPTH edges of its fetch transfer (24 at the default). While the
   L1 meets that, at most TRACKER_DEPTH fetches are outstanding. An L1 that
   is slower must accept TRACKER_DEPTH + 1, because a raised
-  ``color_req_valid`` is never withdrawn. At a latency of L edges beyond
-  TRACKER_DEPTH the rate is at most 8 (TRACKER_DEPTH + 1) / L samples a
-  cycle.
+  ``color_req_valid`` is never withdrawn. At a latency of L edges, with L
+  above TRACKER_DEPTH, the rate is at most 8 (TRACKER_DEPTH + 1) / L
+  samples a cycle.
 - In the base revision ``fill_rsp_ready`` is low only in reset. In the ECO
   revision it is also low while both fill staging lines are full and no
   write is granted, so the L1 must keep ``fill_rsp_valid`` and its data
