@@ -28,13 +28,13 @@ Notch, vertical    ``fill_req_*``, ``fill_rsp_*``                580   M4, M6
 Notch, horizontal  ``color_req_*``, ``color_rsp_*``              455   M5, M7
 =================  ============================================  ====  =======
 
-The north edge and the east edge carry no pins. The notch edges are the
-tight ones, at about 0.19 um and 0.24 um a pin at the planned size. Their
-pins run in data-flow order. On the vertical edge the fill request is near
-the inner corner and the fill return follows in bank order. On the
-horizontal edge the color request is near the inner corner and the color
-return follows bit-major (``color_rsp_data`` in index order). Route the L1's
-side in the same order to avoid crossings in the notch. The sample pins are bit-major, which is the
+The north edge and the east edge carry no pins. The notch edges are the tight
+ones, at about 0.19 um and 0.24 um a pin at the planned size. Their pins run
+in data-flow order. On the vertical edge the fill request is near the inner
+corner and the fill return follows in bank order. On the horizontal edge the
+color request is near the inner corner and the color return follows bit-major
+(``color_rsp_data`` in index order). Route the L1's side in the same order to
+avoid crossings in the notch. The sample pins are bit-major, which is the
 order of ``sample_data``.
 
 The block uses M1 to M7 for signals and M8 and M9 for its power grid, so no
