@@ -25,7 +25,8 @@ column names the testbench run (``+test=...``), the protocol models
      - serious
      - The 1,024 bits read are registered in the cycle after the read. Both
        crossbar cycles and any output stall work from that register.
-     - ``+test=workload``, ``+test=backpressure``
+     - ``+test=workload``, ``+test=backpressure``, ``+test=stall``,
+       ``+test=random``
    * - DR2
      - A miss in L writes a new tag into set S while the lookup behind it has
        already read the old row in I1. That lookup then hits a pending line
@@ -33,7 +34,8 @@ column names the testbench run (``+test=...``), the protocol models
      - serious
      - The lookup behind a tag write is replayed from I1 and reads the row
        again. A miss costs two lookup cycles.
-     - ``+test=misses``, model: ``make model``
+     - ``+test=misses`` (two misses to one set back to back, same tile and
+       two tiles), ``+test=random``, model: ``make model``
    * - DR3
      - Tracker entries were freed at the return write, before the crossbar had
        read them. With ``sample_ready`` low for 300 cycles F kept issuing, and
@@ -43,7 +45,10 @@ column names the testbench run (``+test=...``), the protocol models
      - The tracker holds each group, fetchless ones included, from F until
        the output stage takes it. Slots are freed only then, and F stops when
        the tracker is full.
-     - ``+test=backpressure``, ``+test=fragments``, ``+test=config``
+     - ``+test=stall`` (``sample_ready`` low for 400 and 700 cycles at full
+       return traffic, with groups that fetch nothing and null groups),
+       ``+test=config`` (a descriptor never written), ``+test=case`` (the
+       reference model's vectors)
    * - DR4
      - An entry lived L + 3 to L + 5 cycles, so at depth 32 and latency 32
        the rate was 7.1 samples a cycle instead of 8.
@@ -52,14 +57,16 @@ column names the testbench run (``+test=...``), the protocol models
        at the edge it arrives, and the fixed stages' entries are built in
        addition. Full rate holds up to exactly TRACKER_DEPTH edges.
      - ``+test=workload`` (``samples_per_cycle`` of 8 at latency
-       TRACKER_DEPTH), ``+test=slow_l1``
+       TRACKER_DEPTH), ``+test=longlat`` (the rate falling at latency
+       TRACKER_DEPTH + 16)
    * - DR5
      - After a 100-cycle miss fills the wait queue, the head drains one a
        cycle while L adds one a cycle. Every later hit waits 8 to 9 cycles.
      - serious
      - A hit that arrives while the queue's head is ready is held in L until
        the queue has drained.
-     - ``+test=latency``
+     - ``+test=misses`` (a 200-cycle miss, then hits held to the bound once
+       the queue drains), ``+test=latency``
    * - DR6
      - After a configuration packet, or after reset, a tag still matches a
        line that is neither valid nor pending. The group waits in the queue
@@ -109,5 +116,6 @@ column names the testbench run (``+test=...``), the protocol models
      - A return lane is the aligned 64-bit word that holds the address. The
        tracker keeps the color size and address bit 2 for each lane, and the
        half is selected and the upper 32 bits zeroed after the crossbar.
-     - ``+test=fragments`` (32-bit colors at odd x, with an L1 model that
-       returns the whole aligned word)
+     - ``+test=modes`` (fragments, sample counts and 32-bit colors at odd
+       pixels, with an L1 model that returns the whole aligned word),
+       ``+test=case`` (the reference model's vectors)
