@@ -313,7 +313,7 @@ The fill and replay rules are model-checked before the cache's RTL is written
 (``make model``). One model covers the messages (fill request, fill return,
 staging, fill trackers), and the other covers the lookup pipeline cycle by
 cycle with its tables. Both cover the base revision and the ECO. The document
-Sealane-TMU protocol models gives their sizes and what they leave out.
+Mask cache protocol models gives their sizes and what they leave out.
 
 Mask decode
 -----------
@@ -956,10 +956,10 @@ Case file      Contents
 Protocol models
 ~~~~~~~~~~~~~~~
 
-``make model`` runs the two Murphi models of the mask cache, the fill
-messages and the lookup pipeline, in both revisions and with their seeded
-faults. It runs outside CI. The document Sealane-TMU protocol models
-describes what they check and what they leave out.
+``make model`` runs the two Murphi models of the mask cache, the fill messages
+and the lookup pipeline, in both revisions and with their seeded faults. It
+runs outside CI. The document Mask cache protocol models describes what they
+check and what they leave out.
 
 Mutants
 ~~~~~~~
