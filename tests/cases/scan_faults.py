@@ -14,7 +14,8 @@ chains = {}
 for line in open(arguments.chains):
     fields = line.split()
     if fields and not fields[0].startswith("#"):
-        chains[int(fields[0])] = [name.replace("\\", "") for name in fields[1:]]
+        chains.setdefault(int(fields[0]), []).append((int(fields[1]), fields[2].replace("\\", "")))
+chains = {index: [name for _, name in sorted(members)] for index, members in chains.items()}
 text = open(arguments.netlist).read()
 os.makedirs(arguments.out, exist_ok=True)
 
@@ -49,4 +50,4 @@ one, other = declaration(first), declaration(second)
 low, high = sorted((one, other), key=lambda found: found.start(2))
 swapped = (text[:low.start(2)] + high.group(2) + text[low.end(2):high.start(2)] + low.group(2) + text[high.end(2):])
 write("scan_swap.v", swapped)
-print(f"scan_faults: chain 9 positions 101 and {len(chains[9]) - 99} exchanged ({first}, {second})")
+print(f"scan_faults: chain 9 positions 100 and {len(chains[9]) - 100} exchanged ({first}, {second})")
