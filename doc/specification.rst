@@ -965,7 +965,10 @@ Mutants
 ~~~~~~~
 
 The sign-off mutant run changes the RTL one place at a time and runs the
-testbench on each change. Six mutants survived it.
+testbench on each change. With the misses run's victim rounds, which put a
+waiting way 1 group in every wait queue entry at the moment of a victim
+choice, 27 of 30 and 18 of 20 control mutants are caught. Five survive, and
+none of them changes an output.
 
 .. list-table::
    :header-rows: 1
@@ -973,12 +976,6 @@ testbench on each change. Six mutants survived it.
 
    * - Mutant
      - Why the testbench does not see it
-   * - Victim rule, a wait queue entry's naming of a way 1 line dropped
-       (its occupied and not-null term held at 0)
-     - The block then may evict a line that a waiting group still has to
-       read. The testbench's victim cases do not put a waiting way 1 group
-       in every queue entry at the moment of the choice. It needs a case
-       that fixes the victim choice with such a group in each entry.
    * - Victim rule, the null test of the way 1 naming held at "not null"
      - A null group is queued under way 0, so it never matches a way 1 line,
        and no input can show this change.
@@ -998,5 +995,5 @@ testbench on each change. Six mutants survived it.
      - A null group reaches stage A with no pairs, so it fetches nothing
        either way.
 
-In the last three, a null group already reaches the gate as 8x with a zero
-mask, or with no pairs, so the gate changes no output.
+In the last three, a null group already reaches the gate as 8x with no
+valid lanes, or with no pairs, so the gate changes no output.
