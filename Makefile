@@ -15,6 +15,7 @@ help:
 
 include flow/flow.mk
 -include murphi/model.mk
+include scripts/checks.mk
 
 # Function checks on the RTL
 ci-function:
