@@ -6,12 +6,11 @@ DECLARATIONS = ("input", "output", "inout", "wire", "supply0", "supply1", "tri")
 
 
 class Instance:
-    __slots__ = ("cell", "name", "escaped", "pins")
+    __slots__ = ("cell", "name", "pins")
 
-    def __init__(self, cell, name, escaped):
+    def __init__(self, cell, name):
         self.cell = cell
         self.name = name
-        self.escaped = escaped
         self.pins = {}
 
 
@@ -163,7 +162,7 @@ class Netlist:
                 i += 1
                 if depth == 0:
                     break
-        instance = Instance(cell, tokens[i][1], tokens[i][0] == 1)
+        instance = Instance(cell, tokens[i][1])
         i += 1
         if tokens[i][1] != "(":
             self._fail(i, f"instance {instance.name} has no connection list")
@@ -190,7 +189,7 @@ class Netlist:
         return self._skip_to(i, ";") + 1
 
 
-def verilog_name(name, escaped=True):
+def verilog_name(name):
     """The name as a Verilog identifier"""
     if re.fullmatch(r"[A-Za-z_][\w$]*", name):
         return name
