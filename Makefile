@@ -16,6 +16,7 @@ help:
 include flow/flow.mk
 -include murphi/model.mk
 include scripts/checks.mk
+-include eco/eco.mk
 
 # Function checks on the RTL
 ci-function:
