@@ -7,12 +7,11 @@ const
   INVALID_MATCH_HITS : 2;
   VICTIM_ALWAYS_LRU : 3;
   VICTIM_IGNORES_QUEUE : 4;
-  VICTIM_IGNORES_B : 5;
-  HIT_PASSES_QUEUE : 6;
-  NO_HOLD_IN_L : 7;
-  ECO_WRITES_ONLY_WHEN_FULL : 8;
-  ECO_NO_WAIT_BOUND : 9;
-  ECO_READY_IGNORES_ARRIVAL : 10;
+  HIT_PASSES_QUEUE : 5;
+  NO_HOLD_IN_L : 6;
+  ECO_WRITES_ONLY_WHEN_FULL : 7;
+  ECO_NO_WAIT_BOUND : 8;
+  ECO_READY_IGNORES_ARRIVAL : 9;
 
   -- revision and fault under test (make model rewrites these two lines)
   ECO : false;
@@ -27,6 +26,9 @@ const
   STAGING : 2;
   WAIT_LIMIT : 4;
   DRAIN_LIMIT : QUEUE_DEPTH + TRACKERS;
+  RESET_TAGS_ANY : true;
+  PROVE_LIVENESS : true;
+  VICTIM_NAMES_B : true;
 
 type
   tile_t : 0..TILES-1;
@@ -172,7 +174,10 @@ begin
   if FAULT = VICTIM_ALWAYS_LRU then
     return false;
   end;
-  named := r.b.valid & set_of(r.b.tile) = s & r.b.way = w & FAULT != VICTIM_IGNORES_B;
+  named := false;
+  if VICTIM_NAMES_B & r.b.valid then
+    named := set_of(r.b.tile) = s & r.b.way = w;
+  end;
   if FAULT != VICTIM_IGNORES_QUEUE then
     named := named | queue_names(s, w);
   end;
@@ -306,6 +311,12 @@ ruleset t00 : 0..SET0_TILES-1; t01 : 0..SET0_TILES-1;
     r.tag[0][1] := t01;
     r.tag[1][0] := t10;
     r.tag[1][1] := t11;
+    if !RESET_TAGS_ANY then
+      r.tag[0][0] := 0;
+      r.tag[0][1] := 0;
+      r.tag[1][0] := SET0_TILES;
+      r.tag[1][1] := SET0_TILES;
+    end;
     r.tag_write.valid := false;
     for s : set_t do
       r.lru[s] := 0;
@@ -328,20 +339,18 @@ ruleset t00 : 0..SET0_TILES-1; t01 : 0..SET0_TILES-1;
   end;
 end;
 
--- One clock cycle: a request into I1, a fill return from the L1, or the
--- invalidation pulse of a configuration packet
-ruleset request : request_t; fill_rsp_valid : boolean; invalidate : boolean do
-  rule "cycle"
-    (request = TILES | i1_free())
-    & (!fill_rsp_valid | r.l1_count > 0)
-    & (!invalidate | (request = TILES & pipeline_empty() & fills_idle()))
-  ==>
+-- One clock cycle with its inputs: a request into I1, a fill return from
+-- the L1, or the invalidation pulse of a configuration packet
+procedure clock(request : request_t; fill_rsp_valid : boolean; invalidate : boolean);
   var n : state_t;
   var action : action_t;
   var w : way_t;
   var s : set_t;
+  var fill_set : set_t;
+  var fill_way : way_t;
   var row : row_t;
   var moves : boolean;
+  var pushes_waiter : boolean;
   var reads : 0..1;
   var in_flight : 0..QUEUE_DEPTH+2;
   var remaining : staging_count_t;
@@ -355,12 +364,20 @@ ruleset request : request_t; fill_rsp_valid : boolean; invalidate : boolean do
     action := l_action(w);
     moves := i1_moves();
     reads := 0;
+    pushes_waiter := false;
     if r.l.valid then
       s := set_of(r.l.tile);
       row := l_row();
+      if action = MISS then
+        pushes_waiter := true;
+      elsif action = ENQUEUE then
+        pushes_waiter := !r.valid[s][w];
+      end;
     end;
 
     -- bank port: a granted fill write, else one read
+    undefine n.b;
+    n.b.valid := false;
     if r.grant then
       if action = READ then
         error "model: a read meets a granted fill write";
@@ -371,8 +388,10 @@ ruleset request : request_t; fill_rsp_valid : boolean; invalidate : boolean do
       end;
       check_read(r.queue[0].tile, r.queue[0].way, r.queue[0].older);
       n.b.valid := true;
-      n.b.tile := r.queue[0].tile;
-      n.b.way := r.queue[0].way;
+      if VICTIM_NAMES_B then
+        n.b.tile := r.queue[0].tile;
+        n.b.way := r.queue[0].way;
+      end;
       for i : queue_index_t do
         if i + 1 < r.queue_count then
           n.queue[i] := r.queue[i + 1];
@@ -385,13 +404,11 @@ ruleset request : request_t; fill_rsp_valid : boolean; invalidate : boolean do
     if action = READ then
       check_read(r.l.tile, w, r.l.older);
       n.b.valid := true;
-      n.b.tile := r.l.tile;
-      n.b.way := w;
+      if VICTIM_NAMES_B then
+        n.b.tile := r.l.tile;
+        n.b.way := w;
+      end;
       reads := 1;
-    end;
-    if reads = 0 then
-      undefine n.b;
-      n.b.valid := false;
     end;
 
     -- registered tag write takes the tag port
@@ -477,14 +494,14 @@ ruleset request : request_t; fill_rsp_valid : boolean; invalidate : boolean do
     -- granted fill write
     drop := 0;
     if r.grant then
-      s := set_of(r.tracker[0].tile);
-      w := r.tracker[0].way;
-      if !r.pending[s][w] | line_tag(s, w) != r.tracker[0].tile then
+      fill_set := set_of(r.tracker[0].tile);
+      fill_way := r.tracker[0].way;
+      if !r.pending[fill_set][fill_way] | line_tag(fill_set, fill_way) != r.tracker[0].tile then
         error "ownership: a fill writes a line that is not pending for it";
       end;
-      n.bank[s][w] := r.staging_data[0];
-      n.valid[s][w] := true;
-      n.pending[s][w] := false;
+      n.bank[fill_set][fill_way] := r.staging_data[0];
+      n.valid[fill_set][fill_way] := true;
+      n.pending[fill_set][fill_way] := false;
       for i : tracker_index_t do
         if i + 1 < n.tracker_count then
           n.tracker[i] := n.tracker[i + 1];
@@ -576,8 +593,9 @@ ruleset request : request_t; fill_rsp_valid : boolean; invalidate : boolean do
     end;
     n.fill_rsp_ready := !(count_next = STAGING & !n.grant);
 
-    -- watch how long the queue keeps a ready head
-    if head_ready_next then
+    -- watch how long the queue keeps a ready head while only hits on
+    -- valid lines arrive; a miss or a hit on a pending line starts the count again
+    if head_ready_next & !pushes_waiter then
       if r.ready_run < DRAIN_LIMIT + 1 then
         n.ready_run := r.ready_run + 1;
       end;
@@ -587,6 +605,22 @@ ruleset request : request_t; fill_rsp_valid : boolean; invalidate : boolean do
 
     r := n;
   end;
+
+ruleset request : request_t; fill_rsp_valid : boolean do
+  rule "cycle"
+    (request = TILES | i1_free()) & (!fill_rsp_valid | r.l1_count > 0)
+  ==>
+  begin
+    clock(request, fill_rsp_valid, false);
+  end;
+end;
+
+-- Intake sends the pulse only with the cache idle and no fill outstanding
+rule "cycle with invalidation"
+  pipeline_empty() & fills_idle()
+==>
+begin
+  clock(TILES, false, true);
 end;
 
 -- Ownership
@@ -644,9 +678,10 @@ invariant "bound: a staged fill waits at most four cycles"
   end;
 
 -- Wait queue drains once its head is ready
-invariant "drain: the queue keeps a ready head for a bounded time"
+invariant "drain: with only hits on valid lines arriving, the queue keeps a ready head for a bounded time"
   r.ready_run <= DRAIN_LIMIT;
 
 -- Deadlock freedom
 liveness "deadlock: the cache can always drain"
-  !r.i1.valid & !r.l.valid & r.queue_count = 0 & r.tracker_count = 0;
+  !PROVE_LIVENESS
+  | !r.i1.valid & !r.l.valid & r.queue_count = 0 & r.tracker_count = 0;

@@ -3,7 +3,7 @@
 MODEL_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 MODEL_BUILD := build/murphi
 
-# model  size  revision  fault  expected outcome
+# model  size  revision  fault (or CONSTANT=VALUE)  expected outcome
 MODEL_RUNS := \
   fill_messages:collide:base:NO_FAULT:pass \
   fill_messages:collide:eco:NO_FAULT:pass \
@@ -36,7 +36,10 @@ MODEL_RUNS := \
   lookup_pipeline:collide:base:NO_HOLD_IN_L:drain \
   lookup_pipeline:collide:eco:NO_HOLD_IN_L:drain \
   lookup_pipeline:collide:eco:ECO_WRITES_ONLY_WHEN_FULL:bound \
-  lookup_pipeline:collide:base:VICTIM_IGNORES_B:pass
+  lookup_pipeline:collide:base:VICTIM_NAMES_B=false:pass \
+  lookup_pipeline:staging:base:NO_FAULT:pass \
+  lookup_pipeline:staging:eco:NO_FAULT:pass \
+  lookup_pipeline:staging:eco:ECO_READY_IGNORES_ARRIVAL:message
 
 .PHONY: model model-tools
 

@@ -2,8 +2,10 @@
 # Murphi model run
 #
 # usage: run_model.sh MODEL SIZE REVISION FAULT EXPECT BUILD_DIR
-#   SIZE      collide or deep (deep: the fill message model at full queue depth)
+#   SIZE      collide, deep (fill messages at full queue depth) or
+#             staging (lookup pipeline with four fills, without the liveness proof)
 #   REVISION  base or eco
+#   FAULT     a FAULT constant, or CONSTANT=VALUE for a rule the plan leaves open
 #   EXPECT    pass, or the property class that must catch the fault
 #             (ownership, data, order, deadlock, bound, drain, message)
 # Prints one line, and exits non-zero when the outcome is not the expected one.
@@ -17,7 +19,7 @@ expect=$5
 build=$6
 
 source_dir=$(dirname "$0")
-name=${model}_${size}_${revision}_$(echo "$fault" | tr 'A-Z' 'a-z')
+name=${model}_${size}_${revision}_$(echo "$fault" | tr 'A-Z=' 'a-z_')
 verifier=$build/$name
 log=$build/$name.log
 mkdir -p "$build"
@@ -26,12 +28,28 @@ mkdir -p "$build"
 eco=false
 [ "$revision" = eco ] && eco=true
 : > "$verifier.sed"
+case "$fault" in
+    *=*)
+        echo "s/^  ${fault%%=*} : .*;/  ${fault%%=*} : ${fault#*=};/" > "$verifier.sed"
+        fault=NO_FAULT
+        ;;
+esac
 if [ "$size" = deep ]; then
-    cat > "$verifier.sed" <<'EDITS'
+    cat >> "$verifier.sed" <<'EDITS'
 s/^  QUEUE_DEPTH : .*;/  QUEUE_DEPTH : 8;/
 s/^  TILES : .*;/  TILES : 3;/
 s/^  SET0_TILES : .*;/  SET0_TILES : 2;/
 s/^  TRACKERS : .*;/  TRACKERS : 2;/
+EDITS
+fi
+if [ "$size" = staging ]; then
+    cat >> "$verifier.sed" <<'EDITS'
+s/^  QUEUE_DEPTH : .*;/  QUEUE_DEPTH : 4;/
+s/^  SET0_TILES : .*;/  SET0_TILES : 2;/
+s/^  TRACKERS : .*;/  TRACKERS : 4;/
+s/^  RESET_TAGS_ANY : .*;/  RESET_TAGS_ANY : false;/
+s/^  PROVE_LIVENESS : .*;/  PROVE_LIVENESS : false;/
+s/^  VICTIM_NAMES_B : .*;/  VICTIM_NAMES_B : false;/
 EDITS
 fi
 sed -e "s/^  ECO : .*;/  ECO : $eco;/" \
@@ -42,7 +60,7 @@ if ! grep -q "^  ECO : $eco;" "$verifier.m" || ! grep -q "^  FAULT : $fault;" "$
     echo "FAIL $name: revision or fault constant not found in $model.m"
     exit 1
 fi
-if [ "$size" = deep ] && ! grep -q "^  QUEUE_DEPTH : 8;" "$verifier.m"; then
+if [ "$size" != collide ] && ! grep -q "^  QUEUE_DEPTH : [48];" "$verifier.m"; then
     echo "FAIL $name: size constants not found in $model.m"
     exit 1
 fi
