@@ -139,29 +139,29 @@ Each property was seen to fail on a broken variant. ``make model`` runs
 every variant below and expects the class shown. Where both revisions fail
 the same way, both are run.
 
-==============================  ===========  ==============  ============================================
-Fault (``FAULT``)               Model        Caught by       What it breaks
-==============================  ===========  ==============  ============================================
-NO_REPLAY                       pipeline     ownership       the lookup behind a tag write uses its stale
-                                                             row (DR2)
-INVALID_MATCH_HITS              both         deadlock        a tag match on a line neither valid nor
-                                                             pending is a hit (DR6)
-VICTIM_ALWAYS_LRU               both         ownership       the victim is always the LRU way
-VICTIM_IGNORES_QUEUE            both         data            the victim may be a line awaited by the queue
-HIT_PASSES_QUEUE                both         order           a hit on a valid line reads at once while
-                                                             older lookups wait
-RETURN_TO_NEWEST                messages     order           a fill return is matched to the newest
-                                                             outstanding request
-NO_HOLD_IN_L                    pipeline     drain           a hit that meets a ready queue head enters
-                                                             the queue (DR5)
-ECO_WRITES_ONLY_WHEN_FULL       both, ECO    deadlock, bound a staged fill is written only when staging is
-                                                             full
-ECO_NO_WAIT_BOUND               messages     bound           the ECO without the four-cycle bound (deep
-                                deep, ECO                    size only)
-ECO_READY_IGNORES_ARRIVAL       pipeline     message         ``fill_rsp_ready`` leaves out the return
-                                staging, ECO                 transferring at the same edge
-VICTIM_NAMES_B=false            pipeline     none (passes)   the victim may be the line read in B
-==============================  ===========  ==============  ============================================
+==============================  =============  =================  ============================================
+Fault (``FAULT``)               Model          Caught by          What it breaks
+==============================  =============  =================  ============================================
+NO_REPLAY                       pipeline       ownership          the lookup behind a tag write uses its stale
+                                                                  row (DR2)
+INVALID_MATCH_HITS              both           deadlock           a tag match on a line neither valid nor
+                                                                  pending is a hit (DR6)
+VICTIM_ALWAYS_LRU               both           ownership          the victim is always the LRU way
+VICTIM_IGNORES_QUEUE            both           data               the victim may be a line awaited by the queue
+HIT_PASSES_QUEUE                both           order              a hit on a valid line reads at once while
+                                                                  older lookups wait
+RETURN_TO_NEWEST                messages       order              a fill return is matched to the newest
+                                                                  outstanding request
+NO_HOLD_IN_L                    pipeline       drain              a hit that meets a ready queue head enters
+                                                                  the queue (DR5)
+ECO_WRITES_ONLY_WHEN_FULL       both, ECO      deadlock, bound    a staged fill is written only when staging is
+                                                                  full
+ECO_NO_WAIT_BOUND               messages       bound              the ECO without the four-cycle bound (deep
+                                deep, ECO                         size only)
+ECO_READY_IGNORES_ARRIVAL       pipeline       message            ``fill_rsp_ready`` leaves out the return
+                                staging, ECO                      transferring at the same edge
+VICTIM_NAMES_B=false            pipeline       none (passes)      the victim may be the line read in B
+==============================  =============  =================  ============================================
 
 In the pipeline model ECO_WRITES_ONLY_WHEN_FULL breaks the bound after five
 cycles, before the deadlock can show. The message model counts reads and
