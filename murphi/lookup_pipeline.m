@@ -26,6 +26,8 @@ const
   STAGING : 2;
   WAIT_LIMIT : 4;
   DRAIN_LIMIT : QUEUE_DEPTH + TRACKERS;
+
+  -- the staging size clears these three to fit its run time
   RESET_TAGS_ANY : true;
   PROVE_LIVENESS : true;
   VICTIM_NAMES_B : true;

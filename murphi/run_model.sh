@@ -1,14 +1,6 @@
 #!/bin/sh
 # Murphi model run
-#
 # usage: run_model.sh MODEL SIZE REVISION FAULT EXPECT BUILD_DIR
-#   SIZE      collide, deep (fill messages at full queue depth) or
-#             staging (lookup pipeline with four fills, without the liveness proof)
-#   REVISION  base or eco
-#   FAULT     a FAULT constant, or CONSTANT=VALUE for a rule the plan leaves open
-#   EXPECT    pass, or the property class that must catch the fault
-#             (ownership, data, order, deadlock, bound, drain, message)
-# Prints one line, and exits non-zero when the outcome is not the expected one.
 
 set -u
 model=$1
