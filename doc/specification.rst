@@ -208,11 +208,25 @@ line that is valid or pending. A match on a line that is neither is a miss.
 This covers a tile whose line was invalidated by a configuration packet, and
 the unknown tag rows after reset.
 
+A lookup that stays in L keeps the tag row that it read on entry in a
+register and compares against that row in each later cycle, while the valid
+and pending bits are read afresh. The group behind it reads its own row again
+in I1 in every cycle that it waits. The kept row cannot go stale, because only
+L writes tags.
+
 A hit on a valid line goes straight to the banks when the wait queue is empty
-and no fill write is granted in that cycle. A hit that arrives while the
-queue's head is ready to read is held in L until the queue has drained. The
-queue then empties after a long miss, and later hits take the direct path
-again. Any other hit, and any miss, enters the wait queue.
+and no fill write is granted in that cycle. With the queue empty and a write
+granted, it enters the queue. A hit on a valid line that finds the queue's
+head ready to read is held in L (DR5). The hold is judged again in every
+cycle, so the hit moves on as soon as the head is not ready. The queue then
+empties after a long miss, and later hits take the direct path again. Misses
+and hits on pending lines enter the queue even while the head is ready. The
+RTL differs here, because it also holds a hit on a pending line while the
+head is ready.
+
+The LRU bit of a set is updated when L settles a lookup to that set, by a
+direct read, an entry into the queue or a miss, and it then points at the
+other way. A lookup held in L and a read from the queue leave it unchanged.
 
 A bank read, direct or from the queue, starts only when the output register,
 its skid and the read in flight leave room for the group (see Hand-over to
@@ -234,6 +248,12 @@ other way. Groups that have reached the cache's output register already hold
 their mask words and block nothing. A null group names no line. When both
 ways are blocked the lookup stalls in L until one is free.
 
+The protocol models found that every pending line is awaited by its own miss
+in the wait queue until the line has been read, so the pending term adds
+nothing to the queue term. The stage B term adds nothing either, because a new
+fill cannot reach the line read in B for several cycles. The RTL keeps both
+terms.
+
 The miss writes the new tag into its row, together with the other way's tag
 that it has just read. It marks the line pending, takes one of four fill
 trackers and sends a fill request for the line address
@@ -245,12 +265,13 @@ A miss stalls in L while all four fill trackers are busy.
 Replay
 ~~~~~~
 
-The tag write takes the tag SRAM in the cycle after the miss. The group
-behind the miss has already read its row in I1, before the write, so its
-copy may be stale. The cache does not take that group, and it takes no group
-in the tag write cycle either, so intake offers the group again. The group
-then reads the row again in I1. The replay is unconditional, whatever the set
-of the next group, so a miss costs two lookup cycles. Two misses to one set
+A miss in L in cycle *c* writes its tag row in cycle *c* + 1. The group
+behind it has already read its row in I1 during *c*, before the write, so that
+copy may be stale. The cache does not take the group in *c*, and in *c* + 1
+the tag port is busy with the write. Intake offers the group again, and it
+reads its row once more in *c* + 2 and enters L in *c* + 3. L is therefore
+empty for two cycles, which is what a miss costs. The replay is
+unconditional, whatever the set of the next group. Two misses to one set
 back to back give a hit on the pending line (same tile) or a miss on the
 other way (two tiles).
 
@@ -261,7 +282,9 @@ The queue has eight entries and keeps request order. Each entry holds the
 group's fields, its color base and the line's set and way. The queue reads
 the banks for its head once the head's line is valid, one entry a cycle.
 Lookups go on while fills are outstanding, until the queue is full, and then
-stall in L. Groups leave the cache in request order because the direct path
+stall in L. L sees the queue as full from its count at the start of the
+cycle, so it does not push into a full queue even when the head leaves in
+that cycle. Groups leave the cache in request order because the direct path
 is used only with the queue empty.
 
 Null groups
@@ -277,11 +300,44 @@ Fills
 ~~~~~
 
 The L1 returns fills in request order, so the four fill trackers form a FIFO
-of set and way. A returned line enters the two-line fill staging. In the base
-revision it is written into the banks in the next cycle, ahead of any bank
-read, and a read that wanted the banks in that cycle waits in the queue in
-its order. The write clears pending and sets valid. ``fill_rsp_ready`` is low
-only in reset. The functional ECO below changes this arbitration.
+of set and way. A tracker is busy from the miss until its line is written
+into the banks, not only until the return. Each busy tracker therefore owns
+exactly one pending line, staging holds the lines of the oldest trackers, and
+``fills_idle`` is high when no tracker is busy. Fill requests leave one a
+cycle, oldest tracker first, through a request register that holds one, and
+later trackers wait for it.
+
+A returned line enters the two-line fill staging. The fill write grant is a
+register, set from state that leaves out a return transferring at the same
+edge. In the base revision it is set whenever a line stays in staging after
+this cycle's write. A line registered at edge *e* is then written in the next
+cycle, at edge *e* + 2, ahead of any bank read, and a read that wanted the
+banks in that cycle waits in the queue in its order. The write clears pending
+and sets valid. Back-to-back returns can fill both staging lines, but a
+return never finds staging full, so ``fill_rsp_ready`` never falls and is low
+only in reset. The base RTL differs here. Its grant counts the return
+arriving at the edge, so it writes a line at edge *e* + 1, in the cycle in
+which the line is registered, and staging never holds more than one line.
+
+In the functional ECO, reads keep the banks while a line waits in staging.
+The grant for the next cycle is set when a line stays in staging after this
+cycle's write and one of these holds:
+
+* both staging lines are full
+* the oldest line has waited four cycles
+* the next cycle's registered state shows no read, which means that the queue
+  head is not ready and, if the queue is empty, L holds no lookup
+
+A line is therefore written in its fifth cycle in staging at the latest.
+``fill_rsp_ready`` is a register too. It is low in the next cycle when
+staging will then hold two lines and no write is granted for that cycle. The
+count includes the return transferring at this edge, so ``fill_rsp_valid``
+reaches this flop through a few gates. The models found that the four-cycle
+bound acts only when five or more ready lookups are queued ahead of the
+staged line's own lookup. It never changes when a group reads, and at the
+ports it shows only as fewer cycles with ``fill_rsp_ready`` low. The grant on
+no read is what keeps the ECO free of deadlock, since without it the last
+fill before a pause would stay in staging.
 
 Hand-over to decode
 ~~~~~~~~~~~~~~~~~~~
@@ -298,13 +354,14 @@ Invalidation
 ~~~~~~~~~~~~
 
 A configuration packet waits at intake until every earlier group has left
-stage A and ``fills_idle`` shows no fill outstanding or staged. Intake counts
+stage A and ``fills_idle`` shows that no fill tracker is busy. Intake counts
 the groups that the cache accepts, less the ``group_addressed`` pulses from
 the tracker. The tracker registers that pulse, so it comes one cycle after
 the group leaves stage A. The packet then writes its word, and intake pulses
-``invalidate_all`` for one cycle, which clears every line's valid bit. No
-line is pending at that point, because no fill is outstanding. The tag rows
-are left as they are, so the next group to any tile misses.
+``invalidate_all`` for one cycle, which clears every line's valid bit and
+nothing else. Pending bits, LRU bits and tag rows are left as they are. No
+line is pending at that point, because no tracker is busy, and the next group
+to any tile misses.
 
 Protocol checks
 ~~~~~~~~~~~~~~~
@@ -314,6 +371,13 @@ The fill and replay rules are model-checked before the cache's RTL is written
 staging, fill trackers), and the other covers the lookup pipeline cycle by
 cycle with its tables. Both cover the base revision and the ECO. The document
 Mask cache protocol models gives their sizes and what they leave out.
+
+Where the plan was silent, the models settled the rules above on tracker
+lifetime, the write grant and ``fill_rsp_ready``, the row kept in L, replay
+timing, the LRU update, the DR5 hold, the full queue, fill request order and
+invalidation. The RTL follows them except for the base revision's write
+timing (see Fills) and the hold of hits on pending lines (see Lookup and
+hits).
 
 Mask decode
 -----------
@@ -851,11 +915,12 @@ the banks.
 =========================  =================================  ==================================================
 Item                       Base revision                      ECO revision
 =========================  =================================  ==================================================
-Fill write grant           in the cycle after the fill        when staging is full, when the oldest fill has
-                           arrives, ahead of any bank read    waited four cycles, or when registered state shows
+Fill write grant           in the cycle after the line is     when staging is full, when the oldest fill has
+                           registered, ahead of any read      waited four cycles, or when registered state shows
                                                               that no read needs the banks in that cycle
 Bank enable and select     fill write first                   reads keep the banks until the grant
-Wait counter               none                               counts the oldest staged fill's cycles, 0 to 4
+Wait counter               none                               counts the cycles since the newest line entered
+                                                              staging, 0 to 3
 ``fill_rsp_ready``         low only in reset                  also low while staging is full and no write is
                                                               granted
 =========================  =================================  ==================================================
