@@ -4,7 +4,7 @@ SHELL := /bin/bash
 CONFIG := signoff/sealane_tmu.toml
 SIGNOFF_CORES ?= 6
 
-.PHONY: ci ci-function ci-early signoff-function help
+.PHONY: ci ci-function ci-early signoff-function signoff help
 
 help:
 	@echo "make ci            what CI runs: function checks, flow through placement, early sign-off"
@@ -12,6 +12,7 @@ help:
 	@echo "make ci-flow       synthesis through placement, then the floorplan checks"
 	@echo "make ci-early      signoff --early on the placed database"
 	@echo "make model         the protocol models (outside CI)"
+	@echo "make signoff       the flow to GDS, the whole sign-off run, then the project's own checks (hours)"
 
 include flow/flow.mk
 -include murphi/model.mk
@@ -28,3 +29,24 @@ ci-early: $(FLOW_OUT)/4_place.odb
 
 ci:
 	bash scripts/ci.sh
+
+# Whole sign-off: the flow to GDS and the bump feed points, every check in both modes at
+# every corner, then the project's own checks and the ECO's sign-off where those targets exist
+SIGNOFF_JOBS ?= 8
+SIGNOFF_OUT := build/signoff/sealane_tmu
+
+signoff/power_sources.toml: $(FLOW_OUT)/6_final.gds flow/power_sources.py
+	$(FLOW_ODB_PYTHON) flow/power_sources.py $(FLOW_OUT)/6_final.odb $@
+
+signoff: $(FLOW_OUT)/6_final.gds signoff/power_sources.toml
+	@mkdir -p build/signoff
+	@failed=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/sealane_tmu.log; \
+	[ $${PIPESTATUS[0]} -eq 0 ] || failed=$$((failed + 1)); \
+	for target in own-checks eco-signoff; do \
+		$(MAKE) -q $$target > /dev/null 2>&1; \
+		if [ $$? -eq 2 ]; then echo "[signoff] no $$target target"; continue; fi; \
+		$(MAKE) $$target || failed=$$((failed + 1)); \
+	done; \
+	echo "[signoff] $$failed of the sign-off steps failed"; \
+	[ $$failed -eq 0 ]

@@ -8,7 +8,7 @@ export FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
 export FLOW_MACROS := fakeram7_128x64 fakeram_256x64 fakeram7_64x256
 export FLOW_SDC := constraints/func.sdc
 export FLOW_PERIOD_PS := 943
-export FLOW_THREADS := 8
+export FLOW_THREADS := 10
 
 # Synthesis
 export FLOW_VT := LVT SLVT
@@ -24,6 +24,9 @@ export FLOW_MACRO_HALO := 2.16
 export FLOW_MIN_ROW := 14
 export FLOW_TAP_DISTANCE := 25
 
+# Scan: every flop a scan flop, stitched by location after placement
+export FLOW_SCAN_CHAINS := 16
+
 # Routing layers; M8 and M9 carry only the grid
 export FLOW_SIGNAL_LAYERS := M2-M7
 export FLOW_CLOCK_LAYERS := M4-M7
@@ -32,10 +35,34 @@ export FLOW_CLOCK_LAYERS := M4-M7
 export FLOW_PLACE_DENSITY := 0.55
 export FLOW_BANK_DENSITY := 0.60
 
+# Clock tree: LVT buffers; the SRAMs hang on the tree ahead of the registers
+export FLOW_CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
+export FLOW_CTS_BUFFERS := BUFx12_ASAP7_75t_L
+export FLOW_CTS_PAD_BUFFER := BUFx2_ASAP7_75t_L
+export FLOW_CTS_PAD_PS := 18
+export FLOW_CLOCK_GATE := ICGx4_ASAP7_75t_L
+export FLOW_SRAM_CLOCK_BUFFER := BUFx12f_ASAP7_75t_L
+export FLOW_SRAM_CLOCK_OFFSET_PS := 100
+
+# Routing: global route holds back part of each layer for the detailed router; the final
+# views come from the last routed database
+export FLOW_ROUTE_ADJUSTMENT := 0.25
+export FLOW_ROUTED := 6_2_detail_route
+export FLOW_FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+
+# Repair margins at SS and FF, in ps
+export FLOW_SETUP_MARGIN := 10
+export FLOW_HOLD_MARGIN := 10
+
 FLOW_OPENROAD := openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 FLOW_ODB_PYTHON := openroad -python -no_splash -threads $(FLOW_THREADS) -exit
 FLOW_LIBS := $(foreach vt,$(FLOW_VT),$(foreach group,AO_$(vt)_SS_nldm_211120 INVBUF_$(vt)_SS_nldm_220122 OA_$(vt)_SS_nldm_211120 SIMPLE_$(vt)_SS_nldm_211120 SEQ_$(vt)_SS_nldm_220123,$(FLOW_OUT)/lib/asap7sc7p5t_$(group).lib)) \
 	$(foreach macro,$(FLOW_MACROS),$(FLOW_OUT)/lib/$(macro).lib)
+FLOW_FAST_LIBS := $(foreach vt,$(FLOW_VT),$(foreach group,AO_$(vt)_FF_nldm_211120 INVBUF_$(vt)_FF_nldm_220122 OA_$(vt)_FF_nldm_211120 SIMPLE_$(vt)_FF_nldm_211120 SEQ_$(vt)_FF_nldm_220123,$(FLOW_OUT)/lib_fast/asap7sc7p5t_$(group).lib)) \
+	$(foreach macro,$(FLOW_MACROS),$(FLOW_OUT)/lib_fast/$(macro).lib)
+
+# From the clock tree on, stages repair and report at SS and FF together
+FLOW_BOTH_CORNERS := FLOW_CORNERS="slow fast"
 
 # Run one step, keep its log, and print its time
 define flow_run
@@ -59,14 +86,20 @@ $(FLOW_OUT)/stamps/$(1).sha: $(2) FLOW_FORCE
 endef
 
 .PHONY: FLOW_FORCE flow-synth flow-floorplan flow-pdn flow-global-place flow-place ci-flow \
-	check-floorplan check-floorplan-bad flow-clean
+	check-floorplan check-floorplan-bad flow-clean flow-cts flow-global-route flow-detail-route flow-final
 FLOW_FORCE:
 
-# Unpack the SS views
+# Unpack the SS views, and the FF views beside them
 $(FLOW_OUT)/lib/%.lib: $(FLOW_PLATFORM)/lib/NLDM/%.lib.gz
 	@mkdir -p $(@D)
 	gunzip -c $< > $@
 $(FLOW_OUT)/lib/%.lib: $(FLOW_PLATFORM)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+$(FLOW_OUT)/lib_fast/%.lib: $(FLOW_PLATFORM)/lib/NLDM/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+$(FLOW_OUT)/lib_fast/%.lib: $(FLOW_PLATFORM)/lib/NLDM/%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -78,15 +111,17 @@ $(FLOW_OUT)/1_synth.v: $(FLOW_OUT)/stamps/synth.sha
 	python3 flow/count_cells.py $@ | tee $(FLOW_OUT)/1_synth.count
 flow-synth: $(FLOW_OUT)/1_synth.v
 
-# 2 floorplan: outline, macros, rows and taps, pins
+# 2 floorplan: outline, macros, rows and taps, pins, port buffers, scan flops
 FLOW_FLOORPLAN_INPUTS := $(FLOW_OUT)/1_synth.v $(FLOW_SDC) flow/setup.tcl flow/floorplan.tcl \
-	flow/place_macros.py flow/tapcell.tcl flow/place_pins.py
+	flow/place_macros.py flow/tapcell.tcl flow/place_pins.py flow/port_buffers.py flow/scan_swap.py
 $(eval $(call flow_stamp,floorplan,$(FLOW_FLOORPLAN_INPUTS),FLOW_VT FLOW_UTILIZATION FLOW_CORE_MARGIN FLOW_MACRO_HALO FLOW_MIN_ROW FLOW_TAP_DISTANCE FLOW_SIGNAL_LAYERS FLOW_CLOCK_LAYERS))
 $(FLOW_OUT)/2_floorplan.odb: $(FLOW_OUT)/stamps/floorplan.sha
 	$(call flow_run,2_1_outline,$(FLOW_OPENROAD) flow/floorplan.tcl)
 	$(call flow_run,2_2_macros,$(FLOW_ODB_PYTHON) flow/place_macros.py)
 	$(call flow_run,2_3_tapcell,$(FLOW_OPENROAD) flow/tapcell.tcl)
 	$(call flow_run,2_4_pins,$(FLOW_ODB_PYTHON) flow/place_pins.py)
+	$(call flow_run,2_5_ports,$(FLOW_ODB_PYTHON) flow/port_buffers.py)
+	$(call flow_run,2_6_scan,$(FLOW_ODB_PYTHON) flow/scan_swap.py)
 	@grep -h "^\[floorplan\]" $(FLOW_OUT)/logs/2_*.log
 flow-floorplan: $(FLOW_OUT)/2_floorplan.odb
 
@@ -104,12 +139,42 @@ $(FLOW_OUT)/4_1_global_place.odb: $(FLOW_OUT)/stamps/global_place.sha
 	@grep -h "^\[place\]" $(FLOW_OUT)/logs/4_1_global_place.log
 flow-global-place: $(FLOW_OUT)/4_1_global_place.odb
 
-$(eval $(call flow_stamp,place,$(FLOW_OUT)/4_1_global_place.odb $(FLOW_SDC) flow/setup.tcl flow/place.tcl flow/layout_image.py,FLOW_VT))
+$(eval $(call flow_stamp,place,$(FLOW_OUT)/4_1_global_place.odb $(FLOW_SDC) flow/setup.tcl flow/place.tcl flow/layout_image.py flow/scan_stitch.py,FLOW_VT FLOW_SCAN_CHAINS))
 $(FLOW_OUT)/4_place.odb: $(FLOW_OUT)/stamps/place.sha
 	$(call flow_run,4_2_place,$(FLOW_OPENROAD) flow/place.tcl)
-	$(call flow_run,4_3_image,$(PYTHON_EXE) flow/layout_image.py $(FLOW_OUT)/4_place.def $(FLOW_OUT)/4_place.png)
-	@grep -h "^\[place\]" $(FLOW_OUT)/logs/4_2_place.log $(FLOW_OUT)/logs/4_3_image.log
+	$(call flow_run,4_3_image,$(PYTHON_EXE) flow/layout_image.py $(FLOW_OUT)/4_2_place.def $(FLOW_OUT)/4_place.png)
+	$(call flow_run,4_4_scan_stitch,$(FLOW_ODB_PYTHON) flow/scan_stitch.py)
+	@grep -h "^\[place\]" $(FLOW_OUT)/logs/4_2_place.log $(FLOW_OUT)/logs/4_3_image.log $(FLOW_OUT)/logs/4_4_scan_stitch.log
 flow-place: $(FLOW_OUT)/4_place.odb
+
+# 5 clock tree, SRAM clocks, repair at SS and FF
+$(eval $(call flow_stamp,cts,$(FLOW_OUT)/4_place.odb $(FLOW_FAST_LIBS) $(FLOW_SDC) flow/setup.tcl flow/reports.tcl flow/cts.tcl flow/clock_balance.tcl flow/cts_repair.tcl flow/sram_clocks.tcl,FLOW_VT FLOW_CLOCK_GATE FLOW_CTS_ROOT_BUFFER FLOW_CTS_BUFFERS FLOW_CTS_PAD_BUFFER FLOW_CTS_PAD_PS FLOW_SRAM_CLOCK_BUFFER FLOW_SRAM_CLOCK_OFFSET_PS FLOW_SETUP_MARGIN FLOW_HOLD_MARGIN))
+$(FLOW_OUT)/5_cts.odb: $(FLOW_OUT)/stamps/cts.sha
+	$(call flow_run,5_1_tree,$(FLOW_BOTH_CORNERS) $(FLOW_OPENROAD) flow/cts.tcl)
+	$(call flow_run,5_2_repair,$(FLOW_BOTH_CORNERS) $(FLOW_OPENROAD) flow/cts_repair.tcl)
+	@grep -h "^\[cts\]" $(FLOW_OUT)/logs/5_1_tree.log $(FLOW_OUT)/logs/5_2_repair.log
+flow-cts: $(FLOW_OUT)/5_cts.odb
+
+# 6 routing: global route and repair, detailed route and antennas, fill, final views and GDS
+$(eval $(call flow_stamp,global_route,$(FLOW_OUT)/5_cts.odb $(FLOW_SDC) flow/setup.tcl flow/reports.tcl flow/global_route.tcl,FLOW_VT FLOW_SIGNAL_LAYERS FLOW_CLOCK_LAYERS FLOW_ROUTE_ADJUSTMENT FLOW_SETUP_MARGIN FLOW_HOLD_MARGIN))
+$(FLOW_OUT)/6_1_global_route.odb: $(FLOW_OUT)/stamps/global_route.sha
+	$(call flow_run,6_1_global_route,$(FLOW_BOTH_CORNERS) $(FLOW_OPENROAD) flow/global_route.tcl)
+	@grep -h "^\[route\]" $(FLOW_OUT)/logs/6_1_global_route.log
+flow-global-route: $(FLOW_OUT)/6_1_global_route.odb
+
+$(eval $(call flow_stamp,detail_route,$(FLOW_OUT)/6_1_global_route.odb flow/setup.tcl flow/detail_route.tcl,FLOW_VT FLOW_SIGNAL_LAYERS FLOW_CLOCK_LAYERS))
+$(FLOW_OUT)/6_2_detail_route.odb: $(FLOW_OUT)/stamps/detail_route.sha
+	$(call flow_run,6_2_detail_route,$(FLOW_BOTH_CORNERS) $(FLOW_OPENROAD) flow/detail_route.tcl)
+	@grep -h "^\[route\]" $(FLOW_OUT)/logs/6_2_detail_route.log
+flow-detail-route: $(FLOW_OUT)/6_2_detail_route.odb
+
+$(eval $(call flow_stamp,final,$(FLOW_OUT)/$(FLOW_ROUTED).odb $(FLOW_SDC) flow/setup.tcl flow/reports.tcl flow/final.tcl flow/stream_gds.py flow/layout_image.py,FLOW_VT FLOW_FILL_CELLS FLOW_ROUTED))
+$(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/stamps/final.sha
+	$(call flow_run,6_3_final,$(FLOW_BOTH_CORNERS) $(FLOW_OPENROAD) flow/final.tcl)
+	$(call flow_run,6_4_gds,$(PYTHON_EXE) flow/stream_gds.py)
+	$(call flow_run,6_5_image,$(PYTHON_EXE) flow/layout_image.py $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.png)
+	@grep -h "^\[final\]" $(FLOW_OUT)/logs/6_3_final.log $(FLOW_OUT)/logs/6_4_gds.log
+flow-final: $(FLOW_OUT)/6_final.gds
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_OUT)/4_place.odb

@@ -46,8 +46,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts [format "\[place\] %d cells, %d SLVT (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
 
-write_db $::env(FLOW_OUT)/4_place.odb
-write_def $::env(FLOW_OUT)/4_place.def
+write_db $::env(FLOW_OUT)/4_2_place.odb
+write_def $::env(FLOW_OUT)/4_2_place.def
 
 # Estimate congestion by a global route that is not kept
 tee -variable route_log {global_route -allow_congestion -verbose \

@@ -101,4 +101,4 @@ for name, bterms, axis, line, start, end, layers in edges:
     print(f"[floorplan] {name}: {len(bterms)} pins from {start / dbu:.2f} to {end / dbu:.2f} um "
           f"on {layers[0]} and {layers[1]}, {abs(pitch) / dbu:.3f} um a pin")
 
-odb.write_db(db, f"{out}/2_floorplan.odb")
+odb.write_db(db, f"{out}/2_4_pins.odb")

@@ -1,4 +1,4 @@
-include = "signoff/sealane_tmu.limits.toml"
+include = ["signoff/sealane_tmu.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
