@@ -36,5 +36,14 @@ taps and fill.
      - 0
      - not run
      - 8,648 (flops as scan twins)
+   * - scan-place-24
+     - see record
+     - placed with scan flops and chains, ideal clocks
+     - -9.9 (scan enable pins)
+     - -284.4
+     - not timed
+     - 0
+     - not run
+     - not recorded
 
-Records: `Trial placement <trial_placement.rst>`_.
+Records: `Trial placement <trial_placement.rst>`_, `Placement with scan flops <scan_placement.rst>`_.
