@@ -37,7 +37,7 @@ taps and fill.
      - not run
      - 8,648 (flops as scan twins)
    * - scan-place-24
-     - see record
+     - 1740ea5
      - placed with scan flops and chains, ideal clocks
      - -9.9 (scan enable pins)
      - -284.4
