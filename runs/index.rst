@@ -46,4 +46,14 @@ taps and fill.
      - not run
      - not recorded
 
-Records: `Trial placement <trial_placement.rst>`_, `Placement with scan flops <scan_placement.rst>`_.
+   * - cts-24
+     - 1740ea5
+     - clock tree and repair at SS and FF
+     - 0.0
+     - 0
+     - +8.0 (FF)
+     - not routed
+     - not run
+     - 10,146 (all cells)
+
+Records: `Trial placement <trial_placement.rst>`_, `Placement with scan flops <scan_placement.rst>`_, `Clock tree and repair <clock_tree.rst>`_.
