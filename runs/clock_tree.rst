@@ -37,8 +37,8 @@ After setup and hold repair at both corners::
     [cts] slow, after the tree and repair: WNS 0.0 ps, TNS 0.0 ps, worst hold 12.7 ps
     [cts] fast, after the tree and repair: WNS 0.0 ps, TNS 0.0 ps, worst hold 8.0 ps
 
-Hold repair added most of the 13,000 cells between placement and this
-point. A rerun with a smaller hold margin and the kit's hold buffers was
+The stage added 13,194 cells to the 63,453 of the placement: clock and pad
+buffers and the repair's setup and hold buffers together. A rerun with a smaller hold margin and the kit's hold buffers was
 started to cut that count; its result is not recorded here.
 
 Not checked
