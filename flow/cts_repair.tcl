@@ -32,8 +32,11 @@ estimate_parasitics -placement
 flow_report_clocks
 flow_report_timing "after the tree, before repair"
 
-# Repair slew and capacitance, then setup and hold at SS and FF together
+# Repair slew and capacitance, then setup and hold at SS and FF together. The kit's hold
+# buffers (HB*xp67) are barred with the other weak cells; freed for this repair, they give
+# about as much delay in one cell as a chain of BUFx2.
 repair_design
+unset_dont_use [get_lib_cells $::env(FLOW_HOLD_CELLS)]
 repair_timing -setup -hold -setup_margin $::env(FLOW_SETUP_MARGIN) -hold_margin $::env(FLOW_HOLD_MARGIN) \
     -max_buffer_percent 40
 detailed_placement

@@ -18,7 +18,7 @@ check_placement -verbose
 # Write the views before extraction, which drops the router's patches
 write_db $out/6_final.odb
 write_def $out/6_final.def
-write_verilog -remove_cells [get_lib_cells {FILLER* TAPCELL*}] $out/6_final.v
+write_verilog -remove_cells [list {*}$::env(FLOW_FILL_CELLS) TAPCELL_ASAP7_75t_$::env(FLOW_PRIMARY_TAG)] $out/6_final.v
 
 # Extract and time at SS and FF
 define_process_corner -ext_model_index 0 X

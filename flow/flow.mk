@@ -52,7 +52,8 @@ export FLOW_FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 
 # Repair margins at SS and FF, in ps
 export FLOW_SETUP_MARGIN := 10
-export FLOW_HOLD_MARGIN := 10
+export FLOW_HOLD_MARGIN := 5
+export FLOW_HOLD_CELLS := HB*_ASAP7_75t_L
 
 FLOW_OPENROAD := openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 FLOW_ODB_PYTHON := openroad -python -no_splash -threads $(FLOW_THREADS) -exit
@@ -148,7 +149,7 @@ $(FLOW_OUT)/4_place.odb: $(FLOW_OUT)/stamps/place.sha
 flow-place: $(FLOW_OUT)/4_place.odb
 
 # 5 clock tree, SRAM clocks, repair at SS and FF
-$(eval $(call flow_stamp,cts,$(FLOW_OUT)/4_place.odb $(FLOW_FAST_LIBS) $(FLOW_SDC) flow/setup.tcl flow/reports.tcl flow/cts.tcl flow/clock_balance.tcl flow/cts_repair.tcl flow/sram_clocks.tcl,FLOW_VT FLOW_CLOCK_GATE FLOW_CTS_ROOT_BUFFER FLOW_CTS_BUFFERS FLOW_CTS_PAD_BUFFER FLOW_CTS_PAD_PS FLOW_SRAM_CLOCK_BUFFER FLOW_SRAM_CLOCK_OFFSET_PS FLOW_SETUP_MARGIN FLOW_HOLD_MARGIN))
+$(eval $(call flow_stamp,cts,$(FLOW_OUT)/4_place.odb $(FLOW_FAST_LIBS) $(FLOW_SDC) flow/setup.tcl flow/reports.tcl flow/cts.tcl flow/clock_balance.tcl flow/cts_repair.tcl flow/sram_clocks.tcl,FLOW_VT FLOW_CLOCK_GATE FLOW_CTS_ROOT_BUFFER FLOW_CTS_BUFFERS FLOW_CTS_PAD_BUFFER FLOW_CTS_PAD_PS FLOW_SRAM_CLOCK_BUFFER FLOW_SRAM_CLOCK_OFFSET_PS FLOW_SETUP_MARGIN FLOW_HOLD_MARGIN FLOW_HOLD_CELLS))
 $(FLOW_OUT)/5_cts.odb: $(FLOW_OUT)/stamps/cts.sha
 	$(call flow_run,5_1_tree,$(FLOW_BOTH_CORNERS) $(FLOW_OPENROAD) flow/cts.tcl)
 	$(call flow_run,5_2_repair,$(FLOW_BOTH_CORNERS) $(FLOW_OPENROAD) flow/cts_repair.tcl)
