@@ -38,8 +38,27 @@ After setup and hold repair at both corners::
     [cts] fast, after the tree and repair: WNS 0.0 ps, TNS 0.0 ps, worst hold 8.0 ps
 
 The stage added 13,194 cells to the 63,453 of the placement: clock and pad
-buffers and the repair's setup and hold buffers together. A rerun with a smaller hold margin and the kit's hold buffers was
-started to cut that count; its result is not recorded here.
+buffers and the repair's setup and hold buffers together.
+
+Hold cells
+----------
+
+A rerun at commit 82b13b1 freed the kit's HB hold cells (which the
+platform's dont-use list bars) and cut the hold margin from 10 to 5 ps.
+Repair then used 4,148 HB4xp67 cells in place of 10,523 BUFx2::
+
+    [cts] 70271 cells, 9802 um2, 801 SLVT (1.1%)
+    [cts] slow, after the tree and repair: WNS 0.0 ps, TNS 0.0 ps, worst hold 8.0 ps
+    [cts] fast, after the tree and repair: WNS 0.0 ps, TNS 0.0 ps, worst hold 3.3 ps
+
+=========================  ============  ============
+Figure                     BUFx2 hold    HB hold
+=========================  ============  ============
+Cells                      76,647        70,271
+Cell area (um2)            10,146        9,802
+Worst hold at FF (ps)      +8.0          +3.3
+SLVT                       831           801
+=========================  ============  ============
 
 Not checked
 -----------

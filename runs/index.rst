@@ -55,5 +55,14 @@ taps and fill.
      - not routed
      - not run
      - 10,146 (all cells)
+   * - cts-24-hold-cells
+     - 82b13b1
+     - clock tree and repair at SS and FF, HB hold cells
+     - 0.0
+     - 0
+     - +3.3 (FF)
+     - not routed
+     - not run
+     - 9,802 (all cells)
 
 Records: `Trial placement <trial_placement.rst>`_, `Placement with scan flops <scan_placement.rst>`_, `Clock tree and repair <clock_tree.rst>`_.

@@ -22,14 +22,14 @@ at SS and FF; routing, GDS and the whole sign-off run are still open.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Main clock | 943 ps at SS, 0.63 V, 100 C | after the clock tree and repair, flow's estimate: WNS 0.0 ps at SS and FF, worst hold +8.0 ps at FF; not routed | cts-24, 1740ea5 |
+| Main clock | 943 ps at SS, 0.63 V, 100 C | after the clock tree and repair, flow's estimate: WNS 0.0 ps at SS and FF, worst hold +3.3 ps at FF; not routed | cts-24-hold-cells, 82b13b1 |
 | Placed timing bar | WNS no worse than -47 ps with scan flops, ideal clocks | WNS -9.9 ps, TNS -284 ps, all on scan enable pins timed at the func budget | scan-place-24, 1740ea5 |
 | Scan shift | 10 ns, 16 chains | 16 chains of 672 to 673 flops; shift simulation through every chain passes on the placed netlist | scan-place-24, 1740ea5 |
 | Uncertainty | setup 28 ps, hold 8 ps | in the SDC of both modes; early sign-off sdc check passes | ci-early, 205043e |
 | Port budgets | request 380 ps, fill and color 425 ps, sample 470 ps | in the SDC; early sign-off sdc check passes | ci-early, 205043e |
 | Throughput | 8 samples a cycle on mask hits | 8.000 (workload run, L1 latency 24) | bench, addf4e4 |
 | Hit to color fetch | at most 7 cycles | 7 on every uncontended hit the bench checks | bench, addf4e4 |
-| SLVT share | at most 32% of cells | 1.1% (831 of 76,647) after clock tree repair | cts-24, 1740ea5 |
+| SLVT share | at most 32% of cells | 1.1% (801 of 70,271) after clock tree repair | cts-24-hold-cells, 82b13b1 |
 | Outline | L-shaped, 52% starting utilization | 234.36 um box, 117.18 um notch, 52.19% | trial-place-24, 26c07bb |
 | Pin edges and layers | request west, samples south, L1 traffic on the notch; signals M1 to M7 | floorplan check passes | trial-place-24, 26c07bb |
 | Cell count | about 50,000 (estimate) | 60,559 at TRACKER_DEPTH 24, the nearest allowed depth | trial-place-24, 26c07bb |
