@@ -27,8 +27,8 @@ def whole_word(name):
 
 
 # Put a buffer between each data port and the logic, so that no port meets a gate or a
-# flop directly. A scan input has no load until the chains are stitched, and its buffer
-# waits for the chain's first flop.
+# flop directly. Reserved request bits drive nothing and get none. A scan input has no
+# load until the chains are stitched, and its buffer waits for the chain's first flop.
 inputs = outputs = 0
 for bterm in block.getBTerms():
     if bterm.getSigType() in ("POWER", "GROUND", "CLOCK") or bterm.getName() == "clk":
@@ -41,6 +41,8 @@ for bterm in block.getBTerms():
     port = bterm.getName()
     if bterm.getIoType() == "INPUT":
         if iterms and all(iterm.isInputSignal() and buffer_like(iterm) for iterm in iterms):
+            continue
+        if not iterms and not port.startswith("scan_in"):
             continue
         inst = odb.dbInst_create(block, buffer, f"input_buffer_{whole_word(port)}")
         inner = odb.dbNet_create(block, f"{whole_word(port)}_buffered")
