@@ -33,7 +33,7 @@ leaves open. It then generates the verifier, compiles it with
 ``cc -O2 -mcx16`` and runs it on four threads. Each run prints one line,
 ``PASS`` or ``FAIL``. A run that should find an error passes only when the
 property that you expect to catch the fault does catch it. A run that goes
-past five minutes fails. The whole set of 35 runs takes about 17 minutes and
+past five minutes fails. The whole set of 37 runs takes about 14 minutes and
 is not part of CI. To read a counterexample, open the run's log in
 ``build/murphi/``.
 
@@ -62,15 +62,15 @@ deadlock     From every reachable state, the cache can reach a state with no
              lookup in flight and no fill outstanding (Rumur ``liveness``).
              Rumur's built-in deadlock detection is off, so this property
              catches stuck states too.
-staging      Every pending line is awaited by a wait-queue entry, a staged fill
-             always has a lookup waiting, and in the base revision
-             ``fill_rsp_ready`` never falls.
+staging      Every pending line is awaited by a wait-queue entry, and a staged
+             fill always has a lookup waiting. In the base revision staging
+             never holds more than one line (pipeline model).
 bound        ECO: a staged line is passed by at most four reads (message
              model) or waits at most four cycles (pipeline model).
-drain        Pipeline model: while only hits on valid lines arrive, the queue
-             keeps a ready head for at most QUEUE_DEPTH + TRACKERS cycles. A
-             miss or a hit on a pending line starts the count again. This is
-             the rule of DR5 in the design review.
+drain        Pipeline model: while only hits arrive, on valid or pending lines,
+             the queue keeps a ready head for at most QUEUE_DEPTH + TRACKERS
+             cycles. A miss starts the count again. This is the rule of DR5 in
+             the design review.
 ===========  ===============================================================
 
 Sizes
@@ -104,7 +104,9 @@ victim off every awaited line, so the victim rule would never be tested.
 The deep size runs the message model at the plan's eight queue entries, the
 only size at which the ECO's four-cycle bound ever acts. The staging size
 gives the pipeline model four fills and four queue entries. That is the
-smallest size at which a fill return meets full staging in the ECO. To stay
+smallest size at which a fill return meets full staging in the ECO, and the
+size at which a hold on valid hits alone breaks the drain bound in the base
+revision (the collide sizes pass with it). To stay
 within five minutes, that size starts from one fixed set of tag rows, does
 not prove the liveness property, and leaves out the B term of the victim
 rule (``VICTIM_NAMES_B``), which the collide size shows is not needed.
@@ -112,25 +114,66 @@ rule (``VICTIM_NAMES_B``), which the collide size shows is not needed.
 Results
 -------
 
-These are the figures of one ``make model`` run on four threads.
+For the base revision's write timing and for the hold of DR5, the models
+follow the RTL's own rules in both revisions. The base revision writes a
+returned line in the cycle after the return, because its grant counts the
+return transferring at the same edge. The hold of DR5 applies to every hit,
+on a valid or a pending line, while the queue head is ready. No property
+fails under these rules, so neither rule hides a fault in the RTL.
 
-================================  ========  ===========  ==========
-Run                               Revision  States       Time
-================================  ========  ===========  ==========
-Messages, collide                 base      195,288      5 s
-Messages, collide                 ECO       279,024      7 s
-Messages, deep                    base      1,946,672    62 s
-Messages, deep                    ECO       3,892,400    130 s
-Pipeline, collide                 base      1,156,968    75 s
-Pipeline, collide                 ECO       1,092,336    74 s
-Pipeline, collide, no B term      base      1,028,316    68 s
-Pipeline, staging                 base      11,160,736   156 s
-Pipeline, staging                 ECO       10,740,064   169 s
-================================  ========  ===========  ==========
+These are the figures of one ``make model`` run on four threads, in which
+every run gave its expected result. "Found" is the property class of the
+first error, and "none" means that no error was found. The runner reports
+whole seconds. A run that stops at an error reports the states explored
+until then, and that figure changes from run to run with the order in which
+the four threads work.
 
-No property fails on the models as written. At the pipeline's collide size
-the exploration takes about 13 s, and the rest is Rumur's liveness proof.
-The staging size would need about 20 minutes with the proof.
+=================  ========  ==========================  =========  =========  =========  ===========  ========
+Run                Revision  Fault                       Expected   Found      States     Rules fired  Time (s)
+=================  ========  ==========================  =========  =========  =========  ===========  ========
+Messages, collide  base      none                        none       none         185,136      456,432         4
+Messages, collide  ECO       none                        none       none         277,872      706,896         6
+Messages, deep     base      none                        none       none       1,735,888    3,942,664        49
+Messages, deep     ECO       none                        none       none       3,539,024    8,864,920       104
+Messages, collide  base      INVALID_MATCH_HITS          deadlock   deadlock      78,090      151,596         3
+Messages, collide  ECO       INVALID_MATCH_HITS          deadlock   deadlock     100,218      204,876         4
+Messages, collide  base      VICTIM_ALWAYS_LRU           ownership  ownership        233          317        < 1
+Messages, collide  ECO       VICTIM_ALWAYS_LRU           ownership  ownership        200          230        < 1
+Messages, collide  base      VICTIM_IGNORES_QUEUE        data       data          61,206      144,736        < 1
+Messages, collide  ECO       VICTIM_IGNORES_QUEUE        data       data          74,866      176,687         1
+Messages, collide  base      HIT_PASSES_QUEUE            order      order          2,670        5,432        < 1
+Messages, collide  ECO       HIT_PASSES_QUEUE            order      order          2,696        5,475        < 1
+Messages, collide  base      RETURN_TO_NEWEST            order      order          3,774        8,102        < 1
+Messages, collide  ECO       RETURN_TO_NEWEST            order      order          3,833        8,253        < 1
+Messages, collide  ECO       ECO_WRITES_ONLY_WHEN_FULL   deadlock   deadlock      52,554       97,008         1
+Messages, deep     ECO       ECO_NO_WAIT_BOUND           bound      bound        230,739      467,730         1
+Pipeline, collide  base      none                        none       none         780,912    2,399,376        47
+Pipeline, collide  ECO       none                        none       none       1,024,800    3,273,552        67
+Pipeline, collide  base      NO_REPLAY                   ownership  ownership        844          866        < 1
+Pipeline, collide  ECO       NO_REPLAY                   ownership  ownership        840          874        < 1
+Pipeline, collide  base      INVALID_MATCH_HITS          deadlock   deadlock     168,531      492,930        25
+Pipeline, collide  ECO       INVALID_MATCH_HITS          deadlock   deadlock     210,843      609,258        36
+Pipeline, collide  base      VICTIM_ALWAYS_LRU           ownership  ownership     23,025       36,433        < 1
+Pipeline, collide  ECO       VICTIM_ALWAYS_LRU           ownership  ownership     30,148       43,271        < 1
+Pipeline, collide  base      VICTIM_IGNORES_QUEUE        data       data         210,705      523,104         2
+Pipeline, collide  ECO       VICTIM_IGNORES_QUEUE        data       data         326,684      806,321         3
+Pipeline, collide  base      HIT_PASSES_QUEUE            order      order         15,287       22,559        < 1
+Pipeline, collide  ECO       HIT_PASSES_QUEUE            order      order         15,235       21,691        < 1
+Pipeline, collide  base      NO_HOLD_IN_L                drain      drain        115,832      263,824         1
+Pipeline, collide  ECO       NO_HOLD_IN_L                drain      drain        159,573      394,161         1
+Pipeline, staging  base      HOLD_VALID_HITS_ONLY        drain      drain        457,361    1,184,352         5
+Pipeline, collide  base      BASE_GRANT_IGNORES_ARRIVAL  staging    staging        7,765       10,362        < 1
+Pipeline, collide  ECO       ECO_WRITES_ONLY_WHEN_FULL   bound      bound         28,424       40,337        < 1
+Pipeline, collide  base      VICTIM_NAMES_B=false        none       none         676,812    2,120,508        45
+Pipeline, staging  base      none                        none       none       6,840,736   22,735,184        86
+Pipeline, staging  ECO       none                        none       none       9,706,304   34,130,384       139
+Pipeline, staging  ECO       ECO_READY_IGNORES_ARRIVAL   message    message      144,624      289,236         1
+=================  ========  ==========================  =========  =========  =========  ===========  ========
+
+At the pipeline's collide size the exploration alone takes about 10 s, and
+the rest is Rumur's liveness proof. With the proof, the staging size in the
+ECO took 802 s on four threads and found no error, which is why ``make
+model`` runs that size without it.
 
 Broken variants
 ---------------
@@ -154,6 +197,10 @@ RETURN_TO_NEWEST                messages       order              a fill return 
                                                                   outstanding request
 NO_HOLD_IN_L                    pipeline       drain              a hit that meets a ready queue head enters
                                                                   the queue (DR5)
+HOLD_VALID_HITS_ONLY            pipeline       drain              a hit on a pending line enters the queue
+                                staging, base                     while the head is ready
+BASE_GRANT_IGNORES_ARRIVAL      pipeline       staging            the base grant leaves out the return at the
+                                base                              same edge, so a line is written a cycle later
 ECO_WRITES_ONLY_WHEN_FULL       both, ECO      deadlock, bound    a staged fill is written only when staging is
                                                                   full
 ECO_NO_WAIT_BOUND               messages       bound              the ECO without the four-cycle bound (deep
@@ -162,6 +209,14 @@ ECO_READY_IGNORES_ARRIVAL       pipeline       message            ``fill_rsp_rea
                                 staging, ECO                      transferring at the same edge
 VICTIM_NAMES_B=false            pipeline       none (passes)      the victim may be the line read in B
 ==============================  =============  =================  ============================================
+
+HOLD_VALID_HITS_ONLY and BASE_GRANT_IGNORES_ARRIVAL are the two rules in
+which the models once differed from the RTL. Neither breaks ownership, data
+or order. The first lets the queue keep a ready head for longer than its
+bound of eight cycles at the staging size in the base revision, because hits
+on lines being filled join the queue behind ready entries and are ready
+themselves by the time they reach its head. The second lets back-to-back
+returns fill both staging lines.
 
 In the pipeline model ECO_WRITES_ONLY_WHEN_FULL breaks the bound after five
 cycles, before the deadlock can show. The message model counts reads and
@@ -203,14 +258,15 @@ Victim with both ways pending
    read it. All three groups return their own masks in order.
 
 Victim awaited by the queue
-   Send D, A, B and C, with A, B and C in one set and D in another. Return
-   D's fill, then A's, and hold B's. C reaches L in the cycle after A's
-   line has been written but before A has read it. A's way is then valid
-   and LRU, but still awaited. Expected: C stalls until A has read its
-   masks, and A returns A's masks, not C's. The message model finds the
-   same fault with A, B and C alone. A's and B's fills return together,
-   and in the base revision A's read waits while B's line is staged, so C
-   can reach A's way first.
+   Send A, B and C to one set back to back, and return A's and B's fills
+   on consecutive cycles. In the base revision A's line is written at the
+   edge after its return, and B's write takes the banks in the next cycle,
+   so A's read waits for one cycle. C reaches L in that cycle and finds
+   A's way valid and LRU, but still awaited. Expected: C stalls until A
+   has read its masks, and A returns A's masks, not C's. The message model
+   finds the same fault with the same three tiles. In the ECO the pipeline
+   model's counterexample also sends D to the other set first and a second
+   group to A.
 
 Hit passes waiting lookups
    Send D (miss), A (miss, other set), then D again. Return D's fill first
@@ -228,6 +284,18 @@ Queue drain after a long miss (DR5)
    twelve cycles (eight entries and four fill writes). After that, every
    group to D meets the seven-cycle bound from request transfer to
    ``color_req_valid``. Without the hold in L it never empties.
+
+Queue drain with hits on lines being filled
+   Send misses to B and A in one set and to C and D in the other, then
+   more groups to C, D and A while their fills are outstanding. Return the
+   four fills one after another, so that each line is written while the
+   queue head is ready. Expected: a group that hits a line still being
+   filled waits in L while the queue head is ready, and joins the queue
+   only behind a head that is not ready. Once the last line is written the
+   queue empties within twelve cycles, and every later group meets the
+   seven-cycle bound. A cache that lets such hits into the queue behind
+   ready entries keeps its head ready for longer, because those entries
+   are ready by the time they reach the head.
 
 ECO: the last fill before a pause
    Send D (miss), then nothing more, and return D's fill. Expected: D's
@@ -259,27 +327,32 @@ ECO: staging full with a return waiting
    ``fill_rsp_ready`` high and takes the four returns on consecutive
    cycles.
 
-Base revision: two staged lines
+Base revision: back-to-back returns
    Return two fills on consecutive cycles while queue reads are ready.
-   Expected: ``fill_rsp_ready`` stays high, each line is written in the
-   cycle after it is registered, and the reads wait and keep their order.
+   Expected: ``fill_rsp_ready`` stays high, each line is written at the
+   edge after the one that registers it, so staging never holds two lines,
+   and the reads wait and keep their order. A grant that leaves out the
+   return at the same edge writes each line a cycle later, and then the
+   second return fills both staging lines.
 
 Decisions that the plan leaves open
 -----------------------------------
 
-Writing the models needed these choices. The specification should state
-them as its rules, and the RTL should follow them.
+Writing the models needed these choices, and the specification states them
+as its rules. Decisions 2 and 8 are the RTL's own rules, which the models
+follow.
 
 #. A fill tracker is held from the miss until its line is written into the
    banks, not only until its return. A tracker therefore owns exactly one
    pending line, staging holds the oldest trackers' lines, and
    ``fills_idle`` means that no tracker is busy. At most four fills are
    outstanding at the port, as the interface specification states.
-#. The fill write grant is a register, set from state that does not include
-   the return transferring at the same edge. A line registered into staging
-   at edge *e* is written in the next cycle, at edge *e* + 2. In the base
-   revision, back-to-back returns therefore fill both staging lines, and
-   ``fill_rsp_ready`` never needs to fall (checked).
+#. The fill write grant is a register. In the base revision it counts the
+   return transferring at the same edge, so a line registered into staging
+   at edge *e* is written in the next cycle, at edge *e* + 1, ahead of any
+   read. Staging then never holds more than one line (checked), and
+   ``fill_rsp_ready`` stays high. In the ECO the grant leaves out
+   that return, so a line is written at edge *e* + 2 at the earliest.
 #. In the ECO, the grant for the next cycle is set when a line stays in
    staging after this cycle's write and one of these holds: both lines are
    staged, the oldest line's wait reaches four, or the next cycle's
@@ -303,11 +376,11 @@ them as its rules, and the RTL should follow them.
    direct read, an entry into the queue, or a miss) and then points at the
    other way. It is not updated while a lookup is held, or when the queue
    reads.
-#. The hold rule of DR5 is judged each cycle. A hit on a valid line is held
-   only while the queue head is ready. Otherwise it enters the queue.
-   Misses and hits on pending lines enter the queue even while the head is
-   ready. A hit on a valid line that finds the queue empty but a fill write
-   granted enters the queue.
+#. The hold rule of DR5 is judged each cycle. A hit, on a valid or a
+   pending line, is held only while the queue head is ready. Otherwise it
+   enters the queue, and misses enter it even while the head is ready. A
+   hit on a valid line that finds the queue empty but a fill write granted
+   enters the queue.
 #. L sees the queue as full from its count at the start of the cycle, and
    does not push into a full queue that pops in the same cycle.
 #. Fill requests leave one a cycle, oldest tracker first. The request
@@ -338,12 +411,18 @@ What the models found
   arrive and a fourth fill follows. That needs four fills and four queue
   entries (the staging size). Three fills never fill the staging with a
   return waiting.
-* While only hits on valid lines arrive, the queue keeps a ready head for at
-  most its depth in cycles in the ECO (3 and 4 cycles at the two pipeline
-  sizes). In the base revision it is the depth plus trackers less one (5
-  and 7 cycles), because the base revision puts each fill write first.
-  Without the hold in L it never drains. At full size these figures suggest
-  8 cycles for the ECO and 11 for the base revision.
+* While only hits arrive, the queue keeps a ready head for at most its
+  depth in cycles in the ECO (3 and 4 cycles at the two pipeline sizes). In
+  the base revision it is the depth plus trackers less one (5 and 7
+  cycles), because the base revision puts each fill write first. Without
+  the hold in L it never drains. With the hold on hits to valid lines
+  alone, the base revision at the staging size exceeds its bound of 8
+  cycles while hits to lines being filled arrive, so the hold of hits on
+  pending lines is needed there. At full size these figures suggest 8
+  cycles for the ECO and 11 for the base revision.
+* The base revision never holds two lines in staging at once. A return
+  that transfers in the cycle of a write is counted after that write, and
+  ``fill_rsp_ready`` never has to fall.
 
 What the models leave out
 -------------------------
@@ -355,10 +434,12 @@ What the models leave out
 * At the staging size, the liveness proof, tag rows other than one fixed
   start, and the B term of the victim rule. The collide size covers all
   three.
-* In the message model, time. The base revision's next-cycle write is
-  modelled as "no read while a fill is staged". The ECO's wait counts reads,
-  and ``fill_rsp_ready`` is "staging has room" in both revisions. The
-  pipeline model checks these rules by cycle.
+* In the message model, time. The base revision's write in the cycle after
+  the return is modelled as "no read while a fill is staged, and a return
+  only into empty staging". A write and the next return on one edge become
+  the write followed by the return. The ECO's wait counts reads, and
+  ``fill_rsp_ready`` is "staging has room" in the ECO. The pipeline model
+  checks these rules by cycle.
 * Full sizes: 128 sets, eight queue entries in the pipeline model, four
   trackers, and widths. Tiles are symbols, and stage I0, intake, descriptors,
   sample counts, two-bank reads and groups with no lookup are not modelled. A

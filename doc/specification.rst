@@ -216,13 +216,15 @@ L writes tags.
 
 A hit on a valid line goes straight to the banks when the wait queue is empty
 and no fill write is granted in that cycle. With the queue empty and a write
-granted, it enters the queue. A hit on a valid line that finds the queue's
-head ready to read is held in L (DR5). The hold is judged again in every
-cycle, so the hit moves on as soon as the head is not ready. The queue then
-empties after a long miss, and later hits take the direct path again. Misses
-and hits on pending lines enter the queue even while the head is ready. The
-RTL differs here, because it also holds a hit on a pending line while the
-head is ready.
+granted, it enters the queue. A hit that finds the queue's head ready to
+read is held in L (DR5), whether its line is valid or pending. The hold is
+judged again in every cycle, so the hit moves on as soon as the head is not
+ready. The queue then empties after a long miss, and later hits take the
+direct path again. Misses enter the queue even while the head is ready. The
+protocol models follow this rule of the RTL. The hold of hits on pending
+lines is needed in the base revision, because with a hold on valid hits
+alone the models' pipeline at its staging size keeps a ready queue head for
+longer than its bound of QUEUE_DEPTH + TRACKERS cycles.
 
 The LRU bit of a set is updated when L settles a lookup to that set, by a
 direct read, an entry into the queue or a miss, and it then points at the
@@ -308,20 +310,22 @@ cycle, oldest tracker first, through a request register that holds one, and
 later trackers wait for it.
 
 A returned line enters the two-line fill staging. The fill write grant is a
-register, set from state that leaves out a return transferring at the same
-edge. In the base revision it is set whenever a line stays in staging after
-this cycle's write. A line registered at edge *e* is then written in the next
-cycle, at edge *e* + 2, ahead of any bank read, and a read that wanted the
-banks in that cycle waits in the queue in its order. The write clears pending
-and sets valid. Back-to-back returns can fill both staging lines, but a
-return never finds staging full, so ``fill_rsp_ready`` never falls and is low
-only in reset. The base RTL differs here. Its grant counts the return
-arriving at the edge, so it writes a line at edge *e* + 1, in the cycle in
-which the line is registered, and staging never holds more than one line.
+register. In the base revision it is set whenever staging will hold a line
+after this edge, counting a return that transfers at the same edge. A line
+registered at edge *e* is then written in the next cycle, at edge *e* + 1,
+ahead of any bank read, and a read that wanted the banks in that cycle waits
+in the queue in its order. The write clears pending and sets valid. A return
+that transfers in the cycle of a write is counted after that write, so
+staging never holds more than one line, a return never finds it full, and
+``fill_rsp_ready`` never falls. It is low only in reset. The protocol models
+follow this rule of the RTL and check that staging never holds two lines in
+the base revision.
 
 In the functional ECO, reads keep the banks while a line waits in staging.
-The grant for the next cycle is set when a line stays in staging after this
-cycle's write and one of these holds:
+Its grant leaves out a return that transfers at the same edge, so a line is
+written at edge *e* + 2 at the earliest. The grant for the next cycle is set
+when a line stays in staging after this cycle's write and one of these
+holds:
 
 * both staging lines are full
 * the oldest line has waited four cycles
@@ -375,9 +379,29 @@ Mask cache protocol models gives their sizes and what they leave out.
 Where the plan was silent, the models settled the rules above on tracker
 lifetime, the write grant and ``fill_rsp_ready``, the row kept in L, replay
 timing, the LRU update, the DR5 hold, the full queue, fill request order and
-invalidation. The RTL follows them except for the base revision's write
-timing (see Fills) and the hold of hits on pending lines (see Lookup and
-hits).
+invalidation. For the base revision's write timing (see Fills) and the hold
+of hits on pending lines (see Lookup and hits) the models follow the RTL's
+rules. Under them every one of the 37 runs of ``make model`` gives its
+expected result. The nine runs that must pass, eight without a fault and one
+without the B term of the victim rule, find no error.
+
+============================  ========  =========  ===========  ========
+Run that must pass            Revision  States     Rules fired  Time (s)
+============================  ========  =========  ===========  ========
+Messages, collide             base        185,136      456,432         4
+Messages, collide             ECO         277,872      706,896         6
+Messages, deep                base      1,735,888    3,942,664        49
+Messages, deep                ECO       3,539,024    8,864,920       104
+Pipeline, collide             base        780,912    2,399,376        47
+Pipeline, collide             ECO       1,024,800    3,273,552        67
+Pipeline, collide, no B term  base        676,812    2,120,508        45
+Pipeline, staging             base      6,840,736   22,735,184        86
+Pipeline, staging             ECO       9,706,304   34,130,384       139
+============================  ========  =========  ===========  ========
+
+In each of the 28 runs with a seeded fault, the fault is caught by the
+property class expected for it. The document Mask cache protocol models
+lists every run with its figures.
 
 Mask decode
 -----------

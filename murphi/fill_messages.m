@@ -190,6 +190,9 @@ begin
   s := set_of(t);
   if match_way(t, w) then
     if !valid[s][w] then
+      if head_ready() then
+        return STALL;
+      end;
       if queue_count < QUEUE_DEPTH then return QUEUE_HIT; end;
       return STALL;
     end;
@@ -384,9 +387,11 @@ begin
   undefine l1_queue[l1_count];
 end;
 
--- Staging takes the line; fill_rsp_ready is high while staging has room
+-- Staging takes the line while it has room
+-- The base revision writes a staged line at the next edge, and a return at
+-- that edge lands behind the write, so its staging never holds two lines.
 rule "fill return transfer"
-  fill_rsp_valid & returned < STAGING
+  fill_rsp_valid & (returned = 0 | ECO & returned < STAGING)
 ==>
 var owner : tracker_count_t;
 var sent : tracker_count_t;

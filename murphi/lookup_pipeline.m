@@ -12,6 +12,8 @@ const
   ECO_WRITES_ONLY_WHEN_FULL : 7;
   ECO_NO_WAIT_BOUND : 8;
   ECO_READY_IGNORES_ARRIVAL : 9;
+  HOLD_VALID_HITS_ONLY : 10;
+  BASE_GRANT_IGNORES_ARRIVAL : 11;
 
   -- revision and fault under test (make model rewrites these two lines)
   ECO : false;
@@ -225,6 +227,9 @@ begin
     if row[i] = r.l.tile & (live(s, i) | FAULT = INVALID_MATCH_HITS) then
       w := i;
       if !r.valid[s][i] then
+        if head_ready() & FAULT != NO_HOLD_IN_L & FAULT != HOLD_VALID_HITS_ONLY then
+          return HOLD;
+        end;
         if room then return ENQUEUE; end;
         return HOLD;
       end;
@@ -352,7 +357,6 @@ procedure clock(request : request_t; fill_rsp_valid : boolean; invalidate : bool
   var fill_way : way_t;
   var row : row_t;
   var moves : boolean;
-  var pushes_waiter : boolean;
   var reads : 0..1;
   var in_flight : 0..QUEUE_DEPTH+2;
   var remaining : staging_count_t;
@@ -366,15 +370,9 @@ procedure clock(request : request_t; fill_rsp_valid : boolean; invalidate : bool
     action := l_action(w);
     moves := i1_moves();
     reads := 0;
-    pushes_waiter := false;
     if r.l.valid then
       s := set_of(r.l.tile);
       row := l_row();
-      if action = MISS then
-        pushes_waiter := true;
-      elsif action = ENQUEUE then
-        pushes_waiter := !r.valid[s][w];
-      end;
     end;
 
     -- bank port: a granted fill write, else one read
@@ -568,14 +566,19 @@ procedure clock(request : request_t; fill_rsp_valid : boolean; invalidate : bool
       end;
     end;
 
-    -- next cycle's write grant, from registered state only
+    -- next cycle's write grant
+    -- The base revision counts the return registered at this edge, so a
+    -- line is written in the cycle after it enters staging. The ECO counts
+    -- only the lines that stay after this cycle's write.
     remaining := r.staged - drop;
     head_ready_next := n.queue_count > 0
       & n.valid[set_of(n.queue[0].tile)][n.queue[0].way];
-    if remaining = 0 then
-      n.grant := false;
+    if !ECO & FAULT = BASE_GRANT_IGNORES_ARRIVAL then
+      n.grant := remaining > 0;
     elsif !ECO then
-      n.grant := true;
+      n.grant := n.staged > 0;
+    elsif remaining = 0 then
+      n.grant := false;
     else
       oldest_wait := n.staging_wait[0];
       read_needed := head_ready_next | (n.l.valid & n.queue_count = 0);
@@ -589,15 +592,16 @@ procedure clock(request : request_t; fill_rsp_valid : boolean; invalidate : bool
     end;
 
     -- fill_rsp_ready falls while staging is full and no write is granted
+    -- (ECO); the base revision holds it high
     count_next := n.staged;
     if FAULT = ECO_READY_IGNORES_ARRIVAL then
       count_next := remaining;
     end;
-    n.fill_rsp_ready := !(count_next = STAGING & !n.grant);
+    n.fill_rsp_ready := !ECO | !(count_next = STAGING & !n.grant);
 
-    -- watch how long the queue keeps a ready head while only hits on
-    -- valid lines arrive; a miss or a hit on a pending line starts the count again
-    if head_ready_next & !pushes_waiter then
+    -- watch how long the queue keeps a ready head while only hits
+    -- arrive; a miss starts the count again
+    if head_ready_next & action != MISS then
       if r.ready_run < DRAIN_LIMIT + 1 then
         n.ready_run := r.ready_run + 1;
       end;
@@ -671,8 +675,8 @@ invariant "staging: a pending line is awaited by the wait queue"
 invariant "staging: a staged fill has a lookup waiting for it"
   r.staged > 0 -> r.queue_count > 0;
 
-invariant "staging: fill_rsp_ready stays high in the base revision"
-  ECO | r.fill_rsp_ready;
+invariant "staging: the base revision holds at most one line in staging"
+  ECO | r.staged <= 1;
 
 invariant "bound: a staged fill waits at most four cycles"
   forall i : staging_index_t do
@@ -680,7 +684,7 @@ invariant "bound: a staged fill waits at most four cycles"
   end;
 
 -- Wait queue drains once its head is ready
-invariant "drain: with only hits on valid lines arriving, the queue keeps a ready head for a bounded time"
+invariant "drain: with only hits arriving, the queue keeps a ready head for a bounded time"
   r.ready_run <= DRAIN_LIMIT;
 
 -- Deadlock freedom

@@ -35,6 +35,8 @@ MODEL_RUNS := \
   lookup_pipeline:collide:eco:HIT_PASSES_QUEUE:order \
   lookup_pipeline:collide:base:NO_HOLD_IN_L:drain \
   lookup_pipeline:collide:eco:NO_HOLD_IN_L:drain \
+  lookup_pipeline:staging:base:HOLD_VALID_HITS_ONLY:drain \
+  lookup_pipeline:collide:base:BASE_GRANT_IGNORES_ARRIVAL:staging \
   lookup_pipeline:collide:eco:ECO_WRITES_ONLY_WHEN_FULL:bound \
   lookup_pipeline:collide:base:VICTIM_NAMES_B=false:pass \
   lookup_pipeline:staging:base:NO_FAULT:pass \

@@ -76,7 +76,7 @@ if [ $status -eq 124 ]; then
 fi
 
 # Judge the outcome
-explored=$(grep -Eo '[0-9]+ states, [0-9]+ rules fired' "$log" | tail -1 | cut -d, -f1)
+explored=$(grep -Eo '[0-9]+ states, [0-9]+ rules fired' "$log" | tail -1)
 found=$(sed -n -e '/error trace for the error:/{n;n;p;q;}' -e '/liveness property .* violated/{p;q;}' "$log" \
         | sed -e 's/^[[:space:]]*//')
 if grep -q "No error found" "$log"; then
