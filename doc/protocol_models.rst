@@ -266,7 +266,12 @@ Victim awaited by the queue
    has read its masks, and A returns A's masks, not C's. The message model
    finds the same fault with the same three tiles. In the ECO the pipeline
    model's counterexample also sends D to the other set first and a second
-   group to A.
+   group to A. At the ports a wrong victim shows only when C's fill is
+   written before A reads, so the misses run sends a miss to another set,
+   with four hits on its line, ahead of A and returns that fill just
+   before A's. A's group then waits behind five queued reads, and a fill of
+   C into A's way would land first and change A's color fetches. The run
+   sends the sequence twice and checks every fetch and sample.
 
 Hit passes waiting lookups
    Send D (miss), A (miss, other set), then D again. Return D's fill first
@@ -295,7 +300,18 @@ Queue drain with hits on lines being filled
    queue empties within twelve cycles, and every later group meets the
    seven-cycle bound. A cache that lets such hits into the queue behind
    ready entries keeps its head ready for longer, because those entries
-   are ready by the time they reach the head.
+   are ready by the time they reach the head. The misses run sends the
+   sequence twice, with the four fills back to back and a hit in every
+   cycle after them. Each group that transfers in the 20 cycles from
+   twelve cycles after D's write must raise ``color_req_valid`` exactly
+   seven edges after its transfer. In the ECO the window starts four
+   cycles later, because D's line may wait that long in staging. A cache
+   without the hold in L fails this check. The hold of hits on pending
+   lines does not show at the fetch or sample ports at full size. With a
+   hold on valid hits alone, every fetch edge and every sample stay the
+   same, and only the edges at which requests transfer change. The
+   testbench does not predict those edges, so only the pipeline model
+   catches that fault.
 
 ECO: the last fill before a pause
    Send D (miss), then nothing more, and return D's fill. Expected: D's
@@ -333,7 +349,14 @@ Base revision: back-to-back returns
    edge after the one that registers it, so staging never holds two lines,
    and the reads wait and keep their order. A grant that leaves out the
    return at the same edge writes each line a cycle later, and then the
-   second return fills both staging lines.
+   second return fills both staging lines. At the ports the write edge
+   shows in the fetch timing. A line that returns alone at edge *e* is
+   written at *e* + 1 and read in the next cycle, so its group raises
+   ``color_req_valid`` at *e* + 7. With a second return at *e* + 1, each of
+   the two groups raises it eight edges after its own return, and nine
+   with the late grant. In the base revision the misses run checks these
+   edges exactly, for a lone return and a pair, on the 8x, 4x and 2x
+   surfaces.
 
 Decisions that the plan leaves open
 -----------------------------------

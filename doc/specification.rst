@@ -988,7 +988,10 @@ misses            misses back to back in one set (DR2), more than four misses ou
                   a full wait queue, a 200-cycle miss followed by hits that must meet the
                   bound once the queue drains (DR5), victim choices with both lines named
                   by waiting groups, refills with new data after invalidation and eviction
-                  (DR10)
+                  (DR10), and the protocol models' cases of a victim awaited by the queue,
+                  back-to-back returns (fetch edges after each return, base revision) and
+                  the queue drain with hits on lines being filled (seven-edge bound from
+                  twelve cycles after the last write)
 modes             every pair count from 0 to 8 on every sample count and color size, streams
                   of two-fetch groups, coordinate and address extremes, and 32-bit colors at
                   odd pixels (R2.1)

@@ -1,24 +1,15 @@
 --- a/tb/tmu_tb_bench.svh
 +++ b/tb/tmu_tb_bench.svh
-@@ -188,6 +188,7 @@
-   // Mask memory behind the fill port, with a fill latency of its own for some lines
-   logic [511:0] mask_memory [longint unsigned];
-   int line_latency [longint unsigned];
-+  int line_gap [longint unsigned];
- 
-   function logic [511:0] mask_memory_read(logic [47:0] address);
-     logic [511:0] line;
-@@ -285,6 +286,9 @@
+@@ -297,6 +297,8 @@
    longint double_fetch_groups = 0;
    longint misses_seen = 0;
    longint first_cycle_requests = 0;
 +  longint fill_ready_low_cycles = 0;
 +  longint fill_held_cycles = 0;
-+  longint last_fill_return_edge = -1000;
+   longint last_fill_return_edge = -1000;
  
    // Measurement window
-   int measure_after = 0;
-@@ -302,6 +306,8 @@
+@@ -315,6 +317,8 @@
    longint mark_latency_checks [int];
    longint mark_edges [int];
    longint mark_misses [int];
@@ -27,7 +18,7 @@
  
    // Case file expectations
    bit case_mode = 1'b0;
-@@ -360,6 +366,7 @@
+@@ -373,6 +377,7 @@
        "latency": run_latency();
        "random": run_random();
        "case": run_case();
@@ -35,34 +26,7 @@
        default: return 1'b0;
      endcase
      return 1'b1;
-@@ -665,6 +672,7 @@
-     entry.line_data.data = fill_presented_data;
-     entry.line_data.valid = 1'b1;
-     entry.line_data.fill_edge = e;
-+    last_fill_return_edge = e;
-   endfunction
- 
-   // Color fetches and returns
-@@ -825,7 +833,10 @@
-   endfunction
- 
-   function bit fill_due(longint e);
-+    longint unsigned address;
-     if (fill_outstanding.size() == 0) return 1'b0;
-+    address = longint'(fill_outstanding[0].address);
-+    if (line_gap.exists(address) && e < last_fill_return_edge + line_gap[address]) return 1'b0;
-     return fill_outstanding[0].due <= e;
-   endfunction
- 
-@@ -847,6 +858,7 @@
-     fetch_pointer = next_group_number;
-     fetch_sub = 0;
-     fill_outstanding.delete();
-+    last_fill_return_edge = -1000;
-     beats.delete();
-     fetches_outstanding = 0;
-     slow_return_until = -1;
-@@ -903,6 +915,8 @@
+@@ -943,6 +948,8 @@
          mark_latency_checks[c.value] = latency_checks;
          mark_edges[c.value] = e;
          mark_misses[c.value] = misses_seen;
@@ -71,7 +35,7 @@
          void'(commands.pop_front());
        end else if (c.kind == CMD_IDLE) begin
          idle_countdown = c.value;
-@@ -1043,6 +1057,7 @@
+@@ -1083,6 +1090,7 @@
      if (!eco_revision && !fill_rsp_ready) begin
        fail("fill_rsp_ready low outside reset");
      end
@@ -79,7 +43,7 @@
  
      // Drive the inputs for edge e
      drive_request(e);
-@@ -1058,6 +1073,7 @@
+@@ -1098,6 +1106,7 @@
      fill_rsp_valid = fill_presenting;
      fill_rsp_data = fill_presenting ? fill_presented_data : env_bits512();
      fill_rsp_transfer = fill_presenting && fill_rsp_ready;
@@ -87,7 +51,7 @@
  
      color_req_ready = final_phase || env_percent(knob[KNOB_COLOR_REQ_READY]);
      color_transfer = color_req_valid && color_req_ready;
-@@ -2241,6 +2257,73 @@
+@@ -2368,6 +2377,73 @@
      gen_drain();
    endfunction
  
@@ -161,7 +125,7 @@
    function void run_case();
      int requests;
      int lines;
-@@ -2300,6 +2383,7 @@
+@@ -2427,6 +2503,7 @@
        end
      end
      if (samples_checked == 0) fail("no sample beat was checked");
