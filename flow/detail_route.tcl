@@ -10,6 +10,7 @@ set reports $::env(FLOW_OUT)/reports
 
 # Route on the global route's guides, signals on M2 to M7 over the cells' M1 pins
 detailed_route -output_drc $reports/6_2_route_drc.rpt -verbose 1
+write_db $::env(FLOW_OUT)/6_2_detail_route.odb
 
 # Check antennas by the technology LEF's rules, and bridge any by a layer change
 set antennas [check_antennas -report_file $reports/6_2_antennas.rpt]
@@ -20,7 +21,7 @@ if {$antennas} {
 }
 puts "\[route\] $antennas nets break antenna rules"
 
-# Count the router's markers and the signal wire
+# Count the router's markers
 set markers 0
 set report [open $reports/6_2_route_drc.rpt]
 foreach line [split [read $report] "\n"] {
@@ -29,11 +30,6 @@ foreach line [split [read $report] "\n"] {
     }
 }
 close $report
-set length 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    set length [expr {$length + [[$net getWire] getLength]}]
-}
-puts [format "\[route\] %d DRC markers, %.0f um of signal wire" $markers [ord::dbu_to_microns $length]]
+puts "\[route\] $markers DRC markers"
 
 write_db $::env(FLOW_OUT)/6_2_detail_route.odb
