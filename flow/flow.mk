@@ -48,10 +48,12 @@ export FLOW_SRAM_CLOCK_OFFSET_PS := 100
 # views come from the last routed database
 export FLOW_ROUTE_ADJUSTMENT := 0.25
 export FLOW_ROUTED := 6_2_detail_route
-export FLOW_FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+export FLOW_FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
 # Repair margins at SS and FF, in ps
 export FLOW_SETUP_MARGIN := 10
+export FLOW_ROUTE_SETUP_MARGIN := 5
+export FLOW_ROUTE_SLEW_MARGIN := 15
 export FLOW_HOLD_MARGIN := 5
 export FLOW_HOLD_CELLS := HB*_ASAP7_75t_L
 
@@ -87,7 +89,7 @@ $(FLOW_OUT)/stamps/$(1).sha: $(2) FLOW_FORCE
 endef
 
 .PHONY: FLOW_FORCE flow-synth flow-floorplan flow-pdn flow-global-place flow-place ci-flow \
-	check-floorplan check-floorplan-bad flow-clean flow-cts flow-global-route flow-detail-route flow-final
+	check-floorplan check-floorplan-bad flow-clean flow-cts flow-global-route flow-detail-route flow-route-repair flow-final
 FLOW_FORCE:
 
 # Unpack the SS views, and the FF views beside them
@@ -168,6 +170,12 @@ $(FLOW_OUT)/6_2_detail_route.odb: $(FLOW_OUT)/stamps/detail_route.sha
 	$(call flow_run,6_2_detail_route,$(FLOW_BOTH_CORNERS) $(FLOW_OPENROAD) flow/detail_route.tcl)
 	@grep -h "^\[route\]" $(FLOW_OUT)/logs/6_2_detail_route.log
 flow-detail-route: $(FLOW_OUT)/6_2_detail_route.odb
+
+$(eval $(call flow_stamp,route_repair,$(FLOW_OUT)/6_2_detail_route.odb $(FLOW_SDC) flow/setup.tcl flow/reports.tcl flow/route_repair.tcl,FLOW_VT FLOW_SIGNAL_LAYERS FLOW_CLOCK_LAYERS FLOW_ROUTE_SETUP_MARGIN FLOW_ROUTE_SLEW_MARGIN FLOW_HOLD_MARGIN FLOW_HOLD_CELLS))
+$(FLOW_OUT)/6_3_repair.odb: $(FLOW_OUT)/stamps/route_repair.sha
+	$(call flow_run,6_3_repair,$(FLOW_BOTH_CORNERS) $(FLOW_OPENROAD) flow/route_repair.tcl)
+	@grep -h "^\[repair\]" $(FLOW_OUT)/logs/6_3_repair.log
+flow-route-repair: $(FLOW_OUT)/6_3_repair.odb
 
 $(eval $(call flow_stamp,final,$(FLOW_OUT)/$(FLOW_ROUTED).odb $(FLOW_SDC) flow/setup.tcl flow/reports.tcl flow/final.tcl flow/stream_gds.py flow/layout_image.py,FLOW_VT FLOW_FILL_CELLS FLOW_ROUTED))
 $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/stamps/final.sha

@@ -1,0 +1,103 @@
+# Repair on the routed database
+source flow/setup.tcl
+source flow/reports.tcl
+set flow_stage repair
+set out $::env(FLOW_OUT)
+read_db $out/6_2_detail_route.odb
+flow_settings
+set ::clock_tree_built 1
+flow_read_sdc
+set block [ord::get_db_block]
+set reports $out/reports
+
+# Time the routed wires at SS and FF
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_PLATFORM)/rcx_patterns.rules
+write_spef $out/6_3_routed.spef
+read_spef -corner slow $out/6_3_routed.spef
+read_spef -corner fast $out/6_3_routed.spef
+flow_report_timing "routed, before repair"
+flow_report_paths 6_3_routed
+
+# Record each signal net's pins and their cells' places
+proc net_pins {block} {
+    set pins [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set list {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend list "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getOrient] [$inst getLocation]"
+        }
+        dict set pins [$net getName] [lsort $list]
+    }
+    return $pins
+}
+set pins_before [net_pins $block]
+
+# Repair slew with a margin on the extracted wires, then setup, then hold with the kit's
+# hold cells. Cells that are not new or resized stay locked while the others are
+# legalized, so that their wires stand.
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_design -slew_margin $::env(FLOW_ROUTE_SLEW_MARGIN)
+unset_dont_use [get_lib_cells $::env(FLOW_HOLD_CELLS)]
+repair_timing -setup -setup_margin $::env(FLOW_ROUTE_SETUP_MARGIN) -max_buffer_percent 5
+repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -max_buffer_percent 5
+set changed 0
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    } else {
+        incr changed
+    }
+}
+puts "\[repair\] $changed cells new or resized"
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Take up the wires of every net whose pins changed or moved, and route them again
+set pins_after [net_pins $block]
+set rerouted 0
+dict for {name list} $pins_after {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $list} continue
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+}
+puts "\[repair\] $rerouted nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $reports/6_3_repair_drc.rpt -verbose 1
+
+# Check antennas again on the new wires
+set antennas [check_antennas -report_file $reports/6_3_antennas.rpt]
+if {$antennas} {
+    repair_antennas -jumper_only
+    detailed_route -output_drc $reports/6_3_repair_drc.rpt -verbose 1
+    set antennas [check_antennas -report_file $reports/6_3_antennas.rpt]
+}
+puts "\[repair\] $antennas nets break antenna rules"
+
+set markers 0
+set report [open $reports/6_3_repair_drc.rpt]
+foreach line [split [read $report] "\n"] {
+    if {[string match "*violation type*" $line]} {
+        incr markers
+    }
+}
+close $report
+puts "\[repair\] $markers DRC markers"
+flow_report_cells
+write_db $out/6_3_repair.odb
