@@ -12,9 +12,13 @@ help:
 	@echo "make ci-flow       synthesis through placement, then the floorplan checks"
 	@echo "make ci-early      signoff --early on the placed database"
 	@echo "make model         the protocol models (outside CI)"
+	@echo "make views         hand-off views of the base revision in build/views/sealane_tmu"
+	@echo "make views-eco     the same for the ECO revision in build/views/sealane_tmu_eco"
+	@echo "make check-views   the views against each other and the database, then on planted faults"
 	@echo "make signoff       the flow to GDS, the whole sign-off run, then the project's own checks (hours)"
 
 include flow/flow.mk
+include flow/views.mk
 -include murphi/model.mk
 include scripts/checks.mk
 -include eco/eco.mk
