@@ -5,7 +5,20 @@ ECO_OUT := build/eco
 ECO_CONFIG := signoff/sealane_tmu_eco.toml
 ECO_CORES ?= 3
 
-.PHONY: eco-rtl eco-tb eco-bench
+# The routed base revision that the ECO starts from
+ECO_BASE ?= $(FLOW_OUT)/6_final.odb
+ECO_BASE_CHAINS ?= $(FLOW_OUT)/scan_chains.txt
+ECO_THREADS := 3
+ECO_RTL := $(patsubst rtl/%,$(ECO_OUT)/rtl/%,$(FLOW_RTL))
+ECO_LIBS := $(patsubst $(FLOW_OUT)/%,$(ECO_OUT)/%,$(FLOW_LIBS))
+ECO_FAST_LIBS := $(patsubst $(FLOW_OUT)/%,$(ECO_OUT)/%,$(FLOW_FAST_LIBS))
+ECO_OPENROAD := openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
+ECO_ODB_PYTHON := openroad -python -no_splash -threads $(ECO_THREADS) -exit
+
+# The flow's stages run on the ECO's own folder
+ECO_ENV := FLOW_OUT=$(ECO_OUT) FLOW_THREADS=$(ECO_THREADS)
+
+.PHONY: eco-rtl eco-tb eco-bench eco-synth eco-flow eco-signoff
 
 eco-rtl: $(ECO_OUT)/rtl.stamp
 
@@ -30,3 +43,69 @@ $(ECO_OUT)/tb.stamp: $(wildcard tb/*) $(ECO_DIR)/tb.patch
 # Run every bench run on the patched RTL, each with +eco
 eco-bench: eco-rtl eco-tb
 	signoff run $(ECO_CONFIG) --only design,bench -j $(ECO_CORES) --out build/signoff/eco-bench
+
+# Run one step with its log under build/eco
+define eco_run
+	@mkdir -p $(ECO_OUT)/logs
+	@echo "[eco] $(1) started"
+	@start=$$(date +%s); \
+	if $(2) > $(ECO_OUT)/logs/$(1).log 2>&1; then \
+		echo "[eco] $(1) done in $$(( $$(date +%s) - start )) s"; \
+	else \
+		tail -n 40 $(ECO_OUT)/logs/$(1).log; \
+		echo "[eco] $(1) FAILED, see $(ECO_OUT)/logs/$(1).log"; exit 1; \
+	fi
+endef
+
+# Content stamp as the flow's: target, prerequisites, hashed files, settings
+define eco_stamp
+$(ECO_OUT)/stamps/$(1).sha: $(2) FLOW_FORCE
+	@mkdir -p $(ECO_OUT)/stamps
+	@{ echo "$(foreach v,$(4),$(v)=$$($(v)))"; sha256sum $(3); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "[eco] $(1) inputs changed"; fi
+endef
+
+# Unpack the SS and FF views for the ECO's own stages
+$(ECO_OUT)/lib/%.lib: $(FLOW_PLATFORM)/lib/NLDM/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+$(ECO_OUT)/lib/%.lib: $(FLOW_PLATFORM)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+$(ECO_OUT)/lib_fast/%.lib: $(FLOW_PLATFORM)/lib/NLDM/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+$(ECO_OUT)/lib_fast/%.lib: $(FLOW_PLATFORM)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Synthesize the patched RTL with the flow's own script and settings
+$(eval $(call eco_stamp,synth,$(ECO_OUT)/rtl.stamp flow/synth.tcl flow/count_cells.py $(ECO_LIBS),$(ECO_RTL) flow/synth.tcl flow/count_cells.py $(ECO_LIBS),FLOW_SYNTH_VT FLOW_DONT_USE FLOW_PERIOD_PS))
+$(ECO_OUT)/1_synth.v: $(ECO_OUT)/stamps/synth.sha
+	@mkdir -p $(ECO_OUT)/synth
+	$(call eco_run,1_synth,TMPDIR=/tmp $(ECO_ENV) FLOW_RTL="$(ECO_RTL)" yosys -c flow/synth.tcl)
+	python3 flow/count_cells.py $@ | tee $(ECO_OUT)/1_synth.count
+eco-synth: $(ECO_OUT)/1_synth.v
+
+# The base's final stage writes its database beside the GDS
+$(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/6_final.gds
+
+ECO_FILL_CELLS := $(FLOW_FILL_CELLS)
+
+# 6 ECO on the routed base: the patch from the cones, placement with the base held, routing
+# of the changed nets, fill, final views and GDS
+ECO_INPUTS := $(ECO_OUT)/1_synth.v $(ECO_BASE) $(ECO_BASE_CHAINS) $(ECO_LIBS) $(ECO_FAST_LIBS) $(FLOW_SDC) \
+	flow/setup.tcl flow/reports.tcl flow/stream_gds.py scripts/netlist.py $(ECO_DIR)/eco_cone.py $(ECO_DIR)/eco_route.tcl
+$(eval $(call eco_stamp,eco,$(ECO_INPUTS),$(ECO_INPUTS),ECO_BASE FLOW_VT FLOW_DONT_USE FLOW_SIGNAL_LAYERS FLOW_CLOCK_LAYERS FLOW_SETUP_MARGIN FLOW_HOLD_MARGIN ECO_FILL_CELLS))
+$(ECO_OUT)/6_final.gds: $(ECO_OUT)/stamps/eco.sha
+	$(call eco_run,6_1_cone,$(ECO_ENV) $(ECO_ODB_PYTHON) $(ECO_DIR)/eco_cone.py --base $(ECO_BASE) \
+		--netlist $(ECO_OUT)/1_synth.v --chains $(ECO_BASE_CHAINS) --out $(ECO_OUT) --inserted "scan_out*")
+	$(call eco_run,6_2_route,$(FLOW_BOTH_CORNERS) $(ECO_ENV) ECO_BASE=$(ECO_BASE) FLOW_FILL_CELLS="$(ECO_FILL_CELLS)" \
+		$(ECO_OPENROAD) $(ECO_DIR)/eco_route.tcl)
+	$(call eco_run,6_3_gds,$(ECO_ENV) $(PYTHON_EXE) flow/stream_gds.py)
+	@grep -h "^\[eco\]" $(ECO_OUT)/logs/6_1_cone.log $(ECO_OUT)/logs/6_2_route.log $(ECO_OUT)/logs/6_3_gds.log
+eco-flow: $(ECO_OUT)/6_final.gds
+
+# Sign off the ECO revision
+eco-signoff: $(ECO_OUT)/6_final.gds
+	signoff run $(ECO_CONFIG) -j $(ECO_CORES) --out build/signoff/sealane_tmu_eco

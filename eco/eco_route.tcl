@@ -1,0 +1,208 @@
+# Functional ECO on the routed base
+source flow/setup.tcl
+source flow/reports.tcl
+set flow_stage eco
+set out $::env(FLOW_OUT)
+read_db $::env(ECO_BASE)
+flow_settings
+set ::clock_tree_built 1
+flow_read_sdc
+set reports $out/reports
+file mkdir $reports
+set block [ord::get_db_block]
+
+# Note where every base cell stands, to count moves at the end
+set base_places {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    dict set base_places [$inst getName] [$inst getLocation]
+}
+
+# Edits of the patch; each notes the nets whose pins change
+set new_nets {}
+set touched {}
+proc eco_net {name} {
+    odb::dbNet_create $::block $name
+    lappend ::new_nets $name
+}
+proc eco_cell {name master x y} {
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+proc eco_connect {inst pin net} {
+    [[$::block findInst $inst] findITerm $pin] connect [$::block findNet $net]
+    dict set ::touched $net 1
+}
+proc eco_disconnect {inst pin} {
+    set iterm [[$::block findInst $inst] findITerm $pin]
+    dict set ::touched [[$iterm getNet] getName] 1
+    $iterm disconnect
+}
+proc eco_remove {inst} {
+    set inst [$::block findInst $inst]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+            dict set ::touched [[$iterm getNet] getName] 1
+        }
+    }
+    odb::dbInst_destroy $inst
+}
+proc eco_remove_net {net} {
+    dict unset ::touched $net
+    odb::dbNet_destroy [$::block findNet $net]
+}
+
+# Legalize the new cells with every base cell held, then release the base cells as they were
+proc eco_place {} {
+    set held {}
+    foreach inst [$::block getInsts] {
+        if {![dict exists $::base_places [$inst getName]]} continue
+        lappend held $inst [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    foreach {inst status} $held {
+        $inst setPlacementStatus $status
+    }
+}
+
+# Take out the fill, and let the global router follow the edits
+remove_fillers
+global_route -start_incremental
+
+# Apply the patch and place it
+source $out/eco_patch.tcl
+puts "\[eco\] patch applied: [llength $new_nets] nets added, [dict size $touched] nets change pins"
+eco_place
+estimate_parasitics -placement
+flow_report_timing "patch placed"
+
+# Repair the patch's own paths at SS and FF. Every base cell and every net that the patch
+# leaves alone is held, so that only new cells are resized and only the patch's nets are
+# buffered.
+set held {}
+foreach inst [$block getInsts] {
+    if {[dict exists $base_places [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+}
+foreach net [$block getNets] {
+    if {![dict exists $touched [$net getName]] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+}
+repair_design
+repair_timing -setup -hold -setup_margin $::env(FLOW_SETUP_MARGIN) -hold_margin $::env(FLOW_HOLD_MARGIN)
+foreach object $held {
+    $object setDoNotTouch 0
+}
+set new_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $base_places [$inst getName]]} {
+        lappend new_cells $inst
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+                dict set touched [[$iterm getNet] getName] 1
+            }
+        }
+    }
+}
+eco_place
+check_placement -verbose
+estimate_parasitics -placement
+flow_report_timing "patch repaired"
+
+# Reroute every net whose pins changed
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+tee -variable route_log {global_route -end_incremental -verbose \
+    -congestion_report_file $reports/eco_congestion.rpt}
+foreach line [split $route_log "\n"] {
+    if {[regexp {^Total\s+(\d+)\s+(\d+)\s+([0-9.]+%)\s+(\d+) /\s+(\d+) /\s+(\d+)} $line -> resource demand usage horizontal vertical overflow]} {
+        puts "\[eco\] global route: overflow $overflow"
+    }
+}
+detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+
+# Check antennas, and bridge any by a layer change as the base does
+set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
+for {set round 1} {$antennas && $round <= 3} {incr round} {
+    repair_antennas -jumper_only
+    detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+    set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
+}
+puts "\[eco\] $antennas nets break antenna rules"
+set markers 0
+set report [open $reports/eco_route_drc.rpt]
+foreach line [split [read $report] "\n"] {
+    if {[string match "*violation type*" $line]} {
+        incr markers
+    }
+}
+close $report
+puts "\[eco\] $markers DRC markers"
+
+# Fill every free site, and join the new cells and the fill to the rails
+filler_placement $::env(FLOW_FILL_CELLS)
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+check_placement -verbose
+
+# Count what the ECO added, moved and removed
+set moved 0
+set kept 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $base_places $name]} continue
+    incr kept
+    if {[dict get $base_places $name] ne [$inst getLocation]} {
+        incr moved
+        puts "\[eco\] moved $name"
+    }
+}
+puts "\[eco\] [llength $new_cells] cells added, $moved moved, [expr {[dict size $base_places] - $kept}] removed"
+
+# Write the views before extraction, which drops the router's patches
+write_db $out/6_final.odb
+write_def $out/6_final.def
+write_verilog -remove_cells [list {*}$::env(FLOW_FILL_CELLS) TAPCELL_ASAP7_75t_$::env(FLOW_PRIMARY_TAG)] $out/6_final.v
+
+# Extract and time at SS and FF, the ECO's registers too
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_PLATFORM)/rcx_patterns.rules
+write_spef $out/6_final.spef
+read_spef -corner slow $out/6_final.spef
+read_spef -corner fast $out/6_final.spef
+flow_report_clocks
+flow_report_cells
+flow_report_timing "routed, extracted"
+flow_report_paths eco
+set ends {}
+foreach inst $new_cells {
+    if {[[$inst getMaster] isSequential]} {
+        lappend ends [get_pins [$inst getName]/D]
+    }
+}
+set patch [open $out/eco_patch.tcl]
+foreach line [split [read $patch] "\n"] {
+    if {[regexp {^eco_connect \{(.*)\} D } $line -> name]} {
+        lappend ends [get_pins $name/D]
+    }
+}
+close $patch
+foreach pin [lsort -unique $ends] {
+    puts [format "\[eco\] %s: setup slack %.1f ps, hold slack %.1f ps" [get_full_name $pin] \
+        [get_property $pin slack_max] [get_property $pin slack_min]]
+}
+report_checks -path_delay max -through $ends -format full_clock_expanded -fields {slew cap fanout} \
+    -group_path_count 10 -endpoint_path_count 1 > $reports/eco_setup_paths.txt
+report_checks -path_delay min -through $ends -format full_clock_expanded -fields {slew cap fanout} \
+    -group_path_count 10 -endpoint_path_count 1 > $reports/eco_hold_paths.txt
