@@ -1,4 +1,4 @@
-include = "signoff/sealane_tmu.limits.toml"
+include = ["signoff/sealane_tmu.limits.toml", "signoff/power_sources.toml"]
 design = "eco/design.json"
 
 [files]
@@ -34,16 +34,41 @@ reason = "scan flops are swapped in and stitched into 16 chains by placement aft
 
 [[allow]]
 what = "constant_output"
-names = ["fill_req_data[63:48]"]
-reason = "the upper 16 bits of a fill request are reserved and read as zero by the texture L1"
+names = [
+    "fill_req_data[0]", "fill_req_data[1]", "fill_req_data[2]", "fill_req_data[3]",
+    "fill_req_data[4]", "fill_req_data[5]", "fill_req_data[48]", "fill_req_data[49]",
+    "fill_req_data[50]", "fill_req_data[51]", "fill_req_data[52]", "fill_req_data[53]",
+    "fill_req_data[54]", "fill_req_data[55]", "fill_req_data[56]", "fill_req_data[57]",
+    "fill_req_data[58]", "fill_req_data[59]", "fill_req_data[60]", "fill_req_data[61]",
+    "fill_req_data[62]", "fill_req_data[63]"
+]
+reason = "a fill request carries a 64-byte line address, so bits 5:0 are zero, and bits 63:48 are reserved and zero, as the interface specification's section Mask fill request and return states"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "req_data[67]", "req_data[71]", "req_data[72]", "req_data[73]", "req_data[74]",
+    "req_data[75]", "req_data[76]", "req_data[77]", "req_data[78]", "req_data[79]",
+    "req_data[80]", "req_data[81]", "req_data[82]", "req_data[83]", "req_data[84]",
+    "req_data[85]", "req_data[86]", "req_data[87]", "req_data[88]", "req_data[89]",
+    "req_data[90]", "req_data[91]", "req_data[92]", "req_data[93]", "req_data[94]",
+    "req_data[95]", "req_data[96]", "req_data[97]", "req_data[98]", "req_data[99]",
+    "req_data[100]", "req_data[101]", "req_data[102]", "req_data[103]", "req_data[104]",
+    "req_data[105]", "req_data[106]", "req_data[107]", "req_data[108]", "req_data[109]",
+    "req_data[110]", "req_data[111]", "req_data[112]", "req_data[113]", "req_data[114]",
+    "req_data[115]", "req_data[116]", "req_data[117]", "req_data[118]", "req_data[119]",
+    "req_data[120]", "req_data[121]", "req_data[122]", "req_data[123]", "req_data[124]",
+    "req_data[125]", "req_data[126]"
+]
+reason = "bit 67 and bits 126:71 of a request are reserved in both request kinds and ignored, as the interface specification's section Requests states"
 
 # Macros, clock tree and the M8 and M9 mesh stay as routed in the base revision
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["mask_cache.fill_wait_q*"]
-reason = "the fill wait counter's two flops are the ECO's only new registers, hung on existing clock leaves"
+except = ["mask_cache.fill_wait_q*", "_105396_"]
+reason = "the fill wait counter's two flops are the ECO's only new registers, hung on existing clock leaves; _105396_ is the base grant gate that the patch leaves without loads, and the ECO removes it"
 
 # The ECO's own bounds on the routed database
 [[goal]]
