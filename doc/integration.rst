@@ -175,6 +175,34 @@ arcs are not made better than the layout. For the final hold check at the
 chip, time the block flat from its netlist and SPEF. Hold inside a block is
 usually a few picoseconds worse in flat timing than alone.
 
+``make views`` writes the base revision's views to build/views/sealane_tmu,
+and ``make views-eco`` the ECO revision's to build/views/sealane_tmu_eco:
+
+=============================  ==============================================
+File                           Contents
+=============================  ==============================================
+sealane_tmu.gds                the final layout; the SRAMs are references to
+                               the kit's macros, which have no layout
+sealane_tmu.lef                the 234.36 um box with M1 to M9 blocked over
+                               the L alone, so the notch stays free, and
+                               every pin
+sealane_tmu_ss.lib, _ff.lib    the func-mode timing model at SS and at FF
+sealane_tmu.v                  the final netlist without fill and taps
+sealane_tmu.spef               parasitics extracted from the final layout
+sealane_tmu_func.sdc,          the block's constraints in each mode
+sealane_tmu_shift.sdc
+=============================  ==============================================
+
+The LEF's SIZE is the bounding box, because the kit's technology LEF has no
+overlap layer to state the L. Place other blocks in the notch by the
+blockages. The Liberty views hold func mode alone, so ``scan_en`` has no
+arcs; time shift mode flat from the netlist and SPEF. The SDC files source
+the sign-off tool's ``at_mean_arrival`` procedure to count the port budgets
+from the mean clock arrival, so read them where that tool is installed, or
+replace that line with the arrival that the Liberty view's clock-tree arc
+gives. ``make check-views`` holds the views to each other and to the
+database. No chip has been routed to the LEF yet.
+
 Revisions
 ---------
 

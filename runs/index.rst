@@ -45,7 +45,6 @@ taps and fill.
      - 0
      - not run
      - not recorded
-
    * - cts-24
      - 1740ea5
      - clock tree and repair at SS and FF
@@ -64,5 +63,50 @@ taps and fill.
      - not routed
      - not run
      - 9,802 (all cells)
+   * - place-24
+     - fd835a2
+     - placed with scan flops and chains, scan enable free in the flow
+     - +2.4
+     - 0
+     - not timed
+     - 0
+     - not run
+     - not recorded
+   * - cts-24-scan-en-free
+     - fd835a2
+     - clock tree and repair at SS and FF
+     - 0.0
+     - 0
+     - +4.3 (FF)
+     - not routed
+     - not run
+     - 9,832 (all cells)
+   * - route-24
+     - b49ff7e
+     - global route and repair
+     - -26.5
+     - -1,179.3
+     - +2.0 (FF)
+     - 0
+     - not run
+     - 9,935 (all cells)
+   * - route-24
+     - f5515d8
+     - detailed route, fill, extraction (flow's timing)
+     - -27.0
+     - -586.9
+     - -16.3 (SS, scan-in pins)
+     - 0
+     - 0 router markers
+     - 9,935 (all cells)
+   * - signoff-route-24
+     - f5515d8
+     - whole sign-off run on the routed database
+     - -27.0
+     - -586.9
+     - -4.4 (FF, scan-in pins)
+     - 0
+     - see record
+     - 9,935 (all cells)
 
-Records: `Trial placement <trial_placement.rst>`_, `Placement with scan flops <scan_placement.rst>`_, `Clock tree and repair <clock_tree.rst>`_.
+Records: `Trial placement <trial_placement.rst>`_, `Placement with scan flops <scan_placement.rst>`_, `Clock tree and repair <clock_tree.rst>`_, `First routing pass <routing.rst>`_.

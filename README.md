@@ -7,47 +7,75 @@ unique fragment colors from the texture L1 and hands eight 64-bit samples a
 cycle to the filter. It is one flat ASAP7 block with 13 SRAM macros, clocked
 at 1.06 GHz at SS, 0.63 V, 100 C, and it is placed 96 times on the chip.
 
-![Placed layout](doc/images/placed.png)
+![Routed layout](doc/images/routed.png)
 
-The picture shows the placed trial database of run trial-place-24: the
-eight mask banks and the tag SRAM in the north-west quarter, the four
-return-buffer SRAMs around the crossbar channel in the south-east, and the
-notch for the texture L1's tag array in the north-east.
+The picture shows the routed database of run route-24: the eight mask
+banks and the tag SRAM in the north-west quarter, the four return-buffer
+SRAMs around the crossbar channel in the south-east, and the notch for the
+texture L1's tag array in the north-east.
 
-**The design is not signed off.** It has been placed at full size with
-scan flops and stitched chains, and its clock tree is built and repaired
-at SS and FF; routing, GDS and the whole sign-off run are still open.
+**The design is not signed off.** The full-size design has been taken
+through scan, clock tree, routing, fill and GDS, and the whole sign-off
+run on it (run signoff-route-24, flow scripts of commit f5515d8) gave
+SIGNOFF FAIL: 24 checks passed, and slack, electrical, clocks, drc and
+record failed. signoff/pending lists each miss with its figure and cause.
+
+## RTL freeze
+
+The RTL is frozen at commit addf4e4, with TRACKER_DEPTH at 24. The flow's
+synthesis of it gives 60,559 cells, 10,763 flops, 107 clock gates and 13
+SRAMs. The outline is an L in a 234.36 um square box with a 117.18 um
+notch in the north-east corner, 40,186 um2 of core, 52.39% utilized at the
+floorplan. Changes of function after the freeze go through the ECO: a
+patch in eco/ applied to a copy, and a script on the routed database.
 
 ## Targets and results
 
+Figures name the run that made them (runs/index.rst) and the commit of its
+scripts.
+
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Main clock | 943 ps at SS, 0.63 V, 100 C | after the clock tree and repair, flow's estimate: WNS 0.0 ps at SS and FF, worst hold +3.3 ps at FF; not routed | cts-24-hold-cells, 82b13b1 |
-| Placed timing bar | WNS no worse than -47 ps with scan flops, ideal clocks | WNS -9.9 ps, TNS -284 ps, all on scan enable pins timed at the func budget | scan-place-24, 1740ea5 |
-| Scan shift | 10 ns, 16 chains | 16 chains of 672 to 673 flops; shift simulation through every chain passes on the placed netlist | scan-place-24, 1740ea5 |
-| Uncertainty | setup 28 ps, hold 8 ps | in the SDC of both modes; early sign-off sdc check passes | ci-early, 205043e |
-| Port budgets | request 380 ps, fill and color 425 ps, sample 470 ps | in the SDC; early sign-off sdc check passes | ci-early, 205043e |
-| Throughput | 8 samples a cycle on mask hits | 8.000 (workload run, L1 latency 24) | bench, addf4e4 |
-| Hit to color fetch | at most 7 cycles | 7 on every uncontended hit the bench checks | bench, addf4e4 |
-| SLVT share | at most 32% of cells | 1.1% (801 of 70,271) after clock tree repair | cts-24-hold-cells, 82b13b1 |
-| Outline | L-shaped, 52% starting utilization | 234.36 um box, 117.18 um notch, 52.19% | trial-place-24, 26c07bb |
-| Pin edges and layers | request west, samples south, L1 traffic on the notch; signals M1 to M7 | floorplan check passes | trial-place-24, 26c07bb |
-| Cell count | about 50,000 (estimate) | 60,559 at TRACKER_DEPTH 24, the nearest allowed depth | trial-place-24, 26c07bb |
-| Static IR drop | 3% per rail | not run | |
-| Functional ECO | at most 150 cells added, 300 moved | RTL patch passes the bench with the ECO's fill_burst run; about 26 cells in its grant logic (trial synthesis); database ECO not started | eco-bench, 3acb2a7 |
+| Main clock | 943 ps at SS, 0.63 V, 100 C | setup WNS -27.0 ps at SS, TNS -587 ps on 78 endpoints in the intake's address arithmetic; met at TT and FF | signoff-route-24, f5515d8 |
+| Hold | 0 ps at every corner, both modes | -4.4 ps at FF, -4.0 ps at SS, -0.3 ps at TT, on 7 scan-in pins | signoff-route-24, f5515d8 |
+| Scan shift | 10 ns, 16 chains | 16 chains of 672 to 673 flops; shift simulation through every chain passes on the final netlist; shift setup met | signoff-route-24, own checks, f5515d8 |
+| Slew and capacitance | Liberty's limits | 68 pins over the 320 ps slew limit at SS (worst 367 ps); one clock pin at 61.7 ps against 60 ps at TT | signoff-route-24, f5515d8 |
+| Port budgets | request 380 ps, fill and color 425 ps, sample 470 ps | in the SDC; sdc and constrained checks pass; port registers within 26 ps of the mean clock arrival at SS (limit 47 ps) | signoff-route-24, f5515d8 |
+| Throughput | 8 samples a cycle on mask hits | 8.000 (workload run, L1 latency 24), on RTL and both netlists | signoff-route-24, f5515d8 |
+| Hit to color fetch | at most 7 cycles | 7 on every uncontended hit the bench checks, on RTL and both netlists | signoff-route-24, f5515d8 |
+| SLVT share | at most 32% of cells | 3.0% (2,151 of 71,662) | own checks, f5515d8 |
+| Static IR drop | 3% per rail | 1.96% on VDD, 1.20% on VSS at 105.4 mW (TT, workload activity) | signoff-route-24, f5515d8 |
+| Routing | signals M1 to M7, no DRC | M2 to M7, router clean; the kit's deck finds 546 M6.W.2 and 68 V7.M7.EN.1 markers in the grid's via stacks | signoff-route-24, f5515d8 |
+| Outline | L-shaped, 52% starting utilization | 234.36 um box, 117.18 um notch, 52.39% | place-24, fd835a2 |
+| Pin edges and layers | request west, samples south, L1 traffic on the notch; signals M1 to M7 | floorplan check passes | place-24, fd835a2 |
+| Cell count | about 50,000 (estimate) | 60,559 at TRACKER_DEPTH 24, the nearest allowed depth; 71,662 after routing | route-24, f5515d8 |
+| Functional ECO | at most 150 cells added, 300 moved | 30 cells added and none moved on an unrouted copy of the base; not yet run on the routed base | eco-dev, 193dc99 |
 
 ## Open
 
-- Routing, GDS and the whole sign-off run, so no figure here is signed
-  off.
-- The functional ECO on the routed database; its RTL patch and bench are
-  done.
+- Setup at SS misses by 27 ps in the intake's address arithmetic. The
+  launch leaf of ``intake.lookup_accepted`` is padded 51 ps behind the
+  gated capture leaf, and its select net crosses the intake on a long
+  wire. The repair stage on the routed database repaired it by its own
+  estimate, but its detailed route rerouted every net and was stopped (see
+  the record of the first routing pass).
+- Hold misses of up to 4.4 ps on scan-in pins, slew over the limit on 68
+  pins and on one clock pin, and the grid's via-stack markers (M6 wider
+  than 640 nm under the 1.6 um M8 straps). The via stacks need M6 and M7
+  straps or narrower M8 crossings, which changes the grid and every stage
+  after it.
+- The functional ECO's database script has run only on unrouted copies of
+  the base; its routed run and its sign-off are open.
+- runs/signoff.csv, which the record check compares against, is written
+  by a whole run with --record.
 - The planned size is corrected to about 60,000 cells: every allowed
   TRACKER_DEPTH gives more than 50,000 (see the specification, section
   Units).
 - Five mutants survive the sign-off mutant run (27 of 30 and 18 of 20
   caught); none changes an output, and the specification's section
   Verification gives the reason for each.
+- The hold of hits on pending lines changes nothing at the ports, so only
+  the protocol models catch a fault in it, not the testbench.
 
 ## Use
 
@@ -57,7 +85,11 @@ at SS and FF; routing, GDS and the whole sign-off run are still open.
 | `make model` | The protocol models of the mask cache (rumur), both revisions and their broken variants; about 17 minutes. |
 | `make own-checks` | Scan shift simulation, four-state reset simulation and SLVT share on the final netlist and database. |
 | `make eco-bench` | The testbench on the ECO revision's patched RTL. |
+| `make eco-flow` | The functional ECO on the routed base database. |
 | `make flow-place` | The flow through placement. |
+| `make flow-final` | The flow to the final database, netlist and GDS. |
+| `make views` | The hand-off views: GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC. |
+| `make signoff` | The flow to GDS, the whole sign-off run, the project's own checks and the ECO's sign-off. |
 
 The project needs the `signoff` command (the sign-off), OpenROAD, Yosys
 with read_slang, Verilator, Icarus Verilog, KLayout and the ASAP7 platform
