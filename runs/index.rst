@@ -108,5 +108,14 @@ taps and fill.
      - 0
      - see record
      - 9,935 (all cells)
+   * - eco-dev
+     - 193dc99
+     - ECO on unrouted copies of the base, through global route
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - 30 cells added
 
-Records: `Trial placement <trial_placement.rst>`_, `Placement with scan flops <scan_placement.rst>`_, `Clock tree and repair <clock_tree.rst>`_, `First routing pass <routing.rst>`_.
+Records: `Trial placement <trial_placement.rst>`_, `Placement with scan flops <scan_placement.rst>`_, `Clock tree and repair <clock_tree.rst>`_, `First routing pass <routing.rst>`_, `Functional ECO on unrouted copies <eco_dev.rst>`_.

@@ -127,7 +127,11 @@ that stood::
     Completing 80% with 2208057 violations.
     elapsed time = 00:19:04, memory = 36310.72 (MB).
 
-The run was stopped there. The final views stay on the database of the
+The run was stopped there. The cause was not found. This stage, unlike
+the ECO stage, extracted parasitics in the same session before routing, and
+extraction rewrites the database's wires (the final stage writes its views
+before extraction for that reason), so the next attempt should read the
+SPEF of a separate extraction. The final views stay on the database of the
 detailed route (``FLOW_ROUTED`` = 6_2_detail_route). The next attempt must
 hand the router guides of the changed nets only, or move the repair ahead
 of detailed routing with a margin that covers the 27 ps.
