@@ -108,6 +108,15 @@ taps and fill.
      - 0
      - see record
      - 9,935 (all cells)
+   * - signoff-route-24-record
+     - c4f802a
+     - whole sign-off run with --record on the same database
+     - -27.0
+     - -586.9
+     - -4.4 (FF, scan-in pins)
+     - 0
+     - see record
+     - 9,935 (all cells)
    * - eco-dev
      - 193dc99
      - ECO on unrouted copies of the base, through global route

@@ -89,6 +89,10 @@ drc            546 markers of M6.W.2 (M6 wider than 640 nm) and 68 of V7.M7.EN.1
 record         no row in runs/signoff.csv yet
 =============  ==================================================================
 
+A second whole run with ``--record`` on the same database (run
+signoff-route-24-record) wrote runs/signoff.csv and gave the same figures
+and the same four other misses.
+
 Among the checks that passed: equivalence of the final netlist with the
 synthesized one, the final netlist against the RTL (72 of 35,167 compare
 points on random cycles), the bench on both netlists from four starts,
@@ -131,7 +135,10 @@ The run was stopped there. The cause was not found. This stage, unlike
 the ECO stage, extracted parasitics in the same session before routing, and
 extraction rewrites the database's wires (the final stage writes its views
 before extraction for that reason), so the next attempt should read the
-SPEF of a separate extraction. The final views stay on the database of the
+SPEF of a separate extraction. The ECO stage, which extracts nothing
+before routing, then showed the same track assignment over every net
+(317,096 vertical wires), so the guides of unchanged nets are the likelier
+cause, and clearing them before the router runs is the next step. The final views stay on the database of the
 detailed route (``FLOW_ROUTED`` = 6_2_detail_route). The next attempt must
 hand the router guides of the changed nets only, or move the repair ahead
 of detailed routing with a margin that covers the 27 ps.

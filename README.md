@@ -18,7 +18,9 @@ texture L1's tag array in the north-east.
 through scan, clock tree, routing, fill and GDS, and the whole sign-off
 run on it (run signoff-route-24, flow scripts of commit f5515d8) gave
 SIGNOFF FAIL: 24 checks passed, and slack, electrical, clocks, drc and
-record failed. signoff/pending lists each miss with its figure and cause.
+record failed. A second whole run with --record (run
+signoff-route-24-record) wrote runs/signoff.csv and gave the same four
+misses. signoff/pending lists each miss with its figure and cause.
 
 ## RTL freeze
 
@@ -66,8 +68,6 @@ scripts.
   after it.
 - The functional ECO's database script has run only on unrouted copies of
   the base; its routed run and its sign-off are open.
-- runs/signoff.csv, which the record check compares against, is written
-  by a whole run with --record.
 - The planned size is corrected to about 60,000 cells: every allowed
   TRACKER_DEPTH gives more than 50,000 (see the specification, section
   Units).
