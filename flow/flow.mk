@@ -10,6 +10,9 @@ export FLOW_SDC := constraints/func.sdc
 export FLOW_PERIOD_PS := 943
 export FLOW_THREADS := 10
 
+# Python with the klayout module, for the layout pictures and streaming
+export PYTHON_EXE ?= /opt/eda/bin/python
+
 # Synthesis
 export FLOW_VT := LVT SLVT
 export FLOW_SYNTH_VT := LVT
