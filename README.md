@@ -47,7 +47,7 @@ scripts.
 | Hit to color fetch | at most 7 cycles | 7 on every uncontended hit the bench checks, on RTL and both netlists | signoff-route-24, f5515d8 |
 | SLVT share | at most 32% of cells | 3.0% (2,151 of 71,662) | own checks, f5515d8 |
 | Static IR drop | 3% per rail | 1.96% on VDD, 1.20% on VSS at 105.4 mW (TT, workload activity) | signoff-route-24, f5515d8 |
-| Routing | signals M1 to M7, no DRC | M2 to M7, router clean; the kit's deck finds 546 M6.W.2 and 68 V7.M7.EN.1 markers in the grid's via stacks | signoff-route-24, f5515d8 |
+| Routing | signals M1 to M7, no DRC | M2 to M7, router clean; the kit's deck finds 546 M6.W.2 and 68 V7.M7.EN.1 markers in the grid's via stacks, in the 116 of 576 windows that the deck ran on | signoff-route-24, f5515d8 |
 | Outline | L-shaped, 52% starting utilization | 234.36 um box, 117.18 um notch, 52.39% | place-24, fd835a2 |
 | Pin edges and layers | request west, samples south, L1 traffic on the notch; signals M1 to M7 | floorplan check passes | place-24, fd835a2 |
 | Cell count | about 50,000 (estimate) | 60,559 at TRACKER_DEPTH 24, the nearest allowed depth; 71,662 after routing | route-24, f5515d8 |
