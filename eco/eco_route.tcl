@@ -129,6 +129,16 @@ foreach line [split $route_log "\n"] {
         puts "\[eco\] global route: overflow $overflow"
     }
 }
+# Only the nets to route keep their global route guides: the router routes every net that
+# has guides again over its standing wires (see the routing record of the repair stage).
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} continue
+    $net clearGuides
+    incr cleared
+}
+puts "\[eco\] guides cleared on $cleared routed nets that stand"
 detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
 
 # Check antennas, and bridge any by a layer change as the base does

@@ -57,7 +57,7 @@ export FLOW_FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_
 export FLOW_SETUP_MARGIN := 10
 export FLOW_ROUTE_SETUP_MARGIN := 5
 export FLOW_ROUTE_SLEW_MARGIN := 15
-export FLOW_HOLD_MARGIN := 5
+export FLOW_HOLD_MARGIN := 10
 export FLOW_HOLD_CELLS := HB*_ASAP7_75t_L
 
 FLOW_OPENROAD := openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
@@ -162,7 +162,7 @@ $(FLOW_OUT)/5_cts.odb: $(FLOW_OUT)/stamps/cts.sha
 flow-cts: $(FLOW_OUT)/5_cts.odb
 
 # 6 routing: global route and repair, detailed route and antennas, fill, final views and GDS
-$(eval $(call flow_stamp,global_route,$(FLOW_OUT)/5_cts.odb $(FLOW_SDC) flow/setup.tcl flow/reports.tcl flow/global_route.tcl,FLOW_VT FLOW_SIGNAL_LAYERS FLOW_CLOCK_LAYERS FLOW_ROUTE_ADJUSTMENT FLOW_SETUP_MARGIN FLOW_HOLD_MARGIN))
+$(eval $(call flow_stamp,global_route,$(FLOW_OUT)/5_cts.odb $(FLOW_SDC) flow/setup.tcl flow/reports.tcl flow/global_route.tcl,FLOW_VT FLOW_SIGNAL_LAYERS FLOW_CLOCK_LAYERS FLOW_ROUTE_ADJUSTMENT FLOW_SETUP_MARGIN FLOW_HOLD_MARGIN FLOW_ROUTE_SLEW_MARGIN))
 $(FLOW_OUT)/6_1_global_route.odb: $(FLOW_OUT)/stamps/global_route.sha
 	$(call flow_run,6_1_global_route,$(FLOW_BOTH_CORNERS) $(FLOW_OPENROAD) flow/global_route.tcl)
 	@grep -h "^\[route\]" $(FLOW_OUT)/logs/6_1_global_route.log

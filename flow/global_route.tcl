@@ -13,10 +13,23 @@ set_global_routing_layer_adjustment $::env(FLOW_SIGNAL_LAYERS) $::env(FLOW_ROUTE
 pin_access
 global_route -congestion_report_file $reports/6_1_congestion.rpt -verbose
 
-# Repair with global route parasitics, then route what legalization moved
+# Repair with global route parasitics, then route what legalization moved. Slew is
+# repaired with a margin, since the extracted wires read slower than these estimates.
 estimate_parasitics -global_routing
 flow_report_timing "global route, before repair"
-repair_design
+repair_design -slew_margin $::env(FLOW_ROUTE_SLEW_MARGIN)
+repair_timing -setup -hold -setup_margin $::env(FLOW_SETUP_MARGIN) -hold_margin $::env(FLOW_HOLD_MARGIN) \
+    -max_buffer_percent 40
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# A second round on the legalized, rerouted design. In the first pass (run route-24) the
+# first round left -3.0 ps against a 10 ps margin; its hold buffers, legalization (up to
+# 29 um) and the new routes then cost 23 ps on the intake's address paths.
+estimate_parasitics -global_routing
+flow_report_timing "global route, after the first repair round"
+repair_design -slew_margin $::env(FLOW_ROUTE_SLEW_MARGIN)
 repair_timing -setup -hold -setup_margin $::env(FLOW_SETUP_MARGIN) -hold_margin $::env(FLOW_HOLD_MARGIN) \
     -max_buffer_percent 40
 global_route -start_incremental

@@ -9,27 +9,33 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Standard cell grid: M1 and M2 rails, M5 straps, M8 and M9 mesh.
+# Standard cell grid: M1 and M2 rails, M5 and M6 straps, M7 straps, M8 and M9 mesh.
 # The mesh straps are sized for about 3 W/mm2 and lie 8 um apart, so that each 16 um
-# bump pad covers two straps of its own net.
+# bump pad covers two straps of its own net. Each layer joins the next one up by its own
+# vias: a stack from M5 straight to the 1.6 um M8 straps leaves M6 pads 1.6 um tall,
+# over the deck's 640 nm limit for M6 (M6.W.2), and breaks the V7 enclosure (V7.M7.EN.1).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 4.0 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# The stack from M5 to M8 passes V6, which needs 45 nm between cuts; M8 to M9 needs 0.114 um.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M5 M6}
+# V6 needs 45 nm between cuts, and V8 a pitch of 0.114 um
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# SRAM grid: M5 straps over each macro reach its M4 supply stripes
+# SRAM grid: M5 straps over each macro reach its M4 supply stripes and the core's M6 straps
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::env(FLOW_MACROS) \
     -halo "$::env(FLOW_MACRO_HALO) $::env(FLOW_MACRO_HALO) $::env(FLOW_MACRO_HALO) $::env(FLOW_MACRO_HALO)"
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 

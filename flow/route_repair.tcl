@@ -68,17 +68,30 @@ check_placement -verbose
 
 # Take up the wires of every net whose pins changed or moved, and route them again
 set pins_after [net_pins $block]
-set rerouted 0
+set rerouted [dict create]
 dict for {name list} $pins_after {
     if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $list} continue
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
-    incr rerouted
+    dict set rerouted $name 1
 }
-puts "\[repair\] $rerouted nets to route again"
+puts "\[repair\] [dict size $rerouted] nets to route again"
 global_route -end_incremental
+
+# The database keeps every net's global route guides, and the detailed router routes each
+# net that has guides over its old wires: with all guides kept, the first attempt at this
+# stage (run route-repair-24) routed every net a second time (2.2 million markers at 80%
+# of the first pass). Only the nets to route again keep their guides.
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[dict exists $rerouted [$net getName]] || [$net getWire] eq "NULL"} continue
+    $net clearGuides
+    incr cleared
+}
+puts "\[repair\] guides cleared on $cleared routed nets that stand"
 detailed_route -output_drc $reports/6_3_repair_drc.rpt -verbose 1
 
 # Check antennas again on the new wires
