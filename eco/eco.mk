@@ -3,12 +3,12 @@
 ECO_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 ECO_OUT := build/eco
 ECO_CONFIG := signoff/sealane_tmu_eco.toml
-ECO_CORES ?= 3
+ECO_CORES ?= 8
 
 # The routed base revision that the ECO starts from
 ECO_BASE ?= $(FLOW_OUT)/6_final.odb
 ECO_BASE_CHAINS ?= $(FLOW_OUT)/scan_chains.txt
-ECO_THREADS := 3
+ECO_THREADS := 8
 ECO_RTL := $(patsubst rtl/%,$(ECO_OUT)/rtl/%,$(FLOW_RTL))
 ECO_LIBS := $(patsubst $(FLOW_OUT)/%,$(ECO_OUT)/%,$(FLOW_LIBS))
 ECO_FAST_LIBS := $(patsubst $(FLOW_OUT)/%,$(ECO_OUT)/%,$(FLOW_FAST_LIBS))

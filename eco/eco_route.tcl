@@ -139,25 +139,36 @@ foreach net [$block getNets] {
     incr cleared
 }
 puts "\[eco\] guides cleared on $cleared routed nets that stand"
-detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+# Two passes after the first, as in the flow's repair stage
+detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1 -droute_end_iter 2
 
 # Check antennas, and bridge any by a layer change as the base does
 set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
 for {set round 1} {$antennas && $round <= 3} {incr round} {
     repair_antennas -jumper_only
-    detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+    detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1 -droute_end_iter 2
     set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
 }
 puts "\[eco\] $antennas nets break antenna rules"
+# Count the markers, and apart those that involve a clock net
 set markers 0
+set on_clock 0
 set report [open $reports/eco_route_drc.rpt]
 foreach line [split [read $report] "\n"] {
     if {[string match "*violation type*" $line]} {
         incr markers
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+        foreach source [regexp -all -inline {net:\S+} $sources] {
+            set net [$block findNet [string range $source 4 end]]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                incr on_clock
+                break
+            }
+        }
     }
 }
 close $report
-puts "\[eco\] $markers DRC markers"
+puts "\[eco\] $markers DRC markers, $on_clock of them on clock nets"
 
 # Fill every free site, and join the new cells and the fill to the rails
 filler_placement $::env(FLOW_FILL_CELLS)

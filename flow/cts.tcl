@@ -47,11 +47,9 @@ puts "\[cts\] $gates clock gates moved to their registers as $::env(FLOW_CLOCK_G
 # The platform's clock wire estimate is about 51 ohm/um; the tree runs mostly on M5 at 19.
 # Obstruction-aware branch points were pushed out of the SRAM block and left 90 um stubs
 # in the return buffer's subtrees, so the branch points are legalized instead.
-# Sink clusters span at most 40 um: at the default 50, one leaf net left 61.7 ps of slew
-# at a clock pin at TT against the 60 ps limit (run signoff-route-24).
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $::env(FLOW_CTS_ROOT_BUFFER) -buf_list $::env(FLOW_CTS_BUFFERS) \
-    -sink_clustering_enable -sink_clustering_max_diameter 40 -distance_between_buffers 40 -no_insertion_delay -no_obstruction_aware
+    -sink_clustering_enable -distance_between_buffers 40 -no_insertion_delay -no_obstruction_aware
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets

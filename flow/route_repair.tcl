@@ -92,25 +92,39 @@ foreach net [$block getNets] {
     incr cleared
 }
 puts "\[repair\] guides cleared on $cleared routed nets that stand"
-detailed_route -output_drc $reports/6_3_repair_drc.rpt -verbose 1
+# Two passes after the first: each sweeps the whole block (24 minutes at 8 threads on the
+# first pass's database, run route-repair-test), and the root clock nets, whose wires stand
+# without guides, keep about 1,100 spacing markers to the rails that no pass clears and
+# that the sign-off's own checker of the routing judges afresh.
+detailed_route -output_drc $reports/6_3_repair_drc.rpt -verbose 1 -droute_end_iter 2
 
 # Check antennas again on the new wires
 set antennas [check_antennas -report_file $reports/6_3_antennas.rpt]
 if {$antennas} {
     repair_antennas -jumper_only
-    detailed_route -output_drc $reports/6_3_repair_drc.rpt -verbose 1
+    detailed_route -output_drc $reports/6_3_repair_drc.rpt -verbose 1 -droute_end_iter 2
     set antennas [check_antennas -report_file $reports/6_3_antennas.rpt]
 }
 puts "\[repair\] $antennas nets break antenna rules"
 
+# Count the markers, and apart those that involve a clock net
 set markers 0
+set on_clock 0
 set report [open $reports/6_3_repair_drc.rpt]
 foreach line [split [read $report] "\n"] {
     if {[string match "*violation type*" $line]} {
         incr markers
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+        foreach source [regexp -all -inline {net:\S+} $sources] {
+            set net [$block findNet [string range $source 4 end]]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                incr on_clock
+                break
+            }
+        }
     }
 }
 close $report
-puts "\[repair\] $markers DRC markers"
+puts "\[repair\] $markers DRC markers, $on_clock of them on clock nets"
 flow_report_cells
 write_db $out/6_3_repair.odb
