@@ -126,5 +126,59 @@ taps and fill.
      - 0
      - not run
      - 30 cells added
+   * - pdn-probe
+     - 49d9197
+     - power grid; the kit's deck on M4 to M9 only, as a probe
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - M6.W.2 0 (2,575 in the first pass's GDS)
+     - not recorded
+   * - cts-24-d40
+     - 49d9197
+     - clock tree and repair, sink clusters of 40 um
+     - 0.0
+     - 0
+     - +2.6 (FF)
+     - not routed
+     - not run
+     - 10,047 (all cells)
+   * - cts-24-pass2
+     - 5e45241
+     - clock tree and repair, default clusters, new grid's placement
+     - 0.0
+     - 0
+     - -0.2 (FF)
+     - not routed
+     - not run
+     - 10,149 (all cells)
+   * - route-24-pass2
+     - 5e45241
+     - global route, two repair rounds
+     - 0.0
+     - 0
+     - +6.4 (FF)
+     - 0
+     - not run
+     - 10,235 (all cells)
+   * - route-24-pass2
+     - 5e45241
+     - detailed route, fill, extraction (flow's timing)
+     - -62.1
+     - -1,742.9
+     - -2.4 (FF)
+     - 0
+     - 0 router markers
+     - 10,235 (all cells)
+   * - route-repair-test-2
+     - 5e45241
+     - first pass's routed database, 47 nets rerouted with other guides cleared
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 1,092 router markers, 1 by the sign-off's routing check
+     - not recorded
 
-Records: `Trial placement <trial_placement.rst>`_, `Placement with scan flops <scan_placement.rst>`_, `Clock tree and repair <clock_tree.rst>`_, `First routing pass <routing.rst>`_, `Functional ECO on unrouted copies <eco_dev.rst>`_.
+Records: `Trial placement <trial_placement.rst>`_, `Placement with scan flops <scan_placement.rst>`_, `Clock tree and repair <clock_tree.rst>`_, `First routing pass <routing.rst>`_, `Functional ECO on unrouted copies <eco_dev.rst>`_, `Second routing pass <second_pass.rst>`_.

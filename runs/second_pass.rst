@@ -108,3 +108,38 @@ on standing wires, which it cannot move without guides, and one real
 marker was left after two passes. The repair and ECO stages now clear the
 guides of standing nets, route with three passes (``-droute_end_iter 2``),
 and count the markers on clock nets apart.
+
+Detailed route and extracted timing
+-----------------------------------
+
+The detailed router converged from 17,931 violations after its first pass
+to none after the seventh, with no antenna violation, in 84 minutes
+(``[flow] 6_2_detail_route done in 5044 s``; run route-24-pass2). Fill,
+extraction and the final views followed (flow's own timing, not the
+sign-off)::
+
+    [final] slow clock: 10763 register pins, mean 437.4 ps, 396.7 to 493.7 ps (skew 97.0 ps); 13 SRAMs 314.3 to 355.8 ps, mean 108.2 ps ahead
+    [final] 74355 cells, 10235 um2, 1922 SLVT (2.6%)
+    [final] slow, routed, extracted: WNS -62.1 ps, TNS -1742.9 ps, worst hold 5.1 ps
+    [final] fast, routed, extracted: WNS 0.0 ps, TNS 0.0 ps, worst hold -2.4 ps
+    [final] routed, extracted: 100 setup and 2 hold endpoints fail
+
+Setup is worse than in the first pass (-27.0 ps). The worst paths now end
+in the crossbar's output registers (``sample_data``,
+``sample_crossbar.skid_data``) and start at ``sample_crossbar.beat_rotate``:
+the select net fans out through a BUFx10 (145 ps) and a BUFx24 to 70
+loads, and the routed wires behind an AOI221x1 and an AO21x1 reach 195 and
+244 ps of slew, which the global-route estimate read short. The two-round
+repair at global route met its own estimate (WNS 0.0 ps) and did not hold
+after detailed routing on this placement.
+
+Not done in this pass
+---------------------
+
+* The repair stage on the routed database (flow/route_repair.tcl, with
+  the guides of standing nets cleared) has not run on this database; it
+  is the next step for the -62.1 ps and the 2 hold endpoints.
+* No sign-off run has read this database. The grid's DRC, slew, clock
+  and port figures of this pass are therefore not known; the figures in
+  signoff/pending are those of run signoff-route-24.
+* The functional ECO has not run on this base.

@@ -9,18 +9,26 @@ at 1.06 GHz at SS, 0.63 V, 100 C, and it is placed 96 times on the chip.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed database of run route-24: the eight mask
+The picture shows the routed database of the first pass (run route-24): the eight mask
 banks and the tag SRAM in the north-west quarter, the four return-buffer
 SRAMs around the crossbar channel in the south-east, and the notch for the
 texture L1's tag array in the north-east.
 
 **The design is not signed off.** The full-size design has been taken
-through scan, clock tree, routing, fill and GDS, and the whole sign-off
-run on it (run signoff-route-24, flow scripts of commit f5515d8) gave
-SIGNOFF FAIL: 24 checks passed, and slack, electrical, clocks, drc and
-record failed. A second whole run with --record (run
-signoff-route-24-record) wrote runs/signoff.csv and gave the same four
-misses. signoff/pending lists each miss with its figure and cause.
+through scan, clock tree, routing, fill and GDS twice. The whole sign-off
+run on the first pass (run signoff-route-24, flow scripts of commit
+f5515d8) gave SIGNOFF FAIL: 24 checks passed, and slack, electrical,
+clocks, drc and record failed; signoff/pending lists each miss with its
+figure and cause. A second whole run with --record (run
+signoff-route-24-record) wrote runs/signoff.csv.
+
+The second pass (flow scripts of commit 5e45241; record Second routing pass in runs/)
+changed the power grid to take out the via-stack DRC markers, repairs in
+two rounds at global route, and routed clean (0 router markers), but its
+extracted timing by the flow is worse: setup -62.1 ps at SS on 100
+endpoints in the crossbar's output paths, hold -2.4 ps at FF on 2
+endpoints. No sign-off run has read the second pass's database yet, so
+the table below still gives the first pass's sign-off figures.
 
 ## RTL freeze
 
@@ -55,17 +63,28 @@ scripts.
 
 ## Open
 
-- Setup at SS misses by 27 ps in the intake's address arithmetic. The
-  launch leaf of ``intake.lookup_accepted`` is padded 51 ps behind the
-  gated capture leaf, and its select net crosses the intake on a long
-  wire. The repair stage on the routed database repaired it by its own
-  estimate, but its detailed route rerouted every net and was stopped (see
-  the record of the first routing pass).
-- Hold misses of up to 4.4 ps on scan-in pins, slew over the limit on 68
-  pins and on one clock pin, and the grid's via-stack markers (M6 wider
-  than 640 nm under the 1.6 um M8 straps). The via stacks need M6 and M7
-  straps or narrower M8 crossings, which changes the grid and every stage
-  after it.
+- Setup at SS. First pass, signed off: -27 ps in the intake's address
+  arithmetic (a launch leaf padded 51 ps behind its gated capture leaf).
+  Second pass, flow's extracted timing only: -62.1 ps in the crossbar's
+  output paths from ``sample_crossbar.beat_rotate``, whose routed wires
+  reach 195 to 244 ps of slew that the global-route estimate read short.
+  The repair stage on the routed database (flow/route_repair.tcl) now
+  keeps the router on the changed nets (guides of standing nets cleared;
+  a test on the first pass's database left one real marker after two
+  passes), but it has not run on the second pass's database.
+- Hold: -4.4 ps on scan-in pins (first pass, signed off); -2.4 ps at FF on
+  2 endpoints (second pass, flow's estimate).
+- Slew over the limit on 68 pins and on one clock pin (first pass); the
+  second pass repairs slew with a 15% margin at global route but has not
+  been signed off.
+- The clock tree of the second pass is wider than the first's (97 ps of
+  register skew at SS after routing, against 73 ps): the latest leaves are
+  the crossbar's read registers beside the return-buffer SRAMs. A tree
+  with 40 um sink clusters gave 112 ps before routing against 128 ps for
+  the default, and was not kept.
+- The grid's via-stack markers (M6.W.2, V7.M7.EN.1) of the first pass: the
+  second pass's grid has M6 and M7 straps, and a probe of the kit's deck
+  on its upper layers finds no M6.W.2; the sign-off's drc has not run on it.
 - The functional ECO's database script has run only on unrouted copies of
   the base; its routed run and its sign-off are open.
 - The planned size is corrected to about 60,000 cells: every allowed
