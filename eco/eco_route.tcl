@@ -67,9 +67,8 @@ proc eco_place {} {
     }
 }
 
-# Take out the fill, and let the global router follow the edits
+# Take out the fill
 remove_fillers
-global_route -start_incremental
 
 # Apply the patch and place it
 source $out/eco_patch.tcl
@@ -115,38 +114,39 @@ check_placement -verbose
 estimate_parasitics -placement
 flow_report_timing "patch repaired"
 
-# Reroute every net whose pins changed
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
+# Route every signal net again, globally and then in detail, as the base's routing stages
+# do. Routing only the changed nets over the standing wires, after an incremental global
+# route, broke the router on the base's repair stage (2.6 million markers and broken nets
+# after the first iteration; see the routing record of the second pass). Cells stay where
+# they are; only the wires change.
+set destroyed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+        incr destroyed
     }
 }
-tee -variable route_log {global_route -end_incremental -verbose \
-    -congestion_report_file $reports/eco_congestion.rpt}
+puts "\[eco\] wires taken up on $destroyed nets, [dict size $touched] of them change pins"
+set_global_routing_layer_adjustment $::env(FLOW_SIGNAL_LAYERS) $::env(FLOW_ROUTE_ADJUSTMENT)
+pin_access
+tee -variable route_log {global_route -verbose -congestion_report_file $reports/eco_congestion.rpt}
+set overflow -1
 foreach line [split $route_log "\n"] {
     if {[regexp {^Total\s+(\d+)\s+(\d+)\s+([0-9.]+%)\s+(\d+) /\s+(\d+) /\s+(\d+)} $line -> resource demand usage horizontal vertical overflow]} {
         puts "\[eco\] global route: overflow $overflow"
     }
 }
-# Only the nets to route keep their global route guides: the router routes every net that
-# has guides again over its standing wires (see the routing record of the repair stage).
-set cleared 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    if {[dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} continue
-    $net clearGuides
-    incr cleared
+if {$overflow != 0} {
+    error "global route leaves overflow $overflow"
 }
-puts "\[eco\] guides cleared on $cleared routed nets that stand"
-# Two passes after the first, as in the flow's repair stage
-detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1 -droute_end_iter 2
+detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
 
 # Check antennas, and bridge any by a layer change as the base does
 set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
 for {set round 1} {$antennas && $round <= 3} {incr round} {
     repair_antennas -jumper_only
-    detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1 -droute_end_iter 2
+    detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
     set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
 }
 puts "\[eco\] $antennas nets break antenna rules"

@@ -37,12 +37,11 @@ set pins_before [net_pins $block]
 
 # Repair slew with a margin on the extracted wires, then setup, then hold with the kit's
 # hold cells. Cells that are not new or resized stay locked while the others are
-# legalized, so that their wires stand.
+# legalized.
 set masters [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-global_route -start_incremental
 repair_design -slew_margin $::env(FLOW_ROUTE_SLEW_MARGIN)
 unset_dont_use [get_lib_cells $::env(FLOW_HOLD_CELLS)]
 repair_timing -setup -setup_margin $::env(FLOW_ROUTE_SETUP_MARGIN) -max_buffer_percent 5
@@ -65,44 +64,57 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-
-# Take up the wires of every net whose pins changed or moved, and route them again
 set pins_after [net_pins $block]
-set rerouted [dict create]
+set changed_nets 0
 dict for {name list} $pins_after {
-    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $list} continue
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $list} {
+        incr changed_nets
     }
-    dict set rerouted $name 1
 }
-puts "\[repair\] [dict size $rerouted] nets to route again"
-global_route -end_incremental
+puts "\[repair\] $changed_nets nets change pins or places"
+write_db $out/6_3_repair_placed.odb
 
-# The database keeps every net's global route guides, and the detailed router routes each
-# net that has guides over its old wires: with all guides kept, the first attempt at this
-# stage (run route-repair-24) routed every net a second time (2.2 million markers at 80%
-# of the first pass). Only the nets to route again keep their guides.
-set cleared 0
+# Route every signal net again, globally and then in detail, as the routing stages do.
+# Routing only the changed nets over the standing wires failed twice: with every net's old
+# guides kept, the router routed every net again over its wires (first pass, 2.2 million
+# markers at 80% of the first iteration); with the old guides cleared and the changed nets
+# routed by an incremental global route, the second pass's first iteration ended with 2.6
+# million markers, 9,680 unvisited pins and broken nets, and the router stopped (run
+# route-repair-pass2). A test without placement changes had routed clean that way, so the
+# incremental global route over detailed wires is the suspect. A whole route from the
+# repaired placement takes as long as the detailed routing stage (84 minutes at 10
+# threads on the second pass) and repeats its result (0 markers).
+set destroyed 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
-    if {[dict exists $rerouted [$net getName]] || [$net getWire] eq "NULL"} continue
-    $net clearGuides
-    incr cleared
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
 }
-puts "\[repair\] guides cleared on $cleared routed nets that stand"
-# Two passes after the first: each sweeps the whole block (24 minutes at 8 threads on the
-# first pass's database, run route-repair-test), and the root clock nets, whose wires stand
-# without guides, keep about 1,100 spacing markers to the rails that no pass clears and
-# that the sign-off's own checker of the routing judges afresh.
-detailed_route -output_drc $reports/6_3_repair_drc.rpt -verbose 1 -droute_end_iter 2
+puts "\[repair\] wires taken up on $destroyed nets"
+set_global_routing_layer_adjustment $::env(FLOW_SIGNAL_LAYERS) $::env(FLOW_ROUTE_ADJUSTMENT)
+pin_access
+tee -variable route_log {global_route -congestion_report_file $reports/6_3_congestion.rpt -verbose}
+set overflow -1
+foreach line [split $route_log "\n"] {
+    if {[regexp {^Total\s+(\d+)\s+(\d+)\s+([0-9.]+%)\s+(\d+) /\s+(\d+) /\s+(\d+)} $line -> resource demand usage horizontal vertical overflow]} {
+        puts "\[repair\] global route: $usage of the tracks used, overflow $overflow"
+    }
+}
+if {$overflow != 0} {
+    error "global route leaves overflow $overflow"
+}
+estimate_parasitics -global_routing
+flow_report_timing "repaired, global route"
+detailed_route -output_drc $reports/6_3_repair_drc.rpt -verbose 1
+write_db $out/6_3_repair.odb
 
 # Check antennas again on the new wires
 set antennas [check_antennas -report_file $reports/6_3_antennas.rpt]
 if {$antennas} {
     repair_antennas -jumper_only
-    detailed_route -output_drc $reports/6_3_repair_drc.rpt -verbose 1 -droute_end_iter 2
+    detailed_route -output_drc $reports/6_3_repair_drc.rpt -verbose 1
     set antennas [check_antennas -report_file $reports/6_3_antennas.rpt]
 }
 puts "\[repair\] $antennas nets break antenna rules"
