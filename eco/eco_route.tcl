@@ -67,8 +67,10 @@ proc eco_place {} {
     }
 }
 
-# Take out the fill
+# Take out the fill, and let the global router follow the edits (the resizer also reports its
+# changes to it, and crashes when it is not loaded)
 remove_fillers
+global_route -start_incremental
 
 # Apply the patch and place it
 source $out/eco_patch.tcl
@@ -114,11 +116,12 @@ check_placement -verbose
 estimate_parasitics -placement
 flow_report_timing "patch repaired"
 
-# Route every signal net again, globally and then in detail, as the base's routing stages
-# do. Routing only the changed nets over the standing wires, after an incremental global
-# route, broke the router on the base's repair stage (2.6 million markers and broken nets
-# after the first iteration; see the routing record of the second pass). Cells stay where
-# they are; only the wires change.
+# Route every signal net again in detail on the global route guides: the base's guides for
+# the nets that the patch leaves alone, new ones for the nets it changes. Routing only the
+# changed nets over the standing wires broke the router on the base (2.6 million markers and
+# broken nets after the first iteration, with the other nets' guides cleared; see the record
+# Repair on the routed database), and a fresh global route of every net moved the clock wires
+# and cost 32 ps of hold there. Cells stay where they are; only the wires change.
 set destroyed 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
@@ -128,9 +131,8 @@ foreach net [$block getNets] {
     }
 }
 puts "\[eco\] wires taken up on $destroyed nets, [dict size $touched] of them change pins"
-set_global_routing_layer_adjustment $::env(FLOW_SIGNAL_LAYERS) $::env(FLOW_ROUTE_ADJUSTMENT)
-pin_access
-tee -variable route_log {global_route -verbose -congestion_report_file $reports/eco_congestion.rpt}
+tee -variable route_log {global_route -end_incremental -verbose \
+    -congestion_report_file $reports/eco_congestion.rpt}
 set overflow -1
 foreach line [split $route_log "\n"] {
     if {[regexp {^Total\s+(\d+)\s+(\d+)\s+([0-9.]+%)\s+(\d+) /\s+(\d+) /\s+(\d+)} $line -> resource demand usage horizontal vertical overflow]} {
@@ -139,6 +141,17 @@ foreach line [split $route_log "\n"] {
 }
 if {$overflow != 0} {
     error "global route leaves overflow $overflow"
+}
+set unguided 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+        incr unguided
+    }
+}
+puts "\[eco\] $unguided nets with two or more pins have no guides"
+if {$unguided} {
+    error "$unguided nets would be left unrouted"
 }
 detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
 

@@ -50,7 +50,7 @@ export FLOW_SRAM_CLOCK_OFFSET_PS := 100
 # Routing: global route holds back part of each layer for the detailed router; the final
 # views come from the last routed database
 export FLOW_ROUTE_ADJUSTMENT := 0.25
-export FLOW_ROUTED := 6_5_clock
+export FLOW_ROUTED := 6_4_vt
 export FLOW_FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
 # Repair margins at SS and FF, in ps
@@ -92,7 +92,7 @@ $(FLOW_OUT)/stamps/$(1).sha: $(2) FLOW_FORCE
 endef
 
 .PHONY: FLOW_FORCE flow-synth flow-floorplan flow-pdn flow-global-place flow-place ci-flow \
-	check-floorplan check-floorplan-bad flow-clean flow-cts flow-global-route flow-detail-route flow-route-repair flow-route-vt flow-route-clock flow-final
+	check-floorplan check-floorplan-bad flow-clean flow-cts flow-global-route flow-detail-route flow-route-repair flow-route-vt flow-final
 FLOW_FORCE:
 
 # Unpack the SS views, and the FF views beside them
@@ -180,23 +180,16 @@ $(FLOW_OUT)/6_3_repair.odb: $(FLOW_OUT)/stamps/route_repair.sha
 	@grep -h "^\[repair\]" $(FLOW_OUT)/logs/6_3_repair.log
 flow-route-repair: $(FLOW_OUT)/6_3_repair.odb
 
-# Setup repair by threshold-voltage swaps on the repaired, routed database: no wire changes
-export FLOW_VT_INPUT := 6_3_repair
-$(eval $(call flow_stamp,vt,$(FLOW_OUT)/$(FLOW_VT_INPUT).odb $(FLOW_SDC) flow/setup.tcl flow/reports.tcl flow/route_vt.tcl,FLOW_VT FLOW_VT_INPUT FLOW_ROUTE_SETUP_MARGIN))
+# Setup repair by threshold-voltage swaps on the routed database: no wire changes. It reads
+# the detailed route's database: the repair stage above routes every net again, which moved
+# the clock wires and left hold at FF 21.9 ps short where it had met 10 ps of margin on the
+# old wires (run route-repair-pass2b), so it is not in the chain.
+export FLOW_VT_INPUT := 6_2_detail_route
+$(eval $(call flow_stamp,vt,$(FLOW_OUT)/$(FLOW_VT_INPUT).odb $(FLOW_SDC) flow/setup.tcl flow/reports.tcl flow/route_vt.tcl,FLOW_VT FLOW_VT_INPUT FLOW_ROUTE_SETUP_MARGIN FLOW_HOLD_MARGIN))
 $(FLOW_OUT)/6_4_vt.odb: $(FLOW_OUT)/stamps/vt.sha
 	$(call flow_run,6_4_vt,$(FLOW_BOTH_CORNERS) $(FLOW_OPENROAD) flow/route_vt.tcl)
 	@grep -h "^\[vt\]" $(FLOW_OUT)/logs/6_4_vt.log
 flow-route-vt: $(FLOW_OUT)/6_4_vt.odb
-
-# Registers with a slow clock edge move one level down their own branch, on the routed database
-export FLOW_CLOCK_INPUT := 6_4_vt
-export FLOW_CLOCK_PIN_SLEW_PS := 55
-export FLOW_CLOCK_ROUTE_PASSES := 3
-$(eval $(call flow_stamp,clock,$(FLOW_OUT)/$(FLOW_CLOCK_INPUT).odb $(FLOW_SDC) flow/setup.tcl flow/reports.tcl flow/route_clock.tcl,FLOW_VT FLOW_SIGNAL_LAYERS FLOW_CLOCK_LAYERS FLOW_CLOCK_INPUT FLOW_CLOCK_PIN_SLEW_PS FLOW_CLOCK_ROUTE_PASSES))
-$(FLOW_OUT)/6_5_clock.odb: $(FLOW_OUT)/stamps/clock.sha
-	$(call flow_run,6_5_clock,$(FLOW_BOTH_CORNERS) $(FLOW_OPENROAD) flow/route_clock.tcl)
-	@grep -h "^\[clock\]" $(FLOW_OUT)/logs/6_5_clock.log
-flow-route-clock: $(FLOW_OUT)/6_5_clock.odb
 
 $(eval $(call flow_stamp,final,$(FLOW_OUT)/$(FLOW_ROUTED).odb $(FLOW_SDC) flow/setup.tcl flow/reports.tcl flow/final.tcl flow/stream_gds.py flow/layout_image.py,FLOW_VT FLOW_FILL_CELLS FLOW_ROUTED))
 $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/stamps/final.sha

@@ -61,6 +61,78 @@ if {$count != [dict size $before]} {
 }
 puts "\[vt\] $swapped cells swapped to another threshold voltage, no other change"
 
+flow_report_timing "routed, after setup swaps"
+
+# Swap one cell to the other flavour of the same function, drive and outline
+proc flavour {master vt} {
+    regsub {_ASAP7_75t_[A-Z]+$} $master "_ASAP7_75t_$vt" name
+    return $name
+}
+proc swap_to {inst vt} {
+    set master [[$inst getMaster] getName]
+    set name [flavour $master $vt]
+    if {$name eq $master || [[ord::get_db] findMaster $name] eq "NULL"} {
+        return 0
+    }
+    replace_cell [$inst getName] [get_lib_cells $name]
+    return 1
+}
+
+# Hold at FF: on each failing path, SLVT cells of the data path go back to LVT, the one
+# with the most setup slack first, while every path through it keeps the setup margin
+set hold_swaps 0
+set margin $::env(FLOW_HOLD_MARGIN)
+foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 200 -endpoint_path_count 1 \
+        -slack_max $margin] {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set candidates {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[[$inst getMaster] isSequential]} continue
+        if {![string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} continue
+        lappend candidates [list [get_property $pin slack_max] $inst $pin]
+    }
+    foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+        lassign $candidate setup inst pin
+        if {[get_property [get_pins $endpoint] slack_min] >= $margin} break
+        if {$setup < 3 * $margin || ![swap_to $inst L]} continue
+        if {[get_property $pin slack_max] < $::env(FLOW_ROUTE_SETUP_MARGIN)} {
+            swap_to $inst SL
+        } else {
+            incr hold_swaps
+        }
+    }
+}
+puts "\[vt\] $hold_swaps cells swapped to LVT on hold paths"
+
+# Slew: a driver whose pins see more than 95% of the limit goes to SLVT. The SDC's limit is
+# tightened for this search only.
+set slew_swaps 0
+set_max_transition [expr {0.95 * 320}] [current_design]
+foreach scene {slow fast} {
+    report_check_types -max_slew -violators -scenes $scene > $reports/6_4_vt_slew_$scene.txt
+    set file [open $reports/6_4_vt_slew_$scene.txt]
+    set report [read $file]
+    close $file
+    foreach line [split $report "\n"] {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        if {[llength $pin] == 0} {
+            error "slew report names $name, which is no pin"
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+            if {[swap_to $inst SL]} {
+                incr slew_swaps
+            }
+        }
+    }
+}
+set_max_transition 1e6 [current_design]
+puts "\[vt\] $slew_swaps drivers swapped to SLVT for slew"
+
 # The wires stand, so the extracted parasitics still hold
 flow_report_timing "routed, after swaps"
 flow_report_cells
