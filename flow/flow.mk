@@ -185,10 +185,11 @@ flow-route-repair: $(FLOW_OUT)/6_3_repair.odb
 # the clock wires and left hold at FF 21.9 ps short where it had met 10 ps of margin on the
 # old wires (run route-repair-pass2b), so it is not in the chain.
 export FLOW_VT_INPUT := 6_2_detail_route
-$(eval $(call flow_stamp,vt,$(FLOW_OUT)/$(FLOW_VT_INPUT).odb $(FLOW_SDC) flow/setup.tcl flow/reports.tcl flow/route_vt.tcl,FLOW_VT FLOW_VT_INPUT FLOW_ROUTE_SETUP_MARGIN FLOW_HOLD_MARGIN))
+$(eval $(call flow_stamp,vt,$(FLOW_OUT)/$(FLOW_VT_INPUT).odb $(FLOW_SDC) flow/setup.tcl flow/reports.tcl flow/route_vt.tcl flow/route_vt_apply.py,FLOW_VT FLOW_VT_INPUT FLOW_ROUTE_SETUP_MARGIN FLOW_HOLD_MARGIN))
 $(FLOW_OUT)/6_4_vt.odb: $(FLOW_OUT)/stamps/vt.sha
 	$(call flow_run,6_4_vt,$(FLOW_BOTH_CORNERS) $(FLOW_OPENROAD) flow/route_vt.tcl)
-	@grep -h "^\[vt\]" $(FLOW_OUT)/logs/6_4_vt.log
+	$(call flow_run,6_4_vt_apply,$(FLOW_ODB_PYTHON) flow/route_vt_apply.py)
+	@grep -h "^\[vt\]" $(FLOW_OUT)/logs/6_4_vt.log $(FLOW_OUT)/logs/6_4_vt_apply.log
 flow-route-vt: $(FLOW_OUT)/6_4_vt.odb
 
 $(eval $(call flow_stamp,final,$(FLOW_OUT)/$(FLOW_ROUTED).odb $(FLOW_SDC) flow/setup.tcl flow/reports.tcl flow/final.tcl flow/stream_gds.py flow/layout_image.py,FLOW_VT FLOW_FILL_CELLS FLOW_ROUTED))

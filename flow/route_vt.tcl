@@ -137,4 +137,20 @@ puts "\[vt\] $slew_swaps drivers swapped to SLVT for slew"
 flow_report_timing "routed, after swaps"
 flow_report_cells
 flow_report_paths 6_4_vt
-write_db $out/6_4_vt.odb
+
+# Extraction drops the router's patches from the wires in this session, so this database is
+# not written: the swaps go to a list, and flow/route_vt_apply.py makes them on a fresh copy
+# of the routed database (a database written here lost them, and the sign-off found 516
+# open nets and 31,512 V1 enclosure markers in its GDS: run signoff-pass2-nopatch)
+set list [open $out/6_4_vt_swaps.txt w]
+set swaps 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict get $before $name] ne [list $master [$inst getLocation] [$inst getOrient]]} {
+        puts $list "$name $master"
+        incr swaps
+    }
+}
+close $list
+puts "\[vt\] $swaps swaps listed in $out/6_4_vt_swaps.txt"
