@@ -180,5 +180,95 @@ taps and fill.
      - not run
      - 1,092 router markers, 1 by the sign-off's routing check
      - not recorded
+   * - route-repair-pass2
+     - 5e45241
+     - repair on the routed database, changed nets routed among standing wires
+     - +6.6 (repair's estimate)
+     - not timed
+     - +10.0 (FF, repair's estimate)
+     - not run
+     - 2,555,806 router violations after the first iteration; the router stopped
+     - not recorded
+   * - route-repair-pass2b
+     - 645dce4
+     - the same repair, then a fresh global and detailed route of every net
+     - -31.7
+     - -182.7
+     - -21.9 (FF, 13 endpoints)
+     - 0
+     - 0 router markers
+     - 10,259 (all cells)
+   * - vt-swap-test
+     - 645dce4
+     - threshold-voltage swaps on the second pass's routed database, fill, GDS (scratch folder)
+     - 0.0
+     - 0
+     - -2.9 (FF, 2 endpoints)
+     - 0
+     - not run
+     - 10,235 (all cells)
+   * - signoff-vt-test
+     - 645dce4
+     - sign-off's slack, electrical and clocks checks alone on vt-swap-test
+     - +14.4
+     - 0
+     - -2.9 (FF, 2 endpoints)
+     - 0
+     - not run
+     - 10,235 (all cells)
+   * - route-clock-test
+     - 645dce4
+     - one register's clock pin moved, two nets routed among standing wires
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 1,047,410 router violations at 30% of the first iteration; stopped
+     - not recorded
+   * - signoff-pass2-nopatch
+     - c79e1b9
+     - whole sign-off run on the swaps written from the extracting session (patches lost)
+     - +14.4
+     - 0
+     - -2.9 (FF, 2 endpoints)
+     - 0
+     - lvs 516 open nets; drc 31,512 V1.M2.EN.2 and others
+     - 10,235 (all cells)
+   * - eco-pass2
+     - c79e1b9
+     - ECO on that base, every net routed again on the base's guides
+     - -17.5 (placement estimate)
+     - -32.5
+     - -25.9 (FF, placement estimate)
+     - 0
+     - killed by the out-of-memory killer in the first detailed-route iteration
+     - not recorded
+   * - vt-pass2
+     - 78dfe27
+     - the base: second pass's detailed route, threshold-voltage swaps on a fresh copy, fill, GDS (flow's timing)
+     - 0.0
+     - 0
+     - -2.4 (FF, 2 endpoints)
+     - 0
+     - 0 router markers (second pass)
+     - 10,235 (all cells)
+   * - signoff-pass2
+     - 78dfe27
+     - whole sign-off run with --record on the base (log in signoff-pass2.log)
+     - +4.0
+     - 0
+     - -2.4 (FF, 2 endpoints)
+     - 0
+     - 0 (drc, 116 of 576 windows; routing check clean)
+     - 10,235 (all cells)
+   * - signoff-pending-pass2
+     - 78dfe27
+     - sign-off's slack and electrical checks alone, with the pending rows of the next commit
+     - +4.0
+     - 0
+     - -2.4 (FF, 2 endpoints)
+     - 0
+     - not run
+     - 10,235 (all cells)
 
-Records: `Trial placement <trial_placement.rst>`_, `Placement with scan flops <scan_placement.rst>`_, `Clock tree and repair <clock_tree.rst>`_, `First routing pass <routing.rst>`_, `Functional ECO on unrouted copies <eco_dev.rst>`_, `Second routing pass <second_pass.rst>`_.
+Records: `Trial placement <trial_placement.rst>`_, `Placement with scan flops <scan_placement.rst>`_, `Clock tree and repair <clock_tree.rst>`_, `First routing pass <routing.rst>`_, `Functional ECO on unrouted copies <eco_dev.rst>`_, `Second routing pass <second_pass.rst>`_, `Repair on the routed database <route_repair.rst>`_.

@@ -133,13 +133,10 @@ loads, and the routed wires behind an AOI221x1 and an AO21x1 reach 195 and
 repair at global route met its own estimate (WNS 0.0 ps) and did not hold
 after detailed routing on this placement.
 
-Not done in this pass
----------------------
+What followed
+-------------
 
-* The repair stage on the routed database (flow/route_repair.tcl, with
-  the guides of standing nets cleared) has not run on this database; it
-  is the next step for the -62.1 ps and the 2 hold endpoints.
-* No sign-off run has read this database. The grid's DRC, slew, clock
-  and port figures of this pass are therefore not known; the figures in
-  signoff/pending are those of run signoff-route-24.
-* The functional ECO has not run on this base.
+The repair on this routed database, the threshold-voltage stage that took
+setup to 0.0 ps without new wires, the base chosen from them, its sign-off
+runs and the ECO attempt on it are in the record Repair on the routed
+database.

@@ -9,26 +9,33 @@ at 1.06 GHz at SS, 0.63 V, 100 C, and it is placed 96 times on the chip.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed database of the first pass (run route-24): the eight mask
-banks and the tag SRAM in the north-west quarter, the four return-buffer
-SRAMs around the crossbar channel in the south-east, and the notch for the
-texture L1's tag array in the north-east.
+The picture shows the routed database of the base (run vt-pass2, flow scripts
+of commit 78dfe27): the eight mask banks and the tag SRAM in the north-west
+quarter, the four return-buffer SRAMs around the crossbar channel in the
+south-east, and the notch for the texture L1's tag array in the north-east.
 
-**The design is not signed off.** The full-size design has been taken
-through scan, clock tree, routing, fill and GDS twice. The whole sign-off
-run on the first pass (run signoff-route-24, flow scripts of commit
-f5515d8) gave SIGNOFF FAIL: 24 checks passed, and slack, electrical,
-clocks, drc and record failed; signoff/pending lists each miss with its
-figure and cause. A second whole run with --record (run
-signoff-route-24-record) wrote runs/signoff.csv.
+**The design is not signed off.** The whole sign-off run on the base (run
+signoff-pass2, commit 78dfe27, with --record; log in runs/signoff-pass2.log)
+gave SIGNOFF FAIL with 24 checks passed. What fails is in signoff/pending
+with its figure and cause: hold at FF, -2.4 ps on 2 endpoints; slew at FF,
+3 pins up to 0.5 ps over 320 ps; clock-pin slew at TT, 72.5 ps on one pin
+against 60 ps. Setup is met at every corner in both modes (+4.0 ps at SS),
+and lvs, routing, drc (in the 116 windows the deck ran on), parasitics,
+IR, power, port skew and the function checks pass. That run also failed
+on two drc rows and one slack row of signoff/pending that no longer fail;
+those rows have been taken out since, and a run of the slack and electrical
+checks alone with the new rows (run signoff-pending-pass2, no sign-off)
+reads OPEN for both.
 
-The second pass (flow scripts of commit 5e45241; record Second routing pass in runs/)
-changed the power grid to take out the via-stack DRC markers, repairs in
-two rounds at global route, and routed clean (0 router markers), but its
-extracted timing by the flow is worse: setup -62.1 ps at SS on 100
-endpoints in the crossbar's output paths, hold -2.4 ps at FF on 2
-endpoints. No sign-off run has read the second pass's database yet, so
-the table below still gives the first pass's sign-off figures.
+The base is the second pass (new power grid, two-round repair at global
+route, clean detailed route; record Second routing pass) with a stage that
+swaps threshold voltages on the routed database and changes no wire: it
+took setup at SS from -62.1 ps to 0.0 ps by the flow's extracted timing.
+The remaining misses each need a new cell and so new wires, and the flow
+has no working way yet to route a few nets on this database: routing them
+among the standing wires broke the router, and a fresh route of every net
+moved the clock wires and cost 32 ps of hold (record Repair on the routed
+database). The functional ECO has no routed database yet.
 
 ## RTL freeze
 
@@ -46,47 +53,43 @@ scripts.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Main clock | 943 ps at SS, 0.63 V, 100 C | setup WNS -27.0 ps at SS, TNS -587 ps on 78 endpoints in the intake's address arithmetic; met at TT and FF | signoff-route-24, f5515d8 |
-| Hold | 0 ps at every corner, both modes | -4.4 ps at FF, -4.0 ps at SS, -0.3 ps at TT, on 7 scan-in pins | signoff-route-24, f5515d8 |
-| Scan shift | 10 ns, 16 chains | 16 chains of 672 to 673 flops; shift simulation through every chain passes on the final netlist; shift setup met | signoff-route-24, own checks, f5515d8 |
-| Slew and capacitance | Liberty's limits | 68 pins over the 320 ps slew limit at SS (worst 367 ps); one clock pin at 61.7 ps against 60 ps at TT | signoff-route-24, f5515d8 |
-| Port budgets | request 380 ps, fill and color 425 ps, sample 470 ps | in the SDC; sdc and constrained checks pass; port registers within 26 ps of the mean clock arrival at SS (limit 47 ps) | signoff-route-24, f5515d8 |
-| Throughput | 8 samples a cycle on mask hits | 8.000 (workload run, L1 latency 24), on RTL and both netlists | signoff-route-24, f5515d8 |
-| Hit to color fetch | at most 7 cycles | 7 on every uncontended hit the bench checks, on RTL and both netlists | signoff-route-24, f5515d8 |
-| SLVT share | at most 32% of cells | 3.0% (2,151 of 71,662) | own checks, f5515d8 |
-| Static IR drop | 3% per rail | 1.96% on VDD, 1.20% on VSS at 105.4 mW (TT, workload activity) | signoff-route-24, f5515d8 |
-| Routing | signals M1 to M7, no DRC | M2 to M7, router clean; the kit's deck finds 546 M6.W.2 and 68 V7.M7.EN.1 markers in the grid's via stacks, in the 116 of 576 windows that the deck ran on | signoff-route-24, f5515d8 |
+| Main clock | 943 ps at SS, 0.63 V, 100 C | setup WNS +4.0 ps at SS, met at every corner in both modes | signoff-pass2, 78dfe27 |
+| Hold | 0 ps at every corner, both modes | -2.4 ps at FF on 2 endpoints (a register output straight to a scan input, and one D pin at -0.7 ps); met at SS (+4.8 ps) and TT (+4.4 ps) | signoff-pass2, 78dfe27 |
+| Scan shift | 10 ns, 16 chains | 16 chains of 672 to 673 flops; shift simulation through every chain passes on the final netlist; shift setup met | signoff-pass2, own checks, 78dfe27 |
+| Slew and capacitance | Liberty's limits | 3 pins at FF up to 320.5 ps against 320 ps, behind one BUFx10; one clock pin at 72.5 ps against 60 ps at TT | signoff-pass2, 78dfe27 |
+| Port budgets | request 380 ps, fill and color 425 ps, sample 470 ps | in the SDC; sdc and constrained checks pass; port registers within 39 ps of the mean clock arrival (limit 47 ps) | signoff-pass2, 78dfe27 |
+| Throughput | 8 samples a cycle on mask hits | 8.000 (workload run, L1 latency 24), on RTL and both netlists | signoff-pass2, 78dfe27 |
+| Hit to color fetch | at most 7 cycles | 7 on every uncontended hit the bench checks, on RTL and both netlists | signoff-pass2, 78dfe27 |
+| SLVT share | at most 32% of cells | 2.8% (2,098 of 74,355) | own checks, 78dfe27 |
+| Static IR drop | 3% per rail | 2.42% on the worse rail at 105.8 mW (TT, workload activity) | signoff-pass2, 78dfe27 |
+| Routing | signals M1 to M7, no DRC | M2 to M7; router clean; the sign-off's routing check and the kit's deck pass (the deck on 116 of 576 windows); lvs passes with the SRAMs as black boxes | signoff-pass2, 78dfe27 |
 | Outline | L-shaped, 52% starting utilization | 234.36 um box, 117.18 um notch, 52.39% | place-24, fd835a2 |
 | Pin edges and layers | request west, samples south, L1 traffic on the notch; signals M1 to M7 | floorplan check passes | place-24, fd835a2 |
-| Cell count | about 50,000 (estimate) | 60,559 at TRACKER_DEPTH 24, the nearest allowed depth; 71,662 after routing | route-24, f5515d8 |
-| Functional ECO | at most 150 cells added, 300 moved | 30 cells added and none moved on an unrouted copy of the base; not yet run on the routed base | eco-dev, 193dc99 |
+| Cell count | about 50,000 (estimate) | 60,559 at TRACKER_DEPTH 24, the nearest allowed depth; 74,355 after routing | signoff-pass2, 78dfe27 |
+| Functional ECO | at most 150 cells added, 300 moved | 30 cells added and none moved on an unrouted copy of the base; its routed run on the base was killed by the out-of-memory killer (run eco-pass2) | eco-dev, 193dc99; eco-pass2, c79e1b9 |
 
 ## Open
 
-- Setup at SS. First pass, signed off: -27 ps in the intake's address
-  arithmetic (a launch leaf padded 51 ps behind its gated capture leaf).
-  Second pass, flow's extracted timing only: -62.1 ps in the crossbar's
-  output paths from ``sample_crossbar.beat_rotate``, whose routed wires
-  reach 195 to 244 ps of slew that the global-route estimate read short.
-  The repair stage on the routed database (flow/route_repair.tcl) now
-  keeps the router on the changed nets (guides of standing nets cleared;
-  a test on the first pass's database left one real marker after two
-  passes), but it has not run on the second pass's database.
-- Hold: -4.4 ps on scan-in pins (first pass, signed off); -2.4 ps at FF on
-  2 endpoints (second pass, flow's estimate).
-- Slew over the limit on 68 pins and on one clock pin (first pass); the
-  second pass repairs slew with a 15% margin at global route but has not
-  been signed off.
-- The clock tree of the second pass is wider than the first's (97 ps of
-  register skew at SS after routing, against 73 ps): the latest leaves are
-  the crossbar's read registers beside the return-buffer SRAMs. A tree
-  with 40 um sink clusters gave 112 ps before routing against 128 ps for
-  the default, and was not kept.
-- The grid's via-stack markers (M6.W.2, V7.M7.EN.1) of the first pass: the
-  second pass's grid has M6 and M7 straps, and a probe of the kit's deck
-  on its upper layers finds no M6.W.2; the sign-off's drc has not run on it.
-- The functional ECO's database script has run only on unrouted copies of
-  the base; its routed run and its sign-off are open.
+- Hold at FF: -2.4 ps on 2 endpoints (run signoff-pass2). Needs a hold
+  buffer, and so new wires.
+- Slew at FF: 3 pins up to 0.5 ps over 320 ps behind one SLVT BUFx10
+  (run signoff-pass2). Needs a larger buffer.
+- Clock-pin slew at TT: 72.5 ps on ``sample_crossbar.read_register[709]``,
+  which hangs on a trunk net of the crossbar's read clock; moving it to the
+  nearest leaf buffer of the same branch needs two nets routed again.
+- Routing a few changed nets on the routed database: on this database the
+  router, with every other net's guides cleared, reached a million
+  violations on standing wires (runs route-repair-pass2 and
+  route-clock-test; the cause inside the router was not found). A fresh
+  route of every net is clean but moves the clock wires (run
+  route-repair-pass2b: hold -21.9 ps at FF). Untried: every wire taken up
+  with the base's guides kept, as the ECO stage now does.
+- The clock tree is wide (97 ps of register skew at SS after routing);
+  a tree with 40 um sink clusters gave 112 ps before routing against
+  128 ps for the default and was not kept.
+- The functional ECO has no routed database and no sign-off run (run
+  eco-pass2 killed by the out-of-memory killer beside the base's sign-off
+  run).
 - The planned size is corrected to about 60,000 cells: every allowed
   TRACKER_DEPTH gives more than 50,000 (see the specification, section
   Units).
