@@ -95,7 +95,7 @@ ECO_FILL_CELLS := $(FLOW_FILL_CELLS)
 # 6 ECO on the routed base: the patch from the cones, placement with the base held, routing
 # of the changed nets, fill, final views and GDS
 ECO_INPUTS := $(ECO_OUT)/1_synth.v $(ECO_BASE) $(ECO_BASE_CHAINS) $(ECO_LIBS) $(ECO_FAST_LIBS) $(FLOW_SDC) \
-	flow/setup.tcl flow/reports.tcl flow/stream_gds.py scripts/netlist.py $(ECO_DIR)/eco_cone.py $(ECO_DIR)/eco_route.tcl
+	flow/setup.tcl flow/reports.tcl flow/tag_path.tcl flow/stream_gds.py scripts/netlist.py $(ECO_DIR)/eco_cone.py $(ECO_DIR)/eco_route.tcl
 $(eval $(call eco_stamp,eco,$(ECO_INPUTS),$(ECO_INPUTS),ECO_BASE FLOW_VT FLOW_DONT_USE FLOW_SIGNAL_LAYERS FLOW_CLOCK_LAYERS FLOW_SETUP_MARGIN FLOW_HOLD_MARGIN ECO_FILL_CELLS))
 $(ECO_OUT)/6_final.gds: $(ECO_OUT)/stamps/eco.sha
 	$(call eco_run,6_1_cone,$(ECO_ENV) $(ECO_ODB_PYTHON) $(ECO_DIR)/eco_cone.py --base $(ECO_BASE) \

@@ -1,6 +1,7 @@
 # Functional ECO on the routed base
 source flow/setup.tcl
 source flow/reports.tcl
+source flow/tag_path.tcl
 set flow_stage eco
 set out $::env(FLOW_OUT)
 read_db $::env(ECO_BASE)
@@ -118,10 +119,11 @@ flow_report_timing "patch repaired"
 
 # Route every signal net again in detail on the global route guides: the base's guides for
 # the nets that the patch leaves alone, new ones for the nets it changes. Routing only the
-# changed nets over the standing wires broke the router on the base (2.6 million markers and
-# broken nets after the first iteration, with the other nets' guides cleared; see the record
-# Repair on the routed database), and a fresh global route of every net moved the clock wires
-# and cost 32 ps of hold there. Cells stay where they are; only the wires change.
+# changed nets among the standing wires fails on this base, as the base's own repair on the
+# routed database found: the router reads no access point on a scan-enable pin of a net that
+# no change touches (DRT-1231), and with that net's wires taken up too it leaves thousands of
+# markers. A fresh global route of every net moved the clock wires and cost 32 ps of hold.
+# Cells stay where they are; only the wires change.
 set destroyed 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
@@ -131,8 +133,8 @@ foreach net [$block getNets] {
     }
 }
 puts "\[eco\] wires taken up on $destroyed nets, [dict size $touched] of them change pins"
-tee -variable route_log {global_route -end_incremental -verbose \
-    -congestion_report_file $reports/eco_congestion.rpt}
+tee -variable route_log [list global_route -end_incremental -verbose \
+    -congestion_report_file $reports/eco_congestion.rpt]
 set overflow -1
 foreach line [split $route_log "\n"] {
     if {[regexp {^Total\s+(\d+)\s+(\d+)\s+([0-9.]+%)\s+(\d+) /\s+(\d+) /\s+(\d+)} $line -> resource demand usage horizontal vertical overflow]} {
@@ -219,6 +221,7 @@ flow_report_clocks
 flow_report_cells
 flow_report_timing "routed, extracted"
 flow_report_paths eco
+flow_report_tag_path eco
 set ends {}
 foreach inst $new_cells {
     if {[[$inst getMaster] isSequential]} {

@@ -1,6 +1,7 @@
 # Fill and final views
 source flow/setup.tcl
 source flow/reports.tcl
+source flow/tag_path.tcl
 set flow_stage final
 set out $::env(FLOW_OUT)
 read_db $out/$::env(FLOW_ROUTED).odb
@@ -30,6 +31,7 @@ flow_report_clocks
 flow_report_cells
 flow_report_timing "routed, extracted"
 flow_report_paths 6_final
+flow_report_tag_path 6_final
 
 # The kit gives M8 and M9 no resistance; set the extraction rules' figures before power
 set_layer_rc -layer M8 -resistance 8.4e-3

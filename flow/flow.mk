@@ -50,7 +50,7 @@ export FLOW_SRAM_CLOCK_OFFSET_PS := 100
 # Routing: global route holds back part of each layer for the detailed router; the final
 # views come from the last routed database
 export FLOW_ROUTE_ADJUSTMENT := 0.25
-export FLOW_ROUTED := 6_4_vt
+export FLOW_ROUTED := 6_6_vt
 export FLOW_FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
 # Repair margins at SS and FF, in ps
@@ -59,6 +59,16 @@ export FLOW_ROUTE_SETUP_MARGIN := 5
 export FLOW_ROUTE_SLEW_MARGIN := 15
 export FLOW_HOLD_MARGIN := 10
 export FLOW_HOLD_CELLS := HB*_ASAP7_75t_L
+# Repair on the routed database: slew and capacitance margin in percent, and the clock-pin
+# slew at SS above which a register moves to the nearest clock buffer of its net (sign-off
+# allows 60 ps at TT, and SS reads about 2 ps slower: run signoff-vt-test)
+export FLOW_FIX_SLEW_MARGIN := 3
+export FLOW_FIX_HOLD_MARGIN := 10
+export FLOW_FIX_TAKE_UP := all
+# The second session routes every net again alone on the machine, at more threads than the
+# other stages
+export FLOW_ROUTE_THREADS := 14
+export FLOW_CLOCK_PIN_SLEW_PS := 58
 
 FLOW_OPENROAD := openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 FLOW_ODB_PYTHON := openroad -python -no_splash -threads $(FLOW_THREADS) -exit
@@ -92,7 +102,7 @@ $(FLOW_OUT)/stamps/$(1).sha: $(2) FLOW_FORCE
 endef
 
 .PHONY: FLOW_FORCE flow-synth flow-floorplan flow-pdn flow-global-place flow-place ci-flow \
-	check-floorplan check-floorplan-bad flow-clean flow-cts flow-global-route flow-detail-route flow-route-repair flow-route-vt flow-final
+	check-floorplan check-floorplan-bad flow-clean flow-cts flow-global-route flow-detail-route flow-route-repair flow-route-vt flow-route-fix flow-route-vt2 flow-final
 FLOW_FORCE:
 
 # Unpack the SS views, and the FF views beside them
@@ -185,14 +195,37 @@ flow-route-repair: $(FLOW_OUT)/6_3_repair.odb
 # the clock wires and left hold at FF 21.9 ps short where it had met 10 ps of margin on the
 # old wires (run route-repair-pass2b), so it is not in the chain.
 export FLOW_VT_INPUT := 6_2_detail_route
-$(eval $(call flow_stamp,vt,$(FLOW_OUT)/$(FLOW_VT_INPUT).odb $(FLOW_SDC) flow/setup.tcl flow/reports.tcl flow/route_vt.tcl flow/route_vt_apply.py,FLOW_VT FLOW_VT_INPUT FLOW_ROUTE_SETUP_MARGIN FLOW_HOLD_MARGIN))
+export FLOW_VT_OUTPUT := 6_4_vt
+$(eval $(call flow_stamp,vt,$(FLOW_OUT)/$(FLOW_VT_INPUT).odb $(FLOW_SDC) flow/setup.tcl flow/reports.tcl flow/route_vt.tcl flow/route_vt_apply.py,FLOW_VT FLOW_VT_INPUT FLOW_VT_OUTPUT FLOW_ROUTE_SETUP_MARGIN FLOW_HOLD_MARGIN))
 $(FLOW_OUT)/6_4_vt.odb: $(FLOW_OUT)/stamps/vt.sha
 	$(call flow_run,6_4_vt,$(FLOW_BOTH_CORNERS) $(FLOW_OPENROAD) flow/route_vt.tcl)
 	$(call flow_run,6_4_vt_apply,$(FLOW_ODB_PYTHON) flow/route_vt_apply.py)
 	@grep -h "^\[vt\]" $(FLOW_OUT)/logs/6_4_vt.log $(FLOW_OUT)/logs/6_4_vt_apply.log
 flow-route-vt: $(FLOW_OUT)/6_4_vt.odb
 
-$(eval $(call flow_stamp,final,$(FLOW_OUT)/$(FLOW_ROUTED).odb $(FLOW_SDC) flow/setup.tcl flow/reports.tcl flow/final.tcl flow/stream_gds.py flow/layout_image.py,FLOW_VT FLOW_FILL_CELLS FLOW_ROUTED))
+# Repair on the routed database with new cells: the first session times the extracted wires
+# and lists the changes, the second makes them on a fresh copy of the database and routes
+# only the nets that they touch, each on new guides from an incremental global route
+export FLOW_FIX_INPUT := 6_4_vt
+$(eval $(call flow_stamp,fix,$(FLOW_OUT)/$(FLOW_FIX_INPUT).odb $(FLOW_SDC) flow/setup.tcl flow/reports.tcl flow/route_fix.tcl flow/route_fix_apply.tcl,FLOW_VT FLOW_FIX_INPUT FLOW_ROUTE_SETUP_MARGIN FLOW_FIX_HOLD_MARGIN FLOW_HOLD_CELLS FLOW_FIX_SLEW_MARGIN FLOW_CLOCK_PIN_SLEW_PS FLOW_FIX_TAKE_UP FLOW_ROUTE_THREADS FLOW_ROUTE_ADJUSTMENT))
+$(FLOW_OUT)/6_5_fix.odb: $(FLOW_OUT)/stamps/fix.sha
+	$(call flow_run,6_5_fix,$(FLOW_BOTH_CORNERS) $(FLOW_OPENROAD) flow/route_fix.tcl)
+	$(call flow_run,6_5_fix_apply,FLOW_THREADS=$(FLOW_ROUTE_THREADS) openroad -no_init -no_splash -threads $(FLOW_ROUTE_THREADS) -exit flow/route_fix_apply.tcl)
+	@grep -h "^\[fix\]" $(FLOW_OUT)/logs/6_5_fix.log $(FLOW_OUT)/logs/6_5_fix_apply.log
+flow-route-fix: $(FLOW_OUT)/6_5_fix.odb
+
+# The fix stage routes every net again, which moved setup at SS by up to 9 ps (from +4.0 to
+# -5.2 ps on 9 endpoints of the crossbar's output paths, run fix-pass2), so the swaps run
+# once more on its wires, with their hold and slew searches
+FLOW_VT2 := FLOW_VT_INPUT=6_5_fix FLOW_VT_OUTPUT=6_6_vt
+$(eval $(call flow_stamp,vt2,$(FLOW_OUT)/6_5_fix.odb $(FLOW_SDC) flow/setup.tcl flow/reports.tcl flow/route_vt.tcl flow/route_vt_apply.py,FLOW_VT FLOW_ROUTE_SETUP_MARGIN FLOW_HOLD_MARGIN))
+$(FLOW_OUT)/6_6_vt.odb: $(FLOW_OUT)/stamps/vt2.sha
+	$(call flow_run,6_6_vt,$(FLOW_BOTH_CORNERS) $(FLOW_VT2) $(FLOW_OPENROAD) flow/route_vt.tcl)
+	$(call flow_run,6_6_vt_apply,$(FLOW_VT2) $(FLOW_ODB_PYTHON) flow/route_vt_apply.py)
+	@grep -h "^\[vt\]" $(FLOW_OUT)/logs/6_6_vt.log $(FLOW_OUT)/logs/6_6_vt_apply.log
+flow-route-vt2: $(FLOW_OUT)/6_6_vt.odb
+
+$(eval $(call flow_stamp,final,$(FLOW_OUT)/$(FLOW_ROUTED).odb $(FLOW_SDC) flow/setup.tcl flow/reports.tcl flow/tag_path.tcl flow/final.tcl flow/stream_gds.py flow/layout_image.py,FLOW_VT FLOW_FILL_CELLS FLOW_ROUTED))
 $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/stamps/final.sha
 	$(call flow_run,6_3_final,$(FLOW_BOTH_CORNERS) $(FLOW_OPENROAD) flow/final.tcl)
 	$(call flow_run,6_4_gds,$(PYTHON_EXE) flow/stream_gds.py)

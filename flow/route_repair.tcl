@@ -95,7 +95,7 @@ foreach net [$block getNets] {
 puts "\[repair\] wires taken up on $destroyed nets"
 set_global_routing_layer_adjustment $::env(FLOW_SIGNAL_LAYERS) $::env(FLOW_ROUTE_ADJUSTMENT)
 pin_access
-tee -variable route_log {global_route -congestion_report_file $reports/6_3_congestion.rpt -verbose}
+tee -variable route_log [list global_route -congestion_report_file $reports/6_3_congestion.rpt -verbose]
 set overflow -1
 foreach line [split $route_log "\n"] {
     if {[regexp {^Total\s+(\d+)\s+(\d+)\s+([0-9.]+%)\s+(\d+) /\s+(\d+) /\s+(\d+)} $line -> resource demand usage horizontal vertical overflow]} {

@@ -6,6 +6,7 @@ source flow/setup.tcl
 source flow/reports.tcl
 set flow_stage vt
 set out $::env(FLOW_OUT)
+set vt_output $::env(FLOW_VT_OUTPUT)
 read_db $out/$::env(FLOW_VT_INPUT).odb
 flow_settings
 set ::clock_tree_built 1
@@ -15,9 +16,9 @@ set reports $out/reports
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_PLATFORM)/rcx_patterns.rules
-write_spef $out/6_4_vt_input.spef
-read_spef -corner slow $out/6_4_vt_input.spef
-read_spef -corner fast $out/6_4_vt_input.spef
+write_spef $out/${vt_output}_input.spef
+read_spef -corner slow $out/${vt_output}_input.spef
+read_spef -corner fast $out/${vt_output}_input.spef
 flow_report_timing "routed, before swaps"
 
 # Every instance's master and place before the swaps
@@ -74,7 +75,7 @@ proc swap_to {inst vt} {
     if {$name eq $master || [[ord::get_db] findMaster $name] eq "NULL"} {
         return 0
     }
-    replace_cell [$inst getName] [get_lib_cells $name]
+    replace_cell [$inst getName] [lindex [get_lib_cells $name] 0]
     return 1
 }
 
@@ -112,8 +113,8 @@ puts "\[vt\] $hold_swaps cells swapped to LVT on hold paths"
 set slew_swaps 0
 set_max_transition [expr {0.95 * 320}] [current_design]
 foreach scene {slow fast} {
-    report_check_types -max_slew -violators -scenes $scene > $reports/6_4_vt_slew_$scene.txt
-    set file [open $reports/6_4_vt_slew_$scene.txt]
+    report_check_types -max_slew -violators -scenes $scene > $reports/${vt_output}_slew_$scene.txt
+    set file [open $reports/${vt_output}_slew_$scene.txt]
     set report [read $file]
     close $file
     foreach line [split $report "\n"] {
@@ -136,13 +137,13 @@ puts "\[vt\] $slew_swaps drivers swapped to SLVT for slew"
 # The wires stand, so the extracted parasitics still hold
 flow_report_timing "routed, after swaps"
 flow_report_cells
-flow_report_paths 6_4_vt
+flow_report_paths $vt_output
 
 # Extraction drops the router's patches from the wires in this session, so this database is
 # not written: the swaps go to a list, and flow/route_vt_apply.py makes them on a fresh copy
 # of the routed database (a database written here lost them, and the sign-off found 516
 # open nets and 31,512 V1 enclosure markers in its GDS: run signoff-pass2-nopatch)
-set list [open $out/6_4_vt_swaps.txt w]
+set list [open $out/${vt_output}_swaps.txt w]
 set swaps 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -153,4 +154,4 @@ foreach inst [$block getInsts] {
     }
 }
 close $list
-puts "\[vt\] $swaps swaps listed in $out/6_4_vt_swaps.txt"
+puts "\[vt\] $swaps swaps listed in $out/${vt_output}_swaps.txt"

@@ -9,13 +9,14 @@ import odb
 
 out = os.environ["FLOW_OUT"]
 source = f"{out}/{os.environ['FLOW_VT_INPUT']}.odb"
+output = os.environ["FLOW_VT_OUTPUT"]
 
 db = odb.dbDatabase.create()
 odb.read_db(db, source)
 block = db.getChip().getBlock()
 
 swaps = 0
-for line in open(f"{out}/6_4_vt_swaps.txt"):
+for line in open(f"{out}/{output}_swaps.txt"):
     name, master_name = line.split()
     inst = block.findInst(name)
     if inst is None:
@@ -32,5 +33,5 @@ for line in open(f"{out}/6_4_vt_swaps.txt"):
         sys.exit(f"{name}: swap to {master_name} failed")
     swaps += 1
 
-odb.write_db(db, f"{out}/6_4_vt.odb")
+odb.write_db(db, f"{out}/{output}.odb")
 print(f"[vt] {swaps} swaps made on a fresh copy of {source}")
