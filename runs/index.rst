@@ -270,5 +270,77 @@ taps and fill.
      - 0
      - not run
      - 10,235 (all cells)
+   * - route-fix-test1
+     - uncommitted
+     - repair with new cells on the base (179 hold cells, 1 slew split, 1 clock pin moved), only the 360 changed nets routed again among the standing wires; stopped
+     - 0.0 (estimate)
+     - 0
+     - +10.0 (FF, estimate)
+     - 0
+     - DRT-1231 on an untouched scan-enable pin; 2,173 markers after the first iteration
+     - 10,252 (all cells)
+   * - route-fix-test2
+     - uncommitted
+     - the same with a 5 ps hold margin (15 cells, 32 nets); stopped
+     - 0.0 (estimate)
+     - 0
+     - +5.2 (FF, estimate)
+     - 0
+     - the same DRT-1231, 515 markers at 30% of the first iteration
+     - 10,236 (all cells)
+   * - route-fix-all1
+     - uncommitted
+     - the same fixes at a 10 ps margin, every wire taken up and each net routed again on its guides
+     - 0.0 (estimate)
+     - 0
+     - +10.0 (FF, estimate)
+     - 0
+     - 0 markers after 7 iterations in 76 min; the database was lost to a report path that the script did not expand
+     - 10,252 (all cells)
+   * - select-copies-gr
+     - uncommitted RTL change (record Experiments for the next base)
+     - copies of the crossbar's rotate and keep selects, to global route
+     - 0.0 (-47.4 before repair)
+     - 0
+     - +10.0 (FF)
+     - 0
+     - not run
+     - 10,220 (all cells)
+   * - tree-structure-gr
+     - uncommitted tree scripts (record Experiments for the next base)
+     - clock tree balanced by its structure, no pad buffers, to global route
+     - 0.0 (-154.9 before repair)
+     - 0
+     - +10.0 (FF)
+     - 0
+     - not run
+     - 10,199 (all cells)
+   * - fix-pass2
+     - 82698e4
+     - repair on the routed base with new cells (179 hold cells, 1 slew split, 1 clock pin moved), every net routed again on its guides at 14 threads
+     - -5.2 (9 endpoints)
+     - -20.6
+     - +7.7 (FF)
+     - 0
+     - 0 router markers, 0 antenna violations
+     - 10,253 (all cells)
+   * - vt2-pass2
+     - 82698e4
+     - second threshold-voltage pass on the repair's wires (10 swaps), fill, GDS (flow's timing)
+     - 0.0 (+3.5 worst path)
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0 router markers
+     - 10,253 (all cells)
+   * - signoff-pass3
+     - 82698e4
+     - whole sign-off run with --record on the repaired base (log in signoff-pass3.log)
+     - +3.5
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0 (drc, 116 of 576 windows; 58 more with seed 2; routing check clean)
+     - 10,253 (all cells)
 
-Records: `Trial placement <trial_placement.rst>`_, `Placement with scan flops <scan_placement.rst>`_, `Clock tree and repair <clock_tree.rst>`_, `First routing pass <routing.rst>`_, `Functional ECO on unrouted copies <eco_dev.rst>`_, `Second routing pass <second_pass.rst>`_, `Repair on the routed database <route_repair.rst>`_.
+Records: `Trial placement <trial_placement.rst>`_, `Placement with scan flops <scan_placement.rst>`_, `Clock tree and repair <clock_tree.rst>`_, `First routing pass <routing.rst>`_, `Functional ECO on unrouted copies <eco_dev.rst>`_, `Second routing pass <second_pass.rst>`_, `Repair on the routed database <route_repair.rst>`_, `Experiments for the next base <next_base.rst>`_.

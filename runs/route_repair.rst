@@ -214,3 +214,174 @@ the 116 windows, IR (2.42% on the worse rail), power, port skew (38.6 ps
 of 47), gatesim, equiv, rtl, coverage and mutants pass. The project's own
 checks on the final netlist and database pass: scan shift through all 16
 chains, the four-state reset simulation and the SLVT share (2.8%).
+
+Repair with new cells in two sessions (runs route-fix-test1, route-fix-test2)
+-------------------------------------------------------------------------------
+
+The three misses of signoff-pass2 each need a new cell or a new connection.
+The repair stage now runs in two sessions, as the threshold-voltage stage
+does. flow/route_fix.tcl reads the routed base, extracts, makes the fixes
+and writes them as a change list. flow/route_fix_apply.tcl makes the listed
+changes on a fresh copy of the database, with no extraction in its session,
+inside an incremental global route, and then routes in detail.
+
+The first session found the three misses as sign-off had::
+
+    [fix] sample_crossbar.read_register[709]$_DFF_P_: clock slew 74.6 ps on net10844; moved to clknet_leaf_114_sample_crossbar.read_clk, the output of clkbuf_leaf_114_sample_crossbar.read_clk (BUFx12_ASAP7_75t_L) 19.0 um away
+    [fix] sample_crossbar.read_register[709]$_DFF_P_/SI before the move: setup slack 598.7 ps, hold slack 56.2 ps
+    [fix] fast: _101232_/A2 at 320.47 ps, over 310.4 ps
+    [fix] net9082: 36 of 72 loads of place9082 (BUFx10_ASAP7_75t_SL) moved behind slew_split_0 at 68.643 35.28
+
+repair_design made no change on the slew net: it reads the extracted
+wires as wire loads. A larger driver did not help either, since at BUFx24
+the pins still read over 310 ps, so the wire's resistance sets the slew.
+The net is a decoded select of an intake entry field (a NAND2 of two
+register bits through two buffers) that feeds 72 AND-OR gates over 16 by
+12 um. The stage now splits such a net: the farther half of the loads goes
+behind a copy of the driver placed at their centre.
+
+Routing only the changed nets among the standing wires failed twice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Hold margin
+     - Cells added
+     - Nets routed again
+     - Result
+   * - route-fix-test1
+     - 10 ps
+     - 179
+     - 360
+     - DRT-1231 on the scan-enable pin of mask_cache.queue_entry[1].stored_q[37], whose net no change touched; with that net's wires taken up too, 2,173 markers after the first iteration (905 M1 spacing), 2,097 halfway through the second; stopped
+   * - route-fix-test2
+     - 5 ps
+     - 15
+     - 32
+     - the same DRT-1231 on the same pin, 515 markers at 30% of the first iteration; stopped
+
+The scan-enable pin of SDFHx1 has an M2 shape, and the router finds no
+access point for it once the other nets' wires stand; the pin had one when
+every net was routed together. The error does not depend on the change,
+since it came with 15 cells as with 179, far from any of them. So the
+stage takes up every wire (FLOW_FIX_TAKE_UP = all) and routes each net again
+on its guides: the base's for the nets that no change touched, new ones from
+the incremental global route for the others.
+
+With every wire taken up (run route-fix-all1), the same 179 hold cells,
+the slew split and the clock-pin move routed clean::
+
+    [fix] 1291 changes made; 360 nets change; wires taken up on 75881 nets
+    [fix] every signal net with two or more pins has global route guides
+    [INFO DRT-0199]   Number of violations = 17769.
+    [INFO DRT-0199]   Number of violations = 2381.
+    [INFO DRT-0199]   Number of violations = 1468.
+    [INFO DRT-0199]   Number of violations = 21.
+    [INFO DRT-0199]   Number of violations = 0.
+
+That took 76 minutes at 10 threads, with a peak of 33.8 GB. The database
+was lost: the router's call was passed to tee inside braces, so the path of
+its marker report was never expanded, and the router stopped on writing it
+after the last iteration (ODB-0269). The call is now built as a list. The
+same fault stands in the congestion-report paths of the placement and
+global-route stages, whose global routes have no overflow and so never
+write the file; those stages are not changed, since that would rebuild the
+base.
+
+The repair stage in the chain (runs fix-pass2, vt2-pass2)
+---------------------------------------------------------
+
+The same stage ran again with the call fixed, at 14 threads (59 minutes of
+detailed route, 0 markers, 0 antenna violations). Routing every net again
+moved the wires enough to cost setup at SS, so a second threshold-voltage
+pass (the stage of commit 78dfe27 on the repair stage's database) follows
+it::
+
+    [vt] slow, routed, before swaps: WNS -5.2 ps, TNS -20.6 ps, worst hold 9.5 ps
+    [vt] 7 cells swapped to another threshold voltage, no other change
+    [vt] 3 drivers swapped to SLVT for slew
+    [final] slow clock: 10763 register pins, mean 437.3 ps, 394.8 to 488.3 ps (skew 93.5 ps); 13 SRAMs 314.2 to 355.9 ps, mean 108.2 ps ahead
+    [final] 74534 cells, 10253 um2, 2109 SLVT (2.8%)
+    [final] slow, routed, extracted: WNS 0.0 ps, TNS 0.0 ps, worst hold 9.5 ps
+    [final] fast, routed, extracted: WNS 0.0 ps, TNS 0.0 ps, worst hold 7.7 ps
+    [final] tag SRAM to bank, setup at slow: slack 219.9 ps, to mask_cache.bank[7].memory.memory/ce_in
+    [final] tag SRAM to bank, hold at fast: slack 253.0 ps, to mask_cache.bank[1].memory.memory/ce_in
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow's extracted timing)
+     - Base, vt-pass2
+     - After repair, fix-pass2 and vt2-pass2
+   * - setup WNS at SS
+     - 0.0 ps (+4.0 by sign-off)
+     - 0.0 ps (+3.5 worst path)
+   * - hold at FF, SS
+     - -2.4 ps (2 endpoints), +5.1 ps
+     - +7.7 ps, +9.5 ps
+   * - register clock arrivals at SS
+     - 396.7 to 493.7 ps, mean 437.4 ps (skew 97.0 ps)
+     - 394.8 to 488.3 ps, mean 437.3 ps (skew 93.5 ps)
+   * - SRAM clocks at SS
+     - 314.3 to 355.8 ps, 108.2 ps ahead
+     - 314.2 to 355.9 ps, 108.2 ps ahead
+   * - cells, SLVT
+     - 74,355, 2,098
+     - 74,534, 2,109
+
+With the base's guides kept, the clock arrivals moved by under 6 ps, where
+the fresh global route of run route-repair-pass2b had cost 21.9 ps of hold.
+
+Worst setup paths at SS after the repair (6_final_setup_paths.txt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Startpoint
+     - Endpoint
+     - Slack (ps)
+   * - sample_crossbar.beat_rotate[3]
+     - sample_data[102]
+     - +3.5
+   * - sample_crossbar.beat_rotate[3]
+     - sample_data[95]
+     - +5.5
+   * - arrived_slot[1]
+     - fetch_tracker.issue_slot[3]
+     - +5.7
+   * - sample_crossbar.beat_rotate[3]
+     - sample_data[70]
+     - +5.9
+   * - fetch_tracker.a_second
+     - color_req_addr[117]
+     - +7.2
+
+The one-cycle path from the tag SRAM to the banks' address and enable has
+219.9 ps of setup slack at SS and 253.0 ps of hold slack at FF; this is the
+room that the functional ECO has on it.
+
+Sign-off of the repaired base (run signoff-pass3)
+-------------------------------------------------
+
+A whole run with --record, both modes, every corner (log in
+runs/signoff-pass3.log), after the three pending rows of the base were
+taken out: a first start with them in place reported each as a row under
+which nothing fails::
+
+    PASS  slack        36 of 36 items passed, 405 s
+    PASS  electrical   13 of 13 items passed, 402 s
+    PASS  clocks       10 of 10 items passed, 1489 s
+    PASS  drc          3 of 3 items passed, 1109 s
+    figures: ... power_mw=105.85 period_ns=0.943 setup_slack_ns=0.003542 hold_slack_ns=0.007607
+    SIGNOFF PASS sealane_tmu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The clock pins reach at most 41.9 ps of slew at TT, the port registers lie
+within 34.9 ps of the mean arrival at SS, and IR drop is 2.42% on VDD.
+make own-checks passes on the same netlist and database: all 16 chains
+shift, the four-state reset simulation passes, and SLVT is 2.8%.
+
+The drc check reads 116 of the die's 576 windows. A run of the drc check
+alone with seed 2 passed and read 58 windows that the first had not, so 174
+of 576 have been read (scripts/drc_windows.py over both folders). The rest
+were not read in this session.

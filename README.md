@@ -9,33 +9,37 @@ at 1.06 GHz at SS, 0.63 V, 100 C, and it is placed 96 times on the chip.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed database of the base (run vt-pass2, flow scripts
-of commit 78dfe27): the eight mask banks and the tag SRAM in the north-west
-quarter, the four return-buffer SRAMs around the crossbar channel in the
-south-east, and the notch for the texture L1's tag array in the north-east.
+The picture shows the routed database of the base (runs fix-pass2 and
+vt2-pass2, flow scripts of commit 82698e4): the eight mask banks and the tag
+SRAM in the north-west quarter, the four return-buffer SRAMs around the
+crossbar channel in the south-east, and the notch for the texture L1's tag
+array in the north-east.
 
-**The design is not signed off.** The whole sign-off run on the base (run
-signoff-pass2, commit 78dfe27, with --record; log in runs/signoff-pass2.log)
-gave SIGNOFF FAIL with 24 checks passed. What fails is in signoff/pending
-with its figure and cause: hold at FF, -2.4 ps on 2 endpoints; slew at FF,
-3 pins up to 0.5 ps over 320 ps; clock-pin slew at TT, 72.5 ps on one pin
-against 60 ps. Setup is met at every corner in both modes (+4.0 ps at SS),
-and lvs, routing, drc (in the 116 windows the deck ran on), parasitics,
-IR, power, port skew and the function checks pass. That run also failed
-on two drc rows and one slack row of signoff/pending that no longer fail;
-those rows have been taken out since, and a run of the slack and electrical
-checks alone with the new rows (run signoff-pending-pass2, no sign-off)
-reads OPEN for both.
+**The base is signed off.** The whole sign-off run on it (run signoff-pass3,
+flow scripts of commit 82698e4, with --record; log in runs/signoff-pass3.log)
+gave SIGNOFF PASS with 28 checks passed. Setup is met with +3.5 ps at SS and
+hold with +7.6 ps at FF, the worst corners of both modes. The clock pins reach at most
+41.9 ps of slew at TT, against 60 ps. No pin is over the slew limit. The
+project's own checks pass on the same database: scan shift through all 16
+chains, the four-state reset simulation, and the SLVT share (2.8%). The
+functional ECO is not signed off (see Open).
 
 The base is the second pass (new power grid, two-round repair at global
-route, clean detailed route; record Second routing pass) with a stage that
-swaps threshold voltages on the routed database and changes no wire: it
-took setup at SS from -62.1 ps to 0.0 ps by the flow's extracted timing.
-The remaining misses each need a new cell and so new wires, and the flow
-has no working way yet to route a few nets on this database: routing them
-among the standing wires broke the router, and a fresh route of every net
-moved the clock wires and cost 32 ps of hold (record Repair on the routed
-database). The functional ECO has no routed database yet.
+route, clean detailed route; record Second routing pass), then three stages
+on the routed database (record Repair on the routed database):
+
+1. Threshold-voltage swaps, which change no wire. They took setup at SS
+   from -62.1 ps to 0.0 ps by the flow's extracted timing.
+2. A repair with new cells. It moves a register with a slow clock edge to
+   the nearest leaf buffer, splits a slow net, and adds hold cells. Then it
+   routes every net again on its guides.
+3. A second swap pass for the setup that the new wires took (5.2 ps at SS
+   on 9 endpoints).
+
+Routing only the changed nets among the standing wires failed on this
+database. The router found no access point on a scan-enable pin that no
+change touched (runs route-fix-test1 and route-fix-test2). The functional
+ECO has no routed database on this base yet.
 
 ## RTL freeze
 
@@ -53,43 +57,47 @@ scripts.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Main clock | 943 ps at SS, 0.63 V, 100 C | setup WNS +4.0 ps at SS, met at every corner in both modes | signoff-pass2, 78dfe27 |
-| Hold | 0 ps at every corner, both modes | -2.4 ps at FF on 2 endpoints (a register output straight to a scan input, and one D pin at -0.7 ps); met at SS (+4.8 ps) and TT (+4.4 ps) | signoff-pass2, 78dfe27 |
-| Scan shift | 10 ns, 16 chains | 16 chains of 672 to 673 flops; shift simulation through every chain passes on the final netlist; shift setup met | signoff-pass2, own checks, 78dfe27 |
-| Slew and capacitance | Liberty's limits | 3 pins at FF up to 320.5 ps against 320 ps, behind one BUFx10; one clock pin at 72.5 ps against 60 ps at TT | signoff-pass2, 78dfe27 |
-| Port budgets | request 380 ps, fill and color 425 ps, sample 470 ps | in the SDC; sdc and constrained checks pass; port registers within 39 ps of the mean clock arrival (limit 47 ps) | signoff-pass2, 78dfe27 |
-| Throughput | 8 samples a cycle on mask hits | 8.000 (workload run, L1 latency 24), on RTL and both netlists | signoff-pass2, 78dfe27 |
-| Hit to color fetch | at most 7 cycles | 7 on every uncontended hit the bench checks, on RTL and both netlists | signoff-pass2, 78dfe27 |
-| SLVT share | at most 32% of cells | 2.8% (2,098 of 74,355) | own checks, 78dfe27 |
-| Static IR drop | 3% per rail | 2.42% on the worse rail at 105.8 mW (TT, workload activity) | signoff-pass2, 78dfe27 |
-| Routing | signals M1 to M7, no DRC | M2 to M7; router clean; the sign-off's routing check and the kit's deck pass (the deck on 116 of 576 windows); lvs passes with the SRAMs as black boxes | signoff-pass2, 78dfe27 |
-| Outline | L-shaped, 52% starting utilization | 234.36 um box, 117.18 um notch, 52.39% | place-24, fd835a2 |
+| Main clock | 943 ps at SS, 0.63 V, 100 C | setup WNS +3.5 ps at SS, met at every corner in both modes | signoff-pass3, 82698e4 |
+| Hold | 0 ps at every corner, both modes | met: +7.6 ps at FF, the worst corner | signoff-pass3, 82698e4 |
+| Scan shift | 10 ns, 16 chains | 16 chains of 672 to 673 flops; shift simulation through every chain passes on the final netlist; shift setup met | signoff-pass3, own checks, 82698e4 |
+| Slew and capacitance | Liberty's limits; clock pins 60 ps at TT | no pin over at any corner; clock pins at most 41.9 ps at TT | signoff-pass3, 82698e4 |
+| Port budgets | request 380 ps, fill and color 425 ps, sample 470 ps | in the SDC; sdc and constrained checks pass; port registers within 34.9 ps of the mean clock arrival at SS (limit 47 ps) | signoff-pass3, 82698e4 |
+| Throughput | 8 samples a cycle on mask hits | 8.000 (workload run, L1 latency 24), on RTL and both netlists | signoff-pass3, 82698e4 |
+| Hit to color fetch | at most 7 cycles | 7 on every uncontended hit the bench checks, on RTL and both netlists | signoff-pass3, 82698e4 |
+| SLVT share | at most 32% of cells | 2.8% (2,109 of 74,534) | own checks, 82698e4 |
+| Static IR drop | 3% per rail | 2.42% on VDD, 0.87% on VSS, at 105.9 mW (TT, workload activity) | signoff-pass3, 82698e4 |
+| Routing | signals M1 to M7, no DRC | M2 to M7; router clean; the sign-off's routing check and the kit's deck pass (the deck on 116 of 576 windows, and 58 more with seed 2); lvs passes with the SRAMs as black boxes | signoff-pass3, 82698e4 |
+| Outline | L-shaped, 52% starting utilization; die at most 54,925 um2 | 234.36 um box, 117.18 um notch, 52.39%; die 54,925 um2 by the goal's rounding | place-24, fd835a2; signoff-pass3, 82698e4 |
 | Pin edges and layers | request west, samples south, L1 traffic on the notch; signals M1 to M7 | floorplan check passes | place-24, fd835a2 |
-| Cell count | about 50,000 (estimate) | 60,559 at TRACKER_DEPTH 24, the nearest allowed depth; 74,355 after routing | signoff-pass2, 78dfe27 |
-| Functional ECO | at most 150 cells added, 300 moved | 30 cells added and none moved on an unrouted copy of the base; its routed run on the base was killed by the out-of-memory killer (run eco-pass2) | eco-dev, 193dc99; eco-pass2, c79e1b9 |
+| Cell count | about 50,000 (estimate) | 60,559 at TRACKER_DEPTH 24, the nearest allowed depth; 74,534 after routing | signoff-pass3, 82698e4 |
+| Functional ECO | at most 150 cells added, 300 moved | 30 cells added and none moved on an unrouted copy of the base; no routed run on the closed base | eco-dev, 193dc99 |
 
 ## Open
 
-- Hold at FF: -2.4 ps on 2 endpoints (run signoff-pass2). Needs a hold
-  buffer, and so new wires.
-- Slew at FF: 3 pins up to 0.5 ps over 320 ps behind one SLVT BUFx10
-  (run signoff-pass2). Needs a larger buffer.
-- Clock-pin slew at TT: 72.5 ps on ``sample_crossbar.read_register[709]``,
-  which hangs on a trunk net of the crossbar's read clock; moving it to the
-  nearest leaf buffer of the same branch needs two nets routed again.
-- Routing a few changed nets on the routed database: on this database the
-  router, with every other net's guides cleared, reached a million
-  violations on standing wires (runs route-repair-pass2 and
-  route-clock-test; the cause inside the router was not found). A fresh
-  route of every net is clean but moves the clock wires (run
-  route-repair-pass2b: hold -21.9 ps at FF). Untried: every wire taken up
-  with the base's guides kept, as the ECO stage now does.
-- The clock tree is wide (97 ps of register skew at SS after routing);
-  a tree with 40 um sink clusters gave 112 ps before routing against
-  128 ps for the default and was not kept.
-- The functional ECO has no routed database and no sign-off run (run
-  eco-pass2 killed by the out-of-memory killer beside the base's sign-off
-  run).
+- The functional ECO has no routed database on the closed base and no
+  sign-off run (row eco_routed in signoff/pending). Its stage now routes
+  every net again on the base's guides, as the base's repair does. The ECO
+  patch still applies to the frozen RTL, and the patched bench passes
+  (make eco-bench).
+- The clock tree is wide: 93.5 ps of register skew at SS after routing,
+  with a mean insertion of 437 ps (run fix-pass2). A tree balanced by its
+  own structure, without the 444 pad buffers, gave 96.9 ps with a 330 ps
+  insertion after the tree stage and 103 ps at global route. That tree
+  missed the port budget by about 2 ps by its estimate, and it took four
+  times the hold cells (run tree-structure-gr, record Experiments for the
+  next base). No register skew target is met or checked yet.
+- The worst setup paths at SS still start at the crossbar's rotate select
+  (+3.5 ps after routing). One copy of the select for each group of eight
+  slices removed them from the worst 100 paths at global route, where the
+  worst path went from -91.4 ps to -47.4 ps before repair (run
+  select-copies-gr). That is an RTL change after freeze, not yet carried
+  into a routed base.
+- DRC coverage: the sign-off's drc check reads 116 of the 576 windows of
+  the die. A second draw (seed 2, pass) read 58 more, so 174 of 576 have
+  been read (scripts/drc_windows.py).
+- Routing only the changed nets on the routed database fails on this
+  database (DRT-1231 on an untouched scan-enable pin), so each repair or ECO
+  routes every net again (about 60 minutes at 14 threads).
 - The planned size is corrected to about 60,000 cells: every allowed
   TRACKER_DEPTH gives more than 50,000 (see the specification, section
   Units).
@@ -98,6 +106,9 @@ scripts.
   Verification gives the reason for each.
 - The hold of hits on pending lines changes nothing at the ports, so only
   the protocol models catch a fault in it, not the testbench.
+- The congestion-report paths of the placement and global-route stages are
+  passed unexpanded, so those reports are never written. Their global
+  routes have no overflow, and a fix would rebuild the base.
 
 ## Use
 
@@ -109,7 +120,7 @@ scripts.
 | `make eco-bench` | The testbench on the ECO revision's patched RTL. |
 | `make eco-flow` | The functional ECO on the routed base database. |
 | `make flow-place` | The flow through placement. |
-| `make flow-final` | The flow to the final database, netlist and GDS. |
+| `make flow-final` | The flow to the final database, netlist and GDS, through the repair stages on the routed database. |
 | `make views` | The hand-off views: GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC. |
 | `make signoff` | The flow to GDS, the whole sign-off run, the project's own checks and the ECO's sign-off. |
 
