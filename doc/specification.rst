@@ -638,6 +638,32 @@ slack of about 760 ps (estimate). SRAM-to-register
 paths gain it. The tag-to-bank path runs from SRAM to SRAM, so the nine cache
 SRAMs are balanced against each other and that path sees no offset.
 
+Clock tree
+~~~~~~~~~~
+
+The tree's targets are measured on the routed, extracted database at SS, over
+every register clock pin, with the SRAMs' offset apart:
+
+==================================  =========  ================================================
+Figure                              Target     Reason
+==================================  =========  ================================================
+Register skew (latest minus         50 ps      Skew is paid out of setup on one side of every
+earliest arrival)                              path and out of hold on the other; at 943 ps,
+                                               50 ps is about 5% of the period, and it keeps
+                                               scan hops (no logic between flops) clear of
+                                               hold without a buffer on each
+Insertion (mean register arrival)   350 ps     The 5% OCV applies to the clock paths too, so
+                                               each 100 ps of insertion costs about 10 ps of
+                                               launch and capture margin; a tree of BUFx12
+                                               with its wires on M5 reaches about 300 ps at
+                                               this size
+==================================  =========  ================================================
+
+The project's own clock-tree check measures both on the final database and
+lists the five earliest and latest register pins. A register or clock gate on
+a net that also drives clock buffers, and gated branches padded after the tree
+rather than balanced by it, are the causes of skew that the run records name.
+
 The project writes its own simulation models of the three SRAMs. The kit's
 ``fakeram_256x64`` model ORs write data into the row, and the other two ship
 no model. A write stores its data, a read shows the row's old word, and

@@ -133,6 +133,13 @@ if abs(utilization - target) > 1.0:
     failures.append(f"{utilization:.2f}% against the target {target:.0f}% within a point")
 counted = f", {scan_twins} flops counted as scan flops" if scan_twins else ""
 check("utilization", failures, f"{utilization:.2f}% at the floorplan{counted}")
+if arguments.floorplan:
+    # The same measure on the database given, fill left out, for the record
+    final_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts()
+                     if inst.getMaster().getType() != "CORE_SPACER")
+    final_core = corners([(p.getX(), p.getY()) for p in block.getCoreAreaPolygon().getPoints()])
+    print(f"utilization of {arguments.placed}: {100.0 * final_area / polygon_area(final_core):.2f}% "
+          f"of the L-shaped core, fill left out", flush=True)
 
 # 3 macros: inside the core, on the grid, apart, with clear keep-outs
 macros = sorted((inst for inst in block.getInsts() if inst.getMaster().isBlock()), key=lambda i: natural(i.getName()))
@@ -369,7 +376,7 @@ if banks:
     free = (cluster[2] - cluster[0]) * (cluster[3] - cluster[1]) - blocked
     used = 0
     for inst in block.getInsts():
-        if inst.getMaster().isBlock() or not inst.isPlaced():
+        if inst.getMaster().isBlock() or not inst.isPlaced() or inst.getMaster().getType() == "CORE_SPACER":
             continue
         box = rect(inst.getBBox())
         width = min(box[2], cluster[2]) - max(box[0], cluster[0])
@@ -399,17 +406,34 @@ else:
         length = 0
         seen = set()
         while net is not None:
-            sinks = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+            # The next flop's SI, on this net or behind buffers, inverters and delay cells
+            # (hold cells on a scan hop sit beside the flop's functional loads)
             step = None
-            for iterm in sinks:
-                master = iterm.getInst().getMaster().getName()
-                if master.startswith("SDFH") and iterm.getMTerm().getName() == "SI":
-                    step = iterm.getInst().findITerm("QN")
-                    length += 1
-                elif master.startswith(("BUF", "INV", "HB")) and len(sinks) == 1:
-                    step = iterm.getInst().findITerm("Y")
+            frontier = [net]
+            visited = set()
+            for _ in range(8):
+                following = []
+                for hop in frontier:
+                    visited.add(hop.getName())
+                    for iterm in hop.getITerms():
+                        if not iterm.isInputSignal():
+                            continue
+                        master = iterm.getInst().getMaster().getName()
+                        if master.startswith("SDFH") and iterm.getMTerm().getName() == "SI":
+                            step = iterm.getInst().findITerm("QN")
+                            break
+                        if master.startswith(("BUF", "INV", "HB")):
+                            output = iterm.getInst().findITerm("Y")
+                            if output and output.getNet() and output.getNet().getName() not in visited:
+                                following.append(output.getNet())
+                    if step is not None:
+                        break
+                if step is not None or not following:
+                    break
+                frontier = following
             if step is None or step.getInst().getName() in seen:
                 break
+            length += 1
             seen.add(step.getInst().getName())
             net = step.getNet()
             if net and any(b.getName() == f"scan_out[{index}]" for b in net.getBTerms()):
@@ -432,15 +456,34 @@ for name in ("FLOW_SIGNAL_LAYERS", "FLOW_CLOCK_LAYERS"):
 if block.getMaxRoutingLayer() > top_signal or block.getMinRoutingLayer() < 1:
     failures.append(f"the database routes signals on layers {block.getMinRoutingLayer()} to "
                     f"{block.getMaxRoutingLayer()}, not within M1-M7")
+check("routing layers", failures, f"signals {settings['FLOW_SIGNAL_LAYERS']}, clocks {settings['FLOW_CLOCK_LAYERS']}, "
+      f"database layers {block.getMinRoutingLayer()} to {block.getMaxRoutingLayer()}")
+
+# 9 routed wires: every wire segment and via of every signal and clock net, decoded from the
+# database, stays on M1 to M7
+failures = []
+routed = 0
 for net in block.getNets():
     if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
         continue
-    for shape in net.getWire().getShapes() if hasattr(net.getWire(), "getShapes") else []:
-        if shape.getTechLayer() and order_of.get(shape.getTechLayer().getName(), 0) > top_signal:
-            failures.append(f"{net.getName()} is routed on {shape.getTechLayer().getName()}")
-            break
-check("routing layers", failures, f"signals {settings['FLOW_SIGNAL_LAYERS']}, clocks {settings['FLOW_CLOCK_LAYERS']}, "
-      f"database layers {block.getMinRoutingLayer()} to {block.getMaxRoutingLayer()}")
+    routed += 1
+    decoder = odb.dbWireDecoder()
+    decoder.begin(net.getWire())
+    layers = set()
+    operation = decoder.next()
+    while operation != odb.dbWireDecoder.END_DECODE:
+        if operation in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                         odb.dbWireDecoder.VWIRE):
+            layers.add(decoder.getLayer().getName())
+        elif operation == odb.dbWireDecoder.VIA:
+            layers.add(decoder.getVia().getTopLayer().getName())
+        elif operation == odb.dbWireDecoder.TECH_VIA:
+            layers.add(decoder.getTechVia().getTopLayer().getName())
+        operation = decoder.next()
+    above = sorted(layer for layer in layers if order_of.get(layer, 99) > top_signal)
+    if above:
+        failures.append(f"{net.getName()} is routed on {', '.join(above)}")
+check("routed wires", failures, f"{routed} routed nets read, none above M7")
 
 passed = results.count("PASS")
 failed = results.count("FAIL")

@@ -44,4 +44,23 @@ $spare setPlacementStatus FIRM
 # Allow signals on M9
 $block setMaxRoutingLayer 9
 
+# Route one signal net on M8
+set tech [[ord::get_db] getTech]
+set net ""
+foreach candidate [$block getNets] {
+    if {[$candidate getSigType] eq "SIGNAL" && [$candidate getWire] eq "NULL"} {
+        set net $candidate
+        break
+    }
+}
+if {$net eq ""} {
+    error "no unrouted signal net to plant a wire on"
+}
+set encoder [odb::new_dbWireEncoder]
+$encoder begin [odb::dbWire_create $net]
+$encoder newPath [$tech findLayer M8] ROUTED
+$encoder addPoint [expr {20 * $dbu}] [expr {30 * $dbu}]
+$encoder addPoint [expr {40 * $dbu}] [expr {30 * $dbu}]
+$encoder end
+
 write_db $::env(FLOW_OUT)/bad/faults.odb
