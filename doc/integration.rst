@@ -11,13 +11,14 @@ the interface specification gives the behaviour at the ports.
 Outline and pins
 ----------------
 
-The outline is an L. Its bounding box was planned at about 222 x 222 um,
-with a 111 x 111 um notch in the north-east quarter, at 52% utilization. The
-block has about 60,000 cells rather than the 50,000 first estimated, and a
-trial floorplan at a tracker depth of 32 came out at about 234 x 234 um with
-a 117 x 117 um notch and 40,186 um2 of core. Plan for about 3.9 mm2 of core
-for the 96 copies. The final outline is fixed at RTL freeze, and the LEF view
-carries it with the place of each pin.
+The outline is an L, fixed at RTL freeze: a 234.36 x 234.36 um bounding box
+with a 117.18 x 117.18 um notch in the north-east quarter. The L covers
+41,193.5 um2, and its core 40,186 um2. It was planned at about 222 um at 52%
+utilization for 50,000 cells; the block has about 60,000 cells after
+synthesis (74,534 after routing), which grew the box. The 96 copies take
+about 3.95 mm2, the notches included 5.27 mm2. Both revisions have the same
+outline and pins, and the LEF view carries the outline with the place of
+each pin.
 
 =================  ============================================  ====  =======
 Edge               Ports                                         Pins  Layers
@@ -144,11 +145,14 @@ at several points. If your bump plan differs, the block's IR result does not
 hold.
 
 The block's static drop limit is 3% (21 mV at 0.7 V) on each rail, from the
-pads to the cells, at TT on the workload's activity. Power is estimated at
-about 115 mW a copy (3.1 W/mm2, about 11 W for all 96 copies), with the SRAM
-share taken on the high side. The drop above the pads, in the package and
-the chip's own grid, adds to the block's. Share the chip's limit out between
-the levels with that in mind.
+pads to the cells, at TT on the workload's activity. The base revision's
+sign-off (run signoff-pass3) measured 2.42% on VDD and 0.87% on VSS at
+105.9 mW a copy (about 10.2 W for all 96 copies), with each SRAM taken at the
+specification's estimate (1.5 mW for the tag SRAM, 2.5 mW for a bank,
+4.0 mW for a return SRAM), since their views carry no power. The drop
+above the pads, in the package and the chip's own grid, adds to the
+block's: the block uses 2.42 of its 3 points, so plan the package and chip
+grid's share of the chip's limit on top of that.
 
 Hand-off views
 --------------

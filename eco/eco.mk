@@ -5,10 +5,11 @@ ECO_OUT := build/eco
 ECO_CONFIG := signoff/sealane_tmu_eco.toml
 ECO_CORES ?= 8
 
-# The routed base revision that the ECO starts from
+# The routed base revision that the ECO starts from; its stages run at the base repair
+# stage's routing thread count, since a detailed route repeats exactly only at a fixed count
 ECO_BASE ?= $(FLOW_OUT)/6_final.odb
 ECO_BASE_CHAINS ?= $(FLOW_OUT)/scan_chains.txt
-ECO_THREADS := 8
+ECO_THREADS := 14
 ECO_RTL := $(patsubst rtl/%,$(ECO_OUT)/rtl/%,$(FLOW_RTL))
 ECO_LIBS := $(patsubst $(FLOW_OUT)/%,$(ECO_OUT)/%,$(FLOW_LIBS))
 ECO_FAST_LIBS := $(patsubst $(FLOW_OUT)/%,$(ECO_OUT)/%,$(FLOW_FAST_LIBS))
@@ -91,19 +92,32 @@ eco-synth: $(ECO_OUT)/1_synth.v
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/6_final.gds
 
 ECO_FILL_CELLS := $(FLOW_FILL_CELLS)
+ECO_VT := FLOW_VT_INPUT=6_2_route FLOW_VT_OUTPUT=6_3_vt
 
-# 6 ECO on the routed base: the patch from the cones, placement with the base held, routing
-# of the changed nets, fill, final views and GDS
+# 6 ECO on the routed base: the patch from the cones, placement with the base held, routing,
+# a threshold-voltage pass on the routed wires as in the base, then the base's final stage
+# (fill, views, extracted reports) and GDS
 ECO_INPUTS := $(ECO_OUT)/1_synth.v $(ECO_BASE) $(ECO_BASE_CHAINS) $(ECO_LIBS) $(ECO_FAST_LIBS) $(FLOW_SDC) \
 	flow/setup.tcl flow/reports.tcl flow/tag_path.tcl flow/stream_gds.py scripts/netlist.py $(ECO_DIR)/eco_cone.py $(ECO_DIR)/eco_route.tcl
 $(eval $(call eco_stamp,eco,$(ECO_INPUTS),$(ECO_INPUTS),ECO_BASE FLOW_VT FLOW_DONT_USE FLOW_SIGNAL_LAYERS FLOW_CLOCK_LAYERS FLOW_SETUP_MARGIN FLOW_HOLD_MARGIN ECO_FILL_CELLS))
-$(ECO_OUT)/6_final.gds: $(ECO_OUT)/stamps/eco.sha
+$(ECO_OUT)/6_2_route.odb: $(ECO_OUT)/stamps/eco.sha
 	$(call eco_run,6_1_cone,$(ECO_ENV) $(ECO_ODB_PYTHON) $(ECO_DIR)/eco_cone.py --base $(ECO_BASE) \
 		--netlist $(ECO_OUT)/1_synth.v --chains $(ECO_BASE_CHAINS) --out $(ECO_OUT) --inserted "scan_out*")
 	$(call eco_run,6_2_route,$(FLOW_BOTH_CORNERS) $(ECO_ENV) ECO_BASE=$(ECO_BASE) FLOW_FILL_CELLS="$(ECO_FILL_CELLS)" \
 		$(ECO_OPENROAD) $(ECO_DIR)/eco_route.tcl)
-	$(call eco_run,6_3_gds,$(ECO_ENV) $(PYTHON_EXE) flow/stream_gds.py)
-	@grep -h "^\[eco\]" $(ECO_OUT)/logs/6_1_cone.log $(ECO_OUT)/logs/6_2_route.log $(ECO_OUT)/logs/6_3_gds.log
+	@grep -h "^\[eco\]" $(ECO_OUT)/logs/6_1_cone.log $(ECO_OUT)/logs/6_2_route.log
+ECO_FINAL_INPUTS := $(ECO_OUT)/6_2_route.odb $(FLOW_SDC) flow/setup.tcl flow/reports.tcl flow/tag_path.tcl \
+	flow/route_vt.tcl flow/route_vt_apply.py flow/final.tcl flow/stream_gds.py flow/layout_image.py
+$(eval $(call eco_stamp,final,$(ECO_FINAL_INPUTS),$(ECO_FINAL_INPUTS),ECO_VT FLOW_VT FLOW_ROUTE_SETUP_MARGIN FLOW_HOLD_MARGIN ECO_FILL_CELLS))
+$(ECO_OUT)/6_final.gds: $(ECO_OUT)/stamps/final.sha
+	$(call eco_run,6_3_vt,$(FLOW_BOTH_CORNERS) $(ECO_ENV) $(ECO_VT) $(ECO_OPENROAD) flow/route_vt.tcl)
+	$(call eco_run,6_3_vt_apply,$(ECO_ENV) $(ECO_VT) $(ECO_ODB_PYTHON) flow/route_vt_apply.py)
+	$(call eco_run,6_4_final,$(FLOW_BOTH_CORNERS) $(ECO_ENV) FLOW_ROUTED=6_3_vt FLOW_FILL_CELLS="$(ECO_FILL_CELLS)" \
+		$(ECO_OPENROAD) flow/final.tcl)
+	$(call eco_run,6_5_gds,$(ECO_ENV) $(PYTHON_EXE) flow/stream_gds.py)
+	$(call eco_run,6_6_image,$(ECO_ENV) $(PYTHON_EXE) flow/layout_image.py $(ECO_OUT)/6_final.def $(ECO_OUT)/6_final.png)
+	@grep -h "^\[vt\]\|^\[final\]" $(ECO_OUT)/logs/6_3_vt.log $(ECO_OUT)/logs/6_3_vt_apply.log \
+		$(ECO_OUT)/logs/6_4_final.log $(ECO_OUT)/logs/6_5_gds.log
 eco-flow: $(ECO_OUT)/6_final.gds
 
 # Sign off the ECO revision

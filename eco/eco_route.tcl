@@ -185,8 +185,8 @@ foreach line [split [read $report] "\n"] {
 close $report
 puts "\[eco\] $markers DRC markers, $on_clock of them on clock nets"
 
-# Fill every free site, and join the new cells and the fill to the rails
-filler_placement $::env(FLOW_FILL_CELLS)
+# Join the new cells to the rails; the fill follows in the final stage, after the
+# threshold-voltage pass on these wires, as in the base
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -206,17 +206,15 @@ foreach inst [$block getInsts] {
 }
 puts "\[eco\] [llength $new_cells] cells added, $moved moved, [expr {[dict size $base_places] - $kept}] removed"
 
-# Write the views before extraction, which drops the router's patches
-write_db $out/6_final.odb
-write_def $out/6_final.def
-write_verilog -remove_cells [list {*}$::env(FLOW_FILL_CELLS) TAPCELL_ASAP7_75t_$::env(FLOW_PRIMARY_TAG)] $out/6_final.v
+# Write the database before extraction, which drops the router's patches
+write_db $out/6_2_route.odb
 
 # Extract and time at SS and FF, the ECO's registers too
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_PLATFORM)/rcx_patterns.rules
-write_spef $out/6_final.spef
-read_spef -corner slow $out/6_final.spef
-read_spef -corner fast $out/6_final.spef
+write_spef $out/6_2_route.spef
+read_spef -corner slow $out/6_2_route.spef
+read_spef -corner fast $out/6_2_route.spef
 flow_report_clocks
 flow_report_cells
 flow_report_timing "routed, extracted"

@@ -483,7 +483,10 @@ for net in block.getNets():
     above = sorted(layer for layer in layers if order_of.get(layer, 99) > top_signal)
     if above:
         failures.append(f"{net.getName()} is routed on {', '.join(above)}")
-check("routed wires", failures, f"{routed} routed nets read, none above M7")
+if routed:
+    check("routed wires", failures, f"{routed} routed nets read, none above M7")
+else:
+    report("NOT CHECKED", "routed wires", "no net has wires yet; they come with routing")
 
 passed = results.count("PASS")
 failed = results.count("FAIL")
