@@ -47,7 +47,7 @@ signoff: $(FLOW_OUT)/6_final.gds signoff/power_sources.toml
 	@failed=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/sealane_tmu.log; \
 	[ $${PIPESTATUS[0]} -eq 0 ] || failed=$$((failed + 1)); \
-	for target in own-checks eco-signoff; do \
+	for target in own-checks eco-signoff eco-own-checks; do \
 		$(MAKE) -q $$target > /dev/null 2>&1; \
 		if [ $$? -eq 2 ]; then echo "[signoff] no $$target target"; continue; fi; \
 		$(MAKE) $$target || failed=$$((failed + 1)); \

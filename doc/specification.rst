@@ -659,8 +659,9 @@ Insertion (mean register arrival)   350 ps     The 5% OCV applies to the clock p
                                                this size
 ==================================  =========  ================================================
 
-The project's own clock-tree check measures both on the final database and
-lists the five earliest and latest register pins. A register or clock gate on
+Sign-off's clocks check measures both on the final database (its figures
+clock_skew_ns and clock_latency_ns), and both sign-off configurations hold
+them to these targets as goals. A register or clock gate on
 a net that also drives clock buffers, and gated branches padded after the tree
 rather than balanced by it, are the causes of skew that the run records name.
 

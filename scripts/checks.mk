@@ -1,18 +1,11 @@
 # Project checks beside sign-off
 
 CHECKS_OUT := build/checks
+CHECKS_RTL ?= rtl
 CHECKS_NETLIST ?= build/flow/6_final.v
 CHECKS_CHAINS ?= build/flow/scan_chains.txt
 CHECKS_DATABASE ?= build/flow/6_final.odb
-CHECKS_SPEF ?= build/flow/6_final.spef
 CHECKS_FLOORPLAN ?= build/flow/2_floorplan.odb
-# The clock tree's targets at SS on the routed database, from the specification's section
-# Clock tree
-CHECKS_SKEW_PS := 50
-CHECKS_INSERTION_PS := 350
-CHECKS_OPENROAD := openroad -no_init -no_splash -threads 2 -exit
-CHECKS_TREE_ENV := CHECKS_DATABASE=$(CHECKS_DATABASE) CHECKS_SPEF=$(CHECKS_SPEF) CHECKS_SDC=constraints/func.sdc \
-	CHECKS_LIBS="$(FLOW_LIBS)" CHECKS_SKEW_PS=$(CHECKS_SKEW_PS) CHECKS_INSERTION_PS=$(CHECKS_INSERTION_PS)
 CHECKS_ODB_PYTHON := openroad -python -no_splash -threads 1 -exit
 CHECKS_FAULTS := $(CHECKS_OUT)/faults
 
@@ -20,26 +13,23 @@ CHECKS_FAULTS := $(CHECKS_OUT)/faults
 
 # Run every check on the final netlist and database: scan shift, four-state reset, SLVT share,
 # the floorplan's targets (outline, utilization, keep-outs, macros, pin edges and layers, bank
-# density, chains, routing layers and wires) and the clock tree's
+# density, chains, routing layers and wires). The clock tree's skew and insertion are
+# sign-off's figures, held to the specification's targets as goals of the configurations.
 own-checks:
 	@mkdir -p $(CHECKS_OUT)
 	@failed=0; \
 	scripts/scan_shift_sim --netlist $(CHECKS_NETLIST) --chains $(CHECKS_CHAINS) --work $(CHECKS_OUT)/scan_shift || failed=$$((failed + 1)); \
-	scripts/four_state_sim --netlist $(CHECKS_NETLIST) --work $(CHECKS_OUT)/four_state || failed=$$((failed + 1)); \
+	scripts/four_state_sim --rtl $(CHECKS_RTL) --netlist $(CHECKS_NETLIST) --work $(CHECKS_OUT)/four_state || failed=$$((failed + 1)); \
 	$(CHECKS_ODB_PYTHON) scripts/check_vt_share.py $(CHECKS_DATABASE) || failed=$$((failed + 1)); \
 	$(CHECKS_ODB_PYTHON) scripts/check_floorplan.py $(CHECKS_DATABASE) --floorplan $(CHECKS_FLOORPLAN) \
 		|| failed=$$((failed + 1)); \
-	$(CHECKS_TREE_ENV) $(CHECKS_OPENROAD) scripts/check_clock_tree.tcl > $(CHECKS_OUT)/check_clock_tree.log 2>&1; \
-	status=$$?; grep -E "^(PASS|FAIL)|^check_clock_tree|^  (earliest|latest)" $(CHECKS_OUT)/check_clock_tree.log; \
-	[ $$status -eq 0 ] || failed=$$((failed + 1)); \
-	echo "own-checks: $$failed of 5 checks failed"; \
+	echo "own-checks: $$failed of 4 checks failed"; \
 	[ $$failed -eq 0 ]
 
-# The same checks on the ECO revision: its netlist, chains with the new order, database and
-# parasitics
-eco-own-checks:
-	$(MAKE) own-checks CHECKS_OUT=build/checks/eco CHECKS_NETLIST=build/eco/6_final.v \
-		CHECKS_CHAINS=build/eco/scan_chains.txt CHECKS_DATABASE=build/eco/6_final.odb CHECKS_SPEF=build/eco/6_final.spef
+# The same checks on the ECO revision: its RTL, netlist, chains with the new order and database
+eco-own-checks: eco-rtl
+	$(MAKE) own-checks CHECKS_OUT=build/checks/eco CHECKS_RTL=build/eco/rtl CHECKS_NETLIST=build/eco/6_final.v \
+		CHECKS_CHAINS=build/eco/scan_chains.txt CHECKS_DATABASE=build/eco/6_final.odb
 
 # Run each check on its bad input; each must fail, and for the planted fault
 own-checks-faults:

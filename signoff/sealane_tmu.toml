@@ -61,3 +61,14 @@ names = [
     "req_data[125]", "req_data[126]"
 ]
 reason = "bit 67 and bits 126:71 of a request are reserved in both request kinds and ignored, as the interface specification's section Requests states"
+
+# The clock tree's targets at SS on the routed database, from the specification's section
+# Clock tree: register skew and insertion (the mean register arrival), as sign-off's clocks
+# check measures them
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.050
+
+[[goal]]
+figure = "clock_latency_ns"
+max = 0.350

@@ -78,3 +78,14 @@ max = 150
 [[goal]]
 figure = "cells_moved"
 max = 300
+
+# The clock tree's targets at SS on the routed database, from the specification's section
+# Clock tree: register skew and insertion (the mean register arrival), as sign-off's clocks
+# check measures them
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.050
+
+[[goal]]
+figure = "clock_latency_ns"
+max = 0.350
