@@ -92,7 +92,7 @@ eco-synth: $(ECO_OUT)/1_synth.v
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/6_final.gds
 
 ECO_FILL_CELLS := $(FLOW_FILL_CELLS)
-ECO_VT := FLOW_VT_INPUT=6_2_route FLOW_VT_OUTPUT=6_3_vt
+ECO_VT := FLOW_VT_INPUT=6_2_route FLOW_VT_OUTPUT=6_4_vt
 
 # 6 ECO on the routed base: the patch from the cones, placement with the base held, routing,
 # a threshold-voltage pass on the routed wires as in the base, then the base's final stage
@@ -106,20 +106,43 @@ $(ECO_OUT)/6_2_route.odb: $(ECO_OUT)/stamps/eco.sha
 	$(call eco_run,6_2_route,$(FLOW_BOTH_CORNERS) $(ECO_ENV) ECO_BASE=$(ECO_BASE) FLOW_FILL_CELLS="$(ECO_FILL_CELLS)" \
 		$(ECO_OPENROAD) $(ECO_DIR)/eco_route.tcl)
 	@grep -h "^\[eco\]" $(ECO_OUT)/logs/6_1_cone.log $(ECO_OUT)/logs/6_2_route.log
-ECO_FINAL_INPUTS := $(ECO_OUT)/6_2_route.odb $(FLOW_SDC) flow/setup.tcl flow/reports.tcl flow/tag_path.tcl \
-	flow/route_vt.tcl flow/route_vt_apply.py flow/final.tcl flow/stream_gds.py flow/layout_image.py
-$(eval $(call eco_stamp,final,$(ECO_FINAL_INPUTS),$(ECO_FINAL_INPUTS),ECO_VT FLOW_VT FLOW_ROUTE_SETUP_MARGIN FLOW_HOLD_MARGIN ECO_FILL_CELLS))
+# The stages after routing are the base's, on the ECO's folder: a threshold-voltage pass
+# (with the ECO's flop swaps), the repair with new cells (here for the slew of a net that the
+# re-route lengthened) and its route, a second threshold-voltage pass, and the final stage
+ECO_AFTER := $(FLOW_SDC) flow/setup.tcl flow/reports.tcl
+ECO_VT_INPUTS := $(ECO_OUT)/6_2_route.odb $(ECO_AFTER) flow/route_vt.tcl $(ECO_DIR)/eco_vt.tcl flow/route_vt_apply.py
+$(eval $(call eco_stamp,vt,$(ECO_VT_INPUTS),$(ECO_VT_INPUTS),ECO_VT FLOW_VT FLOW_ROUTE_SETUP_MARGIN FLOW_HOLD_MARGIN))
+$(ECO_OUT)/6_4_vt.odb: $(ECO_OUT)/stamps/vt.sha
+	$(call eco_run,6_4_vt,$(FLOW_BOTH_CORNERS) $(ECO_ENV) $(ECO_VT) $(ECO_OPENROAD) $(ECO_DIR)/eco_vt.tcl)
+	$(call eco_run,6_4_vt_apply,$(ECO_ENV) $(ECO_VT) $(ECO_ODB_PYTHON) flow/route_vt_apply.py)
+	@grep -h "^\[vt\]" $(ECO_OUT)/logs/6_4_vt.log $(ECO_OUT)/logs/6_4_vt_apply.log
+
+ECO_FIX := FLOW_FIX_INPUT=6_4_vt
+ECO_FIX_INPUTS := $(ECO_OUT)/6_4_vt.odb $(ECO_AFTER) flow/route_fix.tcl $(ECO_DIR)/eco_fix.tcl flow/route_fix_apply.tcl
+$(eval $(call eco_stamp,fix,$(ECO_FIX_INPUTS),$(ECO_FIX_INPUTS),ECO_FIX FLOW_VT FLOW_ROUTE_SETUP_MARGIN FLOW_FIX_HOLD_MARGIN FLOW_HOLD_CELLS FLOW_FIX_SLEW_MARGIN FLOW_CLOCK_PIN_SLEW_PS FLOW_FIX_TAKE_UP ECO_THREADS FLOW_ROUTE_ADJUSTMENT))
+$(ECO_OUT)/6_5_fix.odb: $(ECO_OUT)/stamps/fix.sha
+	$(call eco_run,6_5_fix,$(FLOW_BOTH_CORNERS) $(ECO_ENV) $(ECO_FIX) $(ECO_OPENROAD) $(ECO_DIR)/eco_fix.tcl)
+	$(call eco_run,6_5_fix_apply,$(ECO_ENV) $(ECO_FIX) $(ECO_OPENROAD) flow/route_fix_apply.tcl)
+	@grep -h "^\[fix\]" $(ECO_OUT)/logs/6_5_fix.log $(ECO_OUT)/logs/6_5_fix_apply.log
+
+ECO_VT2 := FLOW_VT_INPUT=6_5_fix FLOW_VT_OUTPUT=6_6_vt
+ECO_VT2_INPUTS := $(ECO_OUT)/6_5_fix.odb $(ECO_AFTER) flow/route_vt.tcl $(ECO_DIR)/eco_vt.tcl flow/route_vt_apply.py
+$(eval $(call eco_stamp,vt2,$(ECO_VT2_INPUTS),$(ECO_VT2_INPUTS),ECO_VT2 FLOW_VT FLOW_ROUTE_SETUP_MARGIN FLOW_HOLD_MARGIN))
+$(ECO_OUT)/6_6_vt.odb: $(ECO_OUT)/stamps/vt2.sha
+	$(call eco_run,6_6_vt,$(FLOW_BOTH_CORNERS) $(ECO_ENV) $(ECO_VT2) $(ECO_OPENROAD) $(ECO_DIR)/eco_vt.tcl)
+	$(call eco_run,6_6_vt_apply,$(ECO_ENV) $(ECO_VT2) $(ECO_ODB_PYTHON) flow/route_vt_apply.py)
+	@grep -h "^\[vt\]" $(ECO_OUT)/logs/6_6_vt.log $(ECO_OUT)/logs/6_6_vt_apply.log
+
+ECO_FINAL_INPUTS := $(ECO_OUT)/6_6_vt.odb $(ECO_AFTER) flow/tag_path.tcl flow/final.tcl flow/stream_gds.py flow/layout_image.py
+$(eval $(call eco_stamp,final,$(ECO_FINAL_INPUTS),$(ECO_FINAL_INPUTS),FLOW_VT ECO_FILL_CELLS))
 $(ECO_OUT)/6_final.gds: $(ECO_OUT)/stamps/final.sha
-	$(call eco_run,6_3_vt,$(FLOW_BOTH_CORNERS) $(ECO_ENV) $(ECO_VT) $(ECO_OPENROAD) flow/route_vt.tcl)
-	$(call eco_run,6_3_vt_apply,$(ECO_ENV) $(ECO_VT) $(ECO_ODB_PYTHON) flow/route_vt_apply.py)
-	$(call eco_run,6_4_final,$(FLOW_BOTH_CORNERS) $(ECO_ENV) FLOW_ROUTED=6_3_vt FLOW_FILL_CELLS="$(ECO_FILL_CELLS)" \
+	$(call eco_run,6_7_final,$(FLOW_BOTH_CORNERS) $(ECO_ENV) FLOW_ROUTED=6_6_vt FLOW_FILL_CELLS="$(ECO_FILL_CELLS)" \
 		$(ECO_OPENROAD) flow/final.tcl)
-	$(call eco_run,6_5_gds,$(ECO_ENV) $(PYTHON_EXE) flow/stream_gds.py)
-	$(call eco_run,6_6_image,$(ECO_ENV) $(PYTHON_EXE) flow/layout_image.py $(ECO_OUT)/6_final.def $(ECO_OUT)/6_final.png)
-	@grep -h "^\[vt\]\|^\[final\]" $(ECO_OUT)/logs/6_3_vt.log $(ECO_OUT)/logs/6_3_vt_apply.log \
-		$(ECO_OUT)/logs/6_4_final.log $(ECO_OUT)/logs/6_5_gds.log
+	$(call eco_run,6_8_gds,$(ECO_ENV) $(PYTHON_EXE) flow/stream_gds.py)
+	$(call eco_run,6_9_image,$(ECO_ENV) $(PYTHON_EXE) flow/layout_image.py $(ECO_OUT)/6_final.def $(ECO_OUT)/6_final.png)
+	@grep -h "^\[final\]" $(ECO_OUT)/logs/6_7_final.log $(ECO_OUT)/logs/6_8_gds.log
 eco-flow: $(ECO_OUT)/6_final.gds
 
 # Sign off the ECO revision
 eco-signoff: $(ECO_OUT)/6_final.gds
-	signoff run $(ECO_CONFIG) -j $(ECO_CORES) --out build/signoff/sealane_tmu_eco
+	signoff run $(ECO_CONFIG) -j $(ECO_CORES) --out build/signoff/sealane_tmu_eco $(SIGNOFF_ARGS)

@@ -18,6 +18,7 @@ parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
 parser.add_argument("folders", nargs="+", help="drc folders of sign-off runs")
 parser.add_argument("--die", type=float, default=234.36, help="die width and height in um")
 parser.add_argument("--grid", type=int, default=24, help="windows along each side")
+parser.add_argument("--notch", type=float, default=117.18, help="side of the north-east notch in um, which holds no layout")
 arguments = parser.parse_args()
 
 pitch = arguments.die / arguments.grid
@@ -59,5 +60,13 @@ for folder in arguments.folders:
     seen |= windows
     print(f"{folder}: {len(files)} windows read, {len(windows)} distinct, {len(new)} not read before, "
           f"{markers} marker lines (stock rules included); {len(seen)} of {arguments.grid ** 2} read so far")
-print(f"{len(seen)} of {arguments.grid ** 2} windows read by these runs")
+notch_from = arguments.grid - round(arguments.notch / pitch)
+in_notch = {(column, row) for column in range(notch_from, arguments.grid) for row in range(notch_from, arguments.grid)}
+inside = {(column, row) for column in range(arguments.grid) for row in range(arguments.grid)} - in_notch
+print(f"{len(seen)} of {arguments.grid ** 2} windows read by these runs; {len(seen & inside)} of the "
+      f"{len(inside)} windows of the L, {len(seen & in_notch)} of the {len(in_notch)} in the notch")
+unread = sorted(inside - seen)
+if unread:
+    print(f"windows of the L not read yet (column, row from the south-west): {unread[:40]}"
+          f"{' and more' if len(unread) > 40 else ''}")
 sys.exit(1 if failed else 0)
