@@ -12,3 +12,4 @@ unit, one flat ASAP7 block at 1.06 GHz. These documents describe it.
    protocol_models
    design_review
    integration
+   eco

@@ -219,9 +219,15 @@ ECO        reads keep the banks until fill staging is full, a fill has waited fo
            cycles, or no read needs them, and ``fill_rsp_ready`` can fall
 =========  =========================================================================
 
-The ECO revision is built from the frozen base database by a script. Its
-macros, clock tree and power grid are those of the base revision, and it adds
-at most 150 cells and moves at most 300, all near the bank control logic.
+The ECO revision is built from the frozen base database by a script (see
+Functional ECO). Its macros, clock tree, pins, outline and M8 and M9 power
+mesh are those of the base revision, as sign-off's frozen check holds them.
+It adds 76 cells and moves none (the bounds are 150 and 300): the patch's 30
+near the bank control logic (2 flops, 27 gates and a buffer of its own
+repair), a buffer that splits one net of the crossbar's rotate select, and
+45 hold cells. Every net is routed again, so its SPEF and
+timing views differ from the base's, and chip timing must read the ECO
+revision's own views.
 The outline, the pins and the port budgets are the same, so you can swap one
 revision for the other without changing the chip's floorplan. The ECO
 revision comes with its script and its equivalence result. Use it only once

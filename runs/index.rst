@@ -342,5 +342,68 @@ taps and fill.
      - 0
      - 0 (drc, 116 of 576 windows; 58 more with seed 2; routing check clean)
      - 10,253 (all cells)
+   * - eco-route1
+     - ca9c10c (route stage)
+     - functional ECO on the signed-off base: patch placed, every net routed again on its guides at 14 threads, then the base's threshold-voltage pass (96 swaps)
+     - -0.8 (-57.1 before the swaps)
+     - -0.8
+     - +8.2 (FF)
+     - 0
+     - 0 router markers, 0 antenna violations
+     - 10,256 (all cells)
+   * - eco-route2
+     - ca9c10c
+     - the same with the flop swaps of eco/eco_vt.tcl (2 flops to SLVT)
+     - 0.0 (+12.9 on that path)
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0 router markers
+     - 10,256 (all cells)
+   * - eco-signoff1
+     - ca9c10c
+     - whole ECO sign-off on eco-route2: SIGNOFF FAIL on electrical (30 pins over the slew limit on net10043), 28 checks passed
+     - +5.0
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0 (drc default draw, routing check clean)
+     - 10,256 (all cells)
+   * - eco-fix
+     - ca9c10c
+     - the base's repair with new cells on the ECO (1 slew split, 45 hold cells), every net routed again, second threshold-voltage pass (0 swaps), final stage
+     - 0.0
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0 router markers, 0 antenna violations
+     - 10,261 (all cells)
+   * - eco-signoff2
+     - ca9c10c
+     - whole ECO sign-off with --record (log in eco-signoff2.log): SIGNOFF OPEN, 28 checks passed, open only the clock-tree goals
+     - +6.6
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0 (drc default draw; seed 2 in eco-drc-seed2)
+     - 10,261 (all cells)
+   * - drc-seed3 to drc-seed5
+     - 82698e4
+     - the drc check alone on the base with seeds 3, 4 and 5 (116 windows each, 36, 18 and 12 not read before)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 0 each; 240 of the L's 432 windows read over five draws
+     - not recorded
+   * - signoff-pass4
+     - ca9c10c
+     - the base's whole sign-off in one make signoff with --record, with the clock-tree goals in (log in signoff-pass4.log): SIGNOFF OPEN, 27 checks passed, goals open (93.5 ps, 437.3 ps)
+     - +3.5
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0 (drc default draw, routing check clean)
+     - 10,253 (all cells)
 
-Records: `Trial placement <trial_placement.rst>`_, `Placement with scan flops <scan_placement.rst>`_, `Clock tree and repair <clock_tree.rst>`_, `First routing pass <routing.rst>`_, `Functional ECO on unrouted copies <eco_dev.rst>`_, `Second routing pass <second_pass.rst>`_, `Repair on the routed database <route_repair.rst>`_, `Experiments for the next base <next_base.rst>`_.
+Records: `Trial placement <trial_placement.rst>`_, `Placement with scan flops <scan_placement.rst>`_, `Clock tree and repair <clock_tree.rst>`_, `First routing pass <routing.rst>`_, `Functional ECO on unrouted copies <eco_dev.rst>`_, `Second routing pass <second_pass.rst>`_, `Repair on the routed database <route_repair.rst>`_, `Experiments for the next base <next_base.rst>`_, `Functional ECO on the signed-off base <eco_route.rst>`_.

@@ -128,3 +128,31 @@ size rather than its node, and to keep the read gate's far registers near
 the rest in placement or give them a copy of the gate. The final tree of
 this run was built by the stage scripts outside make and copied in before
 global route.
+
+Where the routed base's register skew comes from
+------------------------------------------------
+
+Read on the routed base (build/flow/6_final.odb with its extracted SPEF, SS
+alone loaded, the arrivals of sign-off's clock_arrival procedures), with
+each register grouped under the clock gate above it:
+
+- 105 of the 107 gated groups and the 813 ungated registers arrive between
+  420.3 and 452.1 ps, a spread of 32 ps.
+- ``sample_crossbar.read_gate`` (1,024 registers) spreads from 394.8 to
+  488.3 ps, and ``return_buffer.even_gate`` (263) from 418.6 to 485.5 ps.
+  These two groups make the 93.5 ps.
+- Inside them, 68 registers lie outside 405 to 452 ps, nearly all placed
+  away from the rest of their group: read_register bits at x = 2 to 5 um
+  (four, 457 ps), at x = 67 to 104 um (seven, 452 to 488 ps), at y = 3 to
+  6 um under the return SRAMs (six, 453 ps), and a leaf of 35 at x = 175 to
+  184 um, y = 66 to 75 um (456 ps); even_slot[1:7] at x = 132 um, y = 19 to
+  33 um (485 ps) and eight even_data bits at x = 123 to 135 um (469 to
+  472 ps); and read_register[610] on a trunk net (394.8 ps).
+
+So the tree itself is within about 45 ps for 99% of the registers; the miss
+comes from registers that placement pulled far from their gate's other
+registers, whose leaves hang at the end of long branches. Without those 68
+the skew would be 42.7 ps (409.4 to 452.1 ps). The fix for the next base is in placement
+and the tree together: keep each gated group's registers together (or give
+a far cluster a copy of its gate on a tap of the ungated tree near it), and
+give no register a trunk net. That needs a rebuild from placement.

@@ -1,0 +1,143 @@
+Functional ECO
+==============
+
+The ECO revision changes when a staged fill takes the mask banks (the
+specification's section Functional ECO). It is made by a script on the
+routed base database, so that the base's macros, clock tree, pins, outline
+and power grid stay as they are, and the base revision still rebuilds from
+its own scripts. ``make eco-flow`` runs it, and ``make eco-signoff`` signs it
+off with signoff/sealane_tmu_eco.toml.
+
+The change
+----------
+
+=========================  =================================  ==================================================
+Item                       Base revision                      ECO revision
+=========================  =================================  ==================================================
+Fill write grant           in the cycle after the line is     when staging is full, when the oldest fill has
+                           registered, ahead of any read      waited four cycles, or when registered state shows
+                                                              that no read needs the banks in that cycle
+Wait counter               none                               ``mask_cache.fill_wait_q``, two flops
+``fill_rsp_ready``         low only in reset                  also low while staging is full and no write is
+                                                              granted
+=========================  =================================  ==================================================
+
+The RTL change is eco/tmu_mask_cache.patch and the bench's is eco/tb.patch,
+which adds the run ``fill_burst`` (fill returns back to back under read
+traffic, with ``fill_rsp_ready`` checked against the staging count). make
+applies both to copies in build/eco and leaves rtl/ and tb/ as frozen.
+
+The script's steps
+------------------
+
+Each step is a make target with a content stamp, so a step runs again only
+when its inputs change.
+
+1. **Synthesis** of the patched RTL with the flow's own script and settings
+   (build/eco/1_synth.v, 52,853 cells). The ECO does not use this netlist's
+   structure; it is the reference for the cone search and for sign-off's
+   equivalence check.
+2. **Cone** (eco/eco_cone.py). Every register, SRAM, clock gate and port
+   endpoint of the base database is matched by name with the patched
+   netlist and compared by random simulation: two registers changed
+   (``fill_rsp_ready`` and ``mask_cache.bank[0].memory.write``, which drives
+   the grant) and two are new (``fill_wait_q[1:0]``). Each changed and new
+   register's cone in the patched netlist is walked back to base nets that
+   carry the same logic out of reset; the gates in between are the patch,
+   mapped to the base's cells. Every reused base net is proved equal to its
+   patched counterpart by Yosys's SAT solver, and each changed or new
+   register's next state in the patched base is proved equal to the patched
+   netlist's. A gate of the base that loses all its loads is removed. The
+   two new flops are scan flops on the clock leaf of their neighbours, and
+   join scan chain 2.
+3. **Placement and route** (eco/eco_route.tcl). The patch is placed beside
+   the mask banks with every base cell locked, and repaired at SS and FF
+   with every base cell and every untouched net held. Then every signal wire
+   is taken up and each net routed again on its guides: the base's for the
+   nets that the patch leaves alone, new ones from an incremental global
+   route for the others. Routing only the changed nets among the standing
+   wires stops on this base (the base's record Repair on the routed
+   database).
+4. **Threshold-voltage pass** (flow/route_vt.tcl, with eco/eco_vt.tcl for
+   flops). Swaps keep each cell's outline and pins, so no wire changes.
+5. **Repair with new cells** (flow/route_fix.tcl through eco/eco_fix.tcl,
+   then flow/route_fix_apply.tcl): the base's stage, with the names of its
+   new cells and nets prefixed ``eco_``. It splits a net whose slew the
+   re-route pushed over the limit and adds hold cells, then routes every net
+   again on its guides.
+6. **Second threshold-voltage pass** on those wires, then the base's final
+   stage (fill, netlist, extracted parasitics, reports) and the GDS.
+
+Figures
+-------
+
+From the ECO's sign-off run eco-signoff2 (scripts of commit ca9c10c, on the
+base of run signoff-pass3) and the stage logs (record Functional ECO on the
+signed-off base):
+
+=====================================  ======================================  ==================
+Figure                                 Result                                  Bound
+=====================================  ======================================  ==================
+Cells added                            76: 2 flops, 27 patch gates and one     at most 150
+                                       buffer of the patch's repair; one
+                                       split buffer; 45 hold cells
+Cells moved                            0                                       at most 300
+Cells removed                          1, the dead gate ``_105396_``           named under
+                                                                               [frozen] except
+Cells resized                          99 threshold-voltage swaps (97 gates    same outline and
+                                       and 2 flops), no change of drive        pins
+Nets routed again                      every signal net (76,089 and then       none bound
+                                       76,135 wires taken up); 38,072 differ
+                                       from the base's wires by sign-off's
+                                       count
+Frozen (macros, clock tree, ports,     0 changes                               0
+pins, pin order, outline, V7 to M9)
+Setup at SS, hold at FF                +6.6 ps, +8.9 ps                        0
+Tag SRAM to bank address, setup at SS  219.9 ps in the base, 218.6 ps          0
+Same path, hold at FF                  253.0 ps in the base, 252.2 ps          0
+Register skew, insertion at SS         94.2 ps, 437.8 ps (base 93.5 ps,        50 ps, 350 ps
+                                       437.3 ps)
+Port register skew at SS               32.2 ps                                 47.15 ps
+Static IR drop, power at TT            2.43% VDD, 0.86% VSS, 105.8 mW          3%
+=====================================  ======================================  ==================
+
+The tag-to-bank path is the one-cycle path whose bank enable and address
+select the ECO changes; it keeps 218.6 ps of setup, so its select and enable
+gates needed no sizing. The paths that the ECO did take to a miss ran into
+its two changed registers from ``intake.lookup_accepted`` (-57.1 ps after
+the first route), and threshold-voltage swaps on them sufficed. The
+verdict of the run is SIGNOFF OPEN: every check passed, and only the
+clock-tree goals, which the base misses too, are open.
+
+Equivalence
+-----------
+
+Sign-off's equiv check compares the ECO's final netlist with the netlist
+synthesized from the patched RTL, register by register, from matching start
+states, with ``scan_en`` at 0 (run eco-signoff2):
+
+==========  ==================================================================
+Item        Result
+==========  ==================================================================
+ports       the same port bits as the synthesized netlist
+outputs     777 of 777 outputs proved equal
+registers   10,765 of 10,765 registers' next states proved equal
+clocks      10,765 of 10,765 registers' clocks and edges proved equal
+resets      10,765 of 10,765 registers' resets and sets proved equal
+macros      1,734 of 1,734 macro inputs proved equal
+==========  ==================================================================
+
+The scan outputs are not compared, since scan is inserted after synthesis.
+The rtl check compared the same netlist with the patched RTL: 11,038 of
+11,110 register points proved and 72 resting on 64 random runs of 20,000
+cycles with no difference (the same 72 points as in the base). The
+patched bench (15 runs, ``fill_burst`` among them) passed on the RTL and on
+both netlists in gatesim.
+
+The ECO stage's own proof is narrower and comes first. It covers the 13
+base nets at which the walk back through each changed register's cone
+stopped, each proved by SAT equal to its counterpart in the patched netlist
+out of reset (the patch's fourteenth input is the unit's reset, taken
+inverted), and the next state of the four changed or new registers, proved
+equal to the patched netlist's with the patch in the base. It does not cover the rest of the design, which the
+patch leaves alone; sign-off's equiv check covers all of it.
