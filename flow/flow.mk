@@ -42,6 +42,9 @@ export FLOW_BANK_DENSITY := 0.60
 export FLOW_CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 export FLOW_CTS_BUFFERS := BUFx12_ASAP7_75t_L
 export FLOW_CTS_PAD_BUFFER := BUFx2_ASAP7_75t_L
+# Registers farther than this from their clock gate group's median get a copy of the gate
+# (0: none, as the signed-off base; 40 in run tree-copies-gr)
+export FLOW_GATE_CLONE_UM := 0
 export FLOW_CTS_PAD_PS := 18
 export FLOW_CLOCK_GATE := ICGx4_ASAP7_75t_L
 export FLOW_SRAM_CLOCK_BUFFER := BUFx12f_ASAP7_75t_L
@@ -164,7 +167,7 @@ $(FLOW_OUT)/4_place.odb: $(FLOW_OUT)/stamps/place.sha
 flow-place: $(FLOW_OUT)/4_place.odb
 
 # 5 clock tree, SRAM clocks, repair at SS and FF
-$(eval $(call flow_stamp,cts,$(FLOW_OUT)/4_place.odb $(FLOW_FAST_LIBS) $(FLOW_SDC) flow/setup.tcl flow/reports.tcl flow/cts.tcl flow/clock_balance.tcl flow/cts_repair.tcl flow/sram_clocks.tcl,FLOW_VT FLOW_CLOCK_GATE FLOW_CTS_ROOT_BUFFER FLOW_CTS_BUFFERS FLOW_CTS_PAD_BUFFER FLOW_CTS_PAD_PS FLOW_SRAM_CLOCK_BUFFER FLOW_SRAM_CLOCK_OFFSET_PS FLOW_SETUP_MARGIN FLOW_HOLD_MARGIN FLOW_HOLD_CELLS))
+$(eval $(call flow_stamp,cts,$(FLOW_OUT)/4_place.odb $(FLOW_FAST_LIBS) $(FLOW_SDC) flow/setup.tcl flow/reports.tcl flow/cts.tcl flow/clock_balance.tcl flow/cts_repair.tcl flow/sram_clocks.tcl,FLOW_VT FLOW_CLOCK_GATE FLOW_GATE_CLONE_UM FLOW_CTS_ROOT_BUFFER FLOW_CTS_BUFFERS FLOW_CTS_PAD_BUFFER FLOW_CTS_PAD_PS FLOW_SRAM_CLOCK_BUFFER FLOW_SRAM_CLOCK_OFFSET_PS FLOW_SETUP_MARGIN FLOW_HOLD_MARGIN FLOW_HOLD_CELLS))
 $(FLOW_OUT)/5_cts.odb: $(FLOW_OUT)/stamps/cts.sha
 	$(call flow_run,5_1_tree,$(FLOW_BOTH_CORNERS) $(FLOW_OPENROAD) flow/cts.tcl)
 	$(call flow_run,5_2_repair,$(FLOW_BOTH_CORNERS) $(FLOW_OPENROAD) flow/cts_repair.tcl)

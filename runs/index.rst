@@ -405,5 +405,23 @@ taps and fill.
      - 0
      - 0 (drc default draw, routing check clean)
      - 10,253 (all cells)
+   * - eco-drc-seed2
+     - ca9c10c
+     - the drc check alone on the ECO's database with seed 2 (116 windows, 58 not read by the default draw)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 0; 174 of the L's 432 windows read over two draws
+     - not recorded
+   * - tree-copies-gr
+     - this commit's flow/cts.tcl with FLOW_GATE_CLONE_UM = 40 (record Experiments for the next base)
+     - a copy of the clock gate for each cluster of far registers (117 copies), tree, repair and global route on the base's placement
+     - 0.0 (-102.0 before repair)
+     - 0
+     - +10.0 (FF)
+     - 0
+     - not run
+     - 10,260 (all cells)
 
 Records: `Trial placement <trial_placement.rst>`_, `Placement with scan flops <scan_placement.rst>`_, `Clock tree and repair <clock_tree.rst>`_, `First routing pass <routing.rst>`_, `Functional ECO on unrouted copies <eco_dev.rst>`_, `Second routing pass <second_pass.rst>`_, `Repair on the routed database <route_repair.rst>`_, `Experiments for the next base <next_base.rst>`_, `Functional ECO on the signed-off base <eco_route.rst>`_.

@@ -156,3 +156,64 @@ the skew would be 42.7 ps (409.4 to 452.1 ps). The fix for the next base is in p
 and the tree together: keep each gated group's registers together (or give
 a far cluster a copy of its gate on a tap of the ungated tree near it), and
 give no register a trunk net. That needs a rebuild from placement.
+
+Copies of the clock gate for far registers (run tree-copies-gr)
+---------------------------------------------------------------
+
+From that reading, the tree stage was given one step ahead of the tree
+builder (flow/cts.tcl, FLOW_GATE_CLONE_UM = 40; the option is 0 in the
+base): each register farther than 40 um from the median of its clock gate's
+registers joins a cluster on a 40 um grid, and each cluster gets a copy of
+the gate with the same clock, enable and test enable, which the flow then
+places at the cluster's middle and balances like any gate. Run on a copy of
+the base's placed database (4_place.odb of commit 82698e4, same placement)
+through the tree, its repair and global route, with the flow's settings
+otherwise unchanged::
+
+    [cts] 117 clock gate copies for 1940 registers placed over 40 um from their group's median
+    [cts] after balance: 595 pad buffers, registers 398 to 432 ps at SS
+
+The copies are many, 117 over 50 of the 107 gates: the crossbar's output
+and skid gates (512 registers each, spread along the south edge by design)
+took 13 of them for 620 registers, and the read gate 15. Arrivals are the flow's own report on each stage's database,
+with the global route's parasitics at the last row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Gate copies
+   * - clock gates, pad buffers
+     - 107, 444
+     - 224, 595
+   * - after the tree and repair: register skew, mean at SS
+     - 127.9, 466.0 ps
+     - 38.2, 412.5 ps
+   * - same at FF
+     - 91.6, 273.9 ps
+     - 22.3, 247.9 ps
+   * - SRAMs ahead of the register mean at SS, FF
+     - 104.6, 53.1 ps
+     - 84.6, 40.6 ps
+   * - global route, before repair: WNS, TNS at SS
+     - -91.4, -18,060.7 ps
+     - -102.0, -30,668.0 ps
+   * - global route, after repair: WNS, hold SS, hold FF
+     - 0.0, +10.1, +6.4 ps
+     - 0.0, +23.1, +10.0 ps
+   * - global route: register skew, mean at SS
+     - 119.0, 483.8 ps
+     - 38.2, 431.1 ps
+   * - cells, area after global route
+     - 74,355, 10,235 um2
+     - 74,136, 10,260 um2
+
+The skew target of 50 ps is met at global route with 12 ps to spare, where
+the base had 119 ps; the base's routing lowered its skew by 25 ps and its
+mean by 46 ps, so the change should keep its margin after routing. The mean
+insertion stays over 350 ps: the pads still bring every group up to the
+slowest. The SRAM offset falls by about 13 ps at FF, which the hold repair
+at the SRAM inputs has to absorb. The port registers' skew was not measured
+at this stage. Not routed in detail: the detailed route, the repair stages
+after it and a sign-off run of this tree are the next base's.

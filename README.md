@@ -79,7 +79,7 @@ eco-signoff2 on the ECO scripts of ca9c10c, from that base.
 | Hit to color fetch | at most 7 cycles | 7 on every uncontended hit the bench checks | 7 | signoff-pass3, eco-signoff2 |
 | SLVT share | at most 32% of cells | 2.8% (2,109 of 74,534) | 3.0% (2,230 of 74,609) | own checks |
 | Static IR drop | 3% per rail | 2.42% VDD, 0.87% VSS at 105.9 mW (TT) | 2.43%, 0.86% at 105.8 mW | signoff-pass3, eco-signoff2 |
-| Routing and DRC | signals M1 to M7, no DRC | M2 to M7; routing, drc and lvs pass (SRAMs as black boxes); drc read 240 of the L's 432 windows over five draws | same; drc read the default draw and one more | signoff-pass3, drc-seed2 to 5, eco-signoff2, eco-drc-seed2 |
+| Routing and DRC | signals M1 to M7, no DRC | M2 to M7; routing, drc and lvs pass (SRAMs as black boxes); drc read 240 of the L's 432 windows over five draws | same; drc passes on the default draw and seed 2, 174 of the L's 432 windows | signoff-pass3, drc-seed2 to 5, eco-signoff2, eco-drc-seed2 |
 | Outline | L-shaped, 52% starting utilization; die at most 54,925 um2 | 234.36 um box, 117.18 um notch, 52.39% at the floorplan, 56.2% routed; die 54,925 um2 | the same, frozen | signoff-pass3, own checks |
 | Pin edges and layers | request west, samples south, L1 traffic on the notch | floorplan check passes on the final database | the same, frozen | own checks |
 | Cell count | about 50,000 (estimate) | 60,559 after synthesis at TRACKER_DEPTH 24, the nearest allowed depth; 74,534 routed | 74,609 | signoff-pass3, eco-signoff2 |
@@ -95,26 +95,27 @@ about two more on this machine, and the base's database and the ECO's
 figures above come from stage-by-stage runs of the same make targets on
 content stamps (the ECO's `make signoff` run read the base's database as
 built). The release waits for a clock tree that meets its targets, which
-needs a rebuild of the base and a new ECO run on it.
+needs a rebuild of the base from the tree stage (with the gate copies of
+run tree-copies-gr, or better) and a new ECO run on it.
 
 ## Open
 
 - Clock tree (both revisions): register skew 93.5 ps and insertion 437.3 ps
-  at SS against 50 ps and 350 ps (pending rows). The crossbar's read gate
-  drives 1,024 registers, 60 of them placed up to 180 um from the rest
-  along their scan neighbours, so its subtree is five to eight levels deep,
-  and the gated branches are padded after the tree (444 buffers). A tree
-  balanced by its own structure, without the pads, gave 96.9 ps with a
-  330 ps insertion after the tree stage and 103 ps at global route, missed
-  the port budget by about 2 ps by its estimate, and took four times the
-  hold cells (run tree-structure-gr, record Experiments for the next base).
-  Read by gate on the routed base, 105 of the 107 gated groups and the
-  ungated registers arrive within 32 ps of each other; 68 registers of the
-  read gate and the return buffer's even gate, most of them placed far
-  from the rest of their group, make the miss, and without them the skew
-  would be 42.7 ps. Two attempts are recorded; a third (those registers
-  kept with their group in placement, or a copy of the gate on a tap near
-  them) needs a rebuild of the base from placement.
+  at SS against 50 ps and 350 ps (pending rows). Read by gate on the routed
+  base, 105 of the 107 gated groups and the ungated registers arrive within
+  32 ps of each other; 68 registers of the crossbar's read gate and the
+  return buffer's even gate, most of them placed far from the rest of their
+  group, make the miss (record Experiments for the next base). Three trees
+  have been tried: the base's, padded after the tree (119.0 ps at global
+  route, 93.5 ps routed); one balanced by its own structure (103 ps at
+  global route, run tree-structure-gr, which also missed the port budget by
+  its estimate and took four times the hold cells); and a copy of the clock
+  gate for each cluster of far registers (flow/cts.tcl, FLOW_GATE_CLONE_UM),
+  which gave 38.2 ps at global route with a 431.1 ps mean (run
+  tree-copies-gr). The last meets the skew target at global route but is
+  not routed yet: it is off (0) in the flow, and carrying it in means a
+  rebuild of the base from the tree stage and a new ECO run. The insertion
+  target is missed by all three.
 - The worst setup paths at SS start at the crossbar's rotate select
   (+3.5 ps after routing in the base). In the ECO the re-route took one such
   path to -0.8 ps, which two flop swaps closed, and pushed one of the
@@ -127,8 +128,8 @@ needs a rebuild of the base and a new ECO run on it.
   default and seeds 2 to 5, all pass) read 240 of the 432 windows of the L
   (scripts/drc_windows.py), adding 58, 36, 18 and 12 new windows; the 144
   windows of the notch hold no layout. The unread windows are mostly over
-  the SRAMs and along the west edge of the mask cache. The ECO had the
-  default draw and seed 2.
+  the SRAMs and along the west edge of the mask cache. On the ECO the
+  default draw and seed 2 passed and read 174 of the 432.
 - Routing only the changed nets on a routed database fails on this design
   (DRT-1231 on an untouched scan-enable pin), so each repair or ECO route
   takes up every wire and routes each net again on its guides (53 to 59
