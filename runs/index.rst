@@ -415,7 +415,7 @@ taps and fill.
      - 0; 174 of the L's 432 windows read over two draws
      - not recorded
    * - tree-copies-gr
-     - this commit's flow/cts.tcl with FLOW_GATE_CLONE_UM = 40 (record Experiments for the next base)
+     - 4db57c2 with FLOW_GATE_CLONE_UM = 40 (record Experiments for the next base)
      - a copy of the clock gate for each cluster of far registers (117 copies), tree, repair and global route on the base's placement
      - 0.0 (-102.0 before repair)
      - 0

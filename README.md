@@ -88,15 +88,17 @@ eco-signoff2 on the ECO scripts of ca9c10c, from that base.
 ## Release 1.0
 
 Not made. `signoff run --release` takes nothing open, and both
-configurations have the clock-tree goals open. The one-command rebuild of
-both revisions from a clean checkout (`make signoff` with build/ empty) was
-not run either: the base's flow takes about four hours to GDS and the ECO
-about two more on this machine, and the base's database and the ECO's
-figures above come from stage-by-stage runs of the same make targets on
-content stamps (the ECO's `make signoff` run read the base's database as
-built). The release waits for a clock tree that meets its targets, which
-needs a rebuild of the base from the tree stage (with the gate copies of
-run tree-copies-gr, or better) and a new ECO run on it.
+configurations have the clock-tree goals open. One `make signoff` was run
+on the databases as built (48 minutes, commit ca9c10c with the goals in):
+it found every stage up to date by its content stamps, ran the base's
+whole sign-off (SIGNOFF OPEN, run signoff-pass4), the base's own checks
+(pass), the ECO's whole sign-off (SIGNOFF OPEN, the same figures as run
+eco-signoff2) and the ECO's own checks (pass). The rebuild of both
+revisions from a clean checkout (build/ empty) was not run: the base's flow
+takes about four hours to GDS on this machine and the ECO about two more.
+The release waits for a clock tree that meets its targets, which needs a
+rebuild of the base from the tree stage (with the gate copies of run
+tree-copies-gr, or better) and a new ECO run on it.
 
 ## Open
 
