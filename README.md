@@ -19,9 +19,9 @@ macros, clock tree, pins and power grid.
 **Neither revision is signed off.** Both whole sign-off runs end in SIGNOFF
 OPEN with every other check passed (27 for the base in run signoff-pass4,
 28 for the ECO with its frozen check in run eco-signoff2): what is open
-are the clock tree's two targets, register skew at most 50 ps and mean insertion at most 350 ps
-at SS (the specification's section Clock tree), which the configurations
-hold as goals on sign-off's own figures. The base has 93.5 ps and 437.3 ps,
+are the clock tree's two targets, register skew at most 50 ps and mean
+insertion at most 350 ps at SS (the specification's section Clock tree),
+which the configurations hold as goals on sign-off's own figures. The base has 93.5 ps and 437.3 ps,
 and the ECO, whose tree is frozen to the base's, 94.2 ps and 437.8 ps. Both
 rows stand in signoff/pending with their cause. Before those goals were
 added, the base's run gave SIGNOFF PASS (run signoff-pass3).
@@ -34,8 +34,8 @@ added, the base's run gave SIGNOFF PASS (run signoff-pass3).
   added, none moved, one removed; the frozen check passes on macros, clock
   tree, ports, pins, outline and V7 to M9; equivalence with the resynthesized
   patched RTL is proved for all 10,765 registers and 777 outputs (run
-  eco-signoff2, ECO scripts of ca9c10c; doc/eco.rst, record Functional ECO
-  on the signed-off base).
+  eco-signoff2, ECO scripts of ca9c10c; the document Functional ECO, and
+  the record Functional ECO on the signed-off base).
 - The project's own checks pass on both final databases (make own-checks,
   make eco-own-checks): scan shift through the 16 chains, the four-state
   reset simulation, the SLVT share, and the floorplan check (outline,
@@ -63,7 +63,7 @@ patch in eco/ applied to a copy, and a script on the routed database.
 
 ## Targets and results
 
-Figures name the run that made them (runs/index.rst) and the commit of its
+Figures name the run that made them (the run table in runs/) and the commit of its
 scripts. Base: run signoff-pass3 on the flow scripts of 82698e4. ECO: run
 eco-signoff2 on the ECO scripts of ca9c10c, from that base.
 
