@@ -72,8 +72,8 @@ Figures
 -------
 
 From the ECO's sign-off run eco-signoff2 (scripts of commit ca9c10c, on the
-base of run signoff-pass3) and the stage logs (record Functional ECO on the
-signed-off base):
+base of run signoff-pass3) and, where marked (flow), the final stage's report
+on the extracted database (record Functional ECO on the signed-off base):
 
 =====================================  ======================================  ==================
 Figure                                 Result                                  Bound
@@ -93,8 +93,8 @@ Nets routed again                      every signal net (76,089 and then       n
 Frozen (macros, clock tree, ports,     0 changes                               0
 pins, pin order, outline, V7 to M9)
 Setup at SS, hold at FF                +6.6 ps, +8.9 ps                        0
-Tag SRAM to bank address, setup at SS  219.9 ps in the base, 218.6 ps          0
-Same path, hold at FF                  253.0 ps in the base, 252.2 ps          0
+Tag SRAM to bank, setup at SS (flow)   219.9 ps in the base, 218.6 ps          0
+Same path, hold at FF (flow)           253.0 ps in the base, 252.2 ps          0
 Register skew, insertion at SS         94.2 ps, 437.8 ps (base 93.5 ps,        50 ps, 350 ps
                                        437.3 ps)
 Port register skew at SS               32.2 ps                                 47.15 ps
