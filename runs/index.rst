@@ -387,14 +387,14 @@ taps and fill.
      - 0
      - 0 (drc default draw; seed 2 in eco-drc-seed2)
      - 10,261 (all cells)
-   * - drc-seed3 to drc-seed5
+   * - drc-seed3 to drc-seed7
      - 82698e4
-     - the drc check alone on the base with seeds 3, 4 and 5 (116 windows each, 36, 18 and 12 not read before)
+     - the drc check alone on the base with seeds 3 to 7 (116 windows each; 36, 18, 12, 12 and 6 not read before)
      - not timed
      - not timed
      - not timed
      - not run
-     - 0 each; 240 of the L's 432 windows read over five draws
+     - 0 each; 258 of the L's 432 windows read over seven draws
      - not recorded
    * - signoff-pass4
      - ca9c10c

@@ -79,7 +79,7 @@ eco-signoff2 on the ECO scripts of ca9c10c, from that base.
 | Hit to color fetch | at most 7 cycles | 7 on every uncontended hit the bench checks | 7 | signoff-pass3, eco-signoff2 |
 | SLVT share | at most 32% of cells | 2.8% (2,109 of 74,534) | 3.0% (2,230 of 74,609) | own checks |
 | Static IR drop | 3% per rail | 2.42% VDD, 0.87% VSS at 105.9 mW (TT) | 2.43%, 0.86% at 105.8 mW | signoff-pass3, eco-signoff2 |
-| Routing and DRC | signals M1 to M7, no DRC | M2 to M7; routing, drc and lvs pass (SRAMs as black boxes); drc read 240 of the L's 432 windows over five draws | same; drc passes on the default draw and seed 2, 174 of the L's 432 windows | signoff-pass3, drc-seed2 to 5, eco-signoff2, eco-drc-seed2 |
+| Routing and DRC | signals M1 to M7, no DRC | M2 to M7; routing, drc and lvs pass (SRAMs as black boxes); drc read 258 of the L's 432 windows over seven draws | same; drc passes on the default draw and seed 2, 174 of the L's 432 windows | signoff-pass3, drc-seed2 to 7, eco-signoff2, eco-drc-seed2 |
 | Outline | L-shaped, 52% starting utilization; die at most 54,925 um2 | 234.36 um box, 117.18 um notch, 52.39% at the floorplan, 56.2% routed; die 54,925 um2 | the same, frozen | signoff-pass3, own checks |
 | Pin edges and layers | request west, samples south, L1 traffic on the notch | floorplan check passes on the final database | the same, frozen | own checks |
 | Cell count | about 50,000 (estimate) | 60,559 after synthesis at TRACKER_DEPTH 24, the nearest allowed depth; 74,534 routed | 74,609 | signoff-pass3, eco-signoff2 |
@@ -126,9 +126,10 @@ tree-copies-gr, or better) and a new ECO run on it.
   100 at global route (run select-copies-gr). That is an RTL change after
   freeze, not yet carried into a routed base.
 - DRC coverage: the drc check reads 116 of the die's 576 windows a run, and
-  its draw favours windows with more wires. Five draws on the base (the
-  default and seeds 2 to 5, all pass) read 240 of the 432 windows of the L
-  (scripts/drc_windows.py), adding 58, 36, 18 and 12 new windows; the 144
+  its draw favours windows with more wires. Seven draws on the base (the
+  default and seeds 2 to 7, all pass) read 258 of the 432 windows of the L
+  (scripts/drc_windows.py), adding 58, 36, 18, 12, 12 and 6 new windows, so
+  further seeds will not read them all; the 144
   windows of the notch hold no layout. The unread windows are mostly over
   the SRAMs and along the west edge of the mask cache. On the ECO the
   default draw and seed 2 passed and read 174 of the 432.
