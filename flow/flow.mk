@@ -38,15 +38,20 @@ export FLOW_CLOCK_LAYERS := M4-M7
 export FLOW_PLACE_DENSITY := 0.55
 export FLOW_BANK_DENSITY := 0.60
 
-# Clock tree: LVT buffers; the SRAMs hang on the tree ahead of the registers
-export FLOW_CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
-export FLOW_CTS_BUFFERS := BUFx12_ASAP7_75t_L
+# Clock tree: SLVT buffers and clock gates, LVT pads; the SRAMs hang on the tree ahead of
+# the registers. On the same placement with the gate copies below, the SLVT tree gave a mean
+# register insertion of 355.4 ps at SS after the tree and its repair, where the LVT tree
+# gave 412.5 ps, with 31.3 ps of register skew against 38.2 and 1,122 fewer cells (runs
+# tree-lvt-cts and tree-slvt-cts)
+export FLOW_CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_SL
+export FLOW_CTS_BUFFERS := BUFx12_ASAP7_75t_SL
 export FLOW_CTS_PAD_BUFFER := BUFx2_ASAP7_75t_L
 # Registers farther than this from their clock gate group's median get a copy of the gate
-# (0: none, as the signed-off base; 40 in run tree-copies-gr)
-export FLOW_GATE_CLONE_UM := 0
+# (0: none, as the base of signoff-pass4 was built; 40 gave 38.2 ps of register skew at
+# global route where that base had 119.0 ps, run tree-copies-gr)
+export FLOW_GATE_CLONE_UM := 40
 export FLOW_CTS_PAD_PS := 18
-export FLOW_CLOCK_GATE := ICGx4_ASAP7_75t_L
+export FLOW_CLOCK_GATE := ICGx4_ASAP7_75t_SL
 export FLOW_SRAM_CLOCK_BUFFER := BUFx12f_ASAP7_75t_L
 export FLOW_SRAM_CLOCK_OFFSET_PS := 100
 

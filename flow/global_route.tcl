@@ -34,8 +34,8 @@ repair_timing -setup -hold -setup_margin $::env(FLOW_SETUP_MARGIN) -hold_margin 
     -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement
-tee -variable route_log {global_route -end_incremental -verbose \
-    -congestion_report_file $reports/6_1_congestion_repaired.rpt}
+tee -variable route_log [list global_route -end_incremental -verbose \
+    -congestion_report_file $reports/6_1_congestion_repaired.rpt]
 check_placement -verbose
 
 # Report overflow and wire length; the detailed router needs none

@@ -423,5 +423,32 @@ taps and fill.
      - 0
      - not run
      - 10,260 (all cells)
+   * - tree-lvt-cts
+     - 90c1ccf with FLOW_GATE_CLONE_UM = 40 (record Third pass)
+     - gate copies at 40 um with the LVT tree, tree and its repair on the base's placement
+     - 0.0 (-128.3 before repair)
+     - 0
+     - -1.0 (FF)
+     - not run
+     - not run
+     - 10,175 (all cells)
+   * - tree-slvt-cts
+     - the tree settings of the commit that records it (record Third pass)
+     - gate copies at 40 um with SLVT tree buffers and clock gates, tree and its repair on the base's placement; register insertion 355.4 ps, skew 31.3 ps at SS
+     - 0.0 (-110.2 before repair)
+     - 0
+     - +5.3 (FF)
+     - not run
+     - not run
+     - 10,066 (all cells)
+   * - vt-flops-test
+     - the route_vt.tcl of the commit that records it (record Third pass)
+     - the threshold-voltage pass with flop swaps on a copy of signoff-pass4's detailed-route database: 176 swaps as before and 2 flops, 178 in all
+     - 0.0 (-62.1 before swaps)
+     - 0
+     - -2.4 (FF, as before)
+     - not run
+     - not run
+     - 10,235 (all cells)
 
-Records: `Trial placement <trial_placement.rst>`_, `Placement with scan flops <scan_placement.rst>`_, `Clock tree and repair <clock_tree.rst>`_, `First routing pass <routing.rst>`_, `Functional ECO on unrouted copies <eco_dev.rst>`_, `Second routing pass <second_pass.rst>`_, `Repair on the routed database <route_repair.rst>`_, `Experiments for the next base <next_base.rst>`_, `Functional ECO on the signed-off base <eco_route.rst>`_.
+Records: `Trial placement <trial_placement.rst>`_, `Placement with scan flops <scan_placement.rst>`_, `Clock tree and repair <clock_tree.rst>`_, `First routing pass <routing.rst>`_, `Functional ECO on unrouted copies <eco_dev.rst>`_, `Second routing pass <second_pass.rst>`_, `Repair on the routed database <route_repair.rst>`_, `Experiments for the next base <next_base.rst>`_, `Functional ECO on the signed-off base <eco_route.rst>`_, `Third pass: gate copies and an SLVT clock tree <third_pass.rst>`_.

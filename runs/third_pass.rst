@@ -1,0 +1,83 @@
+Third pass: gate copies and an SLVT clock tree
+==============================================
+
+The base of run signoff-pass4 misses both clock-tree goals of the
+specification's section Clock tree: register skew 93.5 ps against 50 ps and
+mean register insertion 437.3 ps against 350 ps at SS. The record
+Experiments for the next base traced the skew to registers placed far from
+their clock gate's group, and showed that a copy of the gate for each far
+cluster (FLOW_GATE_CLONE_UM = 40) brings the skew to 38.2 ps at global
+route. This pass rebuilds the base from the tree stage with the gate copies
+on the same placement (4_place.odb of commit 82698e4; the stages up to
+placement were not rerun).
+
+Tree buffers: LVT against SLVT (runs tree-lvt-cts and tree-slvt-cts)
+--------------------------------------------------------------------
+
+The insertion is the tree's own delay down to the slowest gated group, to
+which every other group is padded. Two trees were built side by side on the
+same placed database, both with the gate copies at 40 um: one with the
+base's LVT tree buffers (BUFx12) and clock gates (ICGx4), one with their
+SLVT twins. Pad buffers stay LVT BUFx2 in both. Figures are the tree
+stage's own log lines (flow/cts.tcl and flow/cts_repair.tcl) on each
+database, with placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (after the tree and its repair)
+     - LVT tree
+     - SLVT tree
+   * - clock gates (with copies), pad buffers
+     - 224, 595
+     - 224, 530
+   * - register insertion at SS: mean, range, skew
+     - 412.5 ps, 395.8 to 434.0, 38.2
+     - 355.4 ps, 343.3 to 374.6, 31.3
+   * - same at FF
+     - 247.9 ps, 237.9 to 260.2, 22.3
+     - 227.8 ps, 216.0 to 237.1, 21.1
+   * - SRAMs ahead of the register mean at SS, FF
+     - 84.6, 40.6 ps
+     - 107.3, 68.6 ps
+   * - before repair: WNS, failing setup and hold endpoints
+     - -128.3 ps, 1,031, 3,443
+     - -110.2 ps, 926, 2,414
+   * - after repair: WNS, worst hold at SS and FF
+     - 0.0, +12.3, -1.0 ps
+     - 0.0, +15.1, +5.3 ps
+   * - cells, cell area, SLVT share
+     - 73,393, 10,175 um2, 1.4%
+     - 72,271, 10,066 um2, 3.5%
+   * - repair time
+     - 945 s
+     - 611 s
+
+The SLVT tree is better on every line: 57 ps less insertion, less skew,
+the SRAM offset back at the 100 ps that the SRAM tap aims for, 1,122 fewer
+cells, and no hold miss left by the tree stage's repair. Its 1,800 or so
+SLVT clock cells raise the SLVT share from 1.4% to 3.5%, against the
+specification's limit of 32%. The base now builds the SLVT tree
+(FLOW_CTS_ROOT_BUFFER, FLOW_CTS_BUFFERS, FLOW_CLOCK_GATE), and the rest of
+this pass continues from the SLVT tree's database.
+
+Flop swaps in the base's threshold-voltage pass (run vt-flops-test)
+-------------------------------------------------------------------
+
+The ECO's flop swaps (each flop at either end of a path under the setup
+margin goes to SLVT when that raises the endpoint's slack and keeps hold)
+moved from the ECO's own script into flow/route_vt.tcl, so that the base
+and the ECO run one pass; the hold search now keeps its endpoint as a pin
+rather than looking it up by name. Run on a copy of the signoff-pass4
+base's detailed-route database (6_2_detail_route.odb of commit 82698e4) at
+4 threads, the pass made the same 176 swaps as that base's own pass and
+then 2 flop swaps on its worst path, beat_rotate[3] to sample_data[102]
+(setup 4.0 to 26.6 ps, worst hold unchanged at -2.4 ps at FF)::
+
+    [vt] sample_crossbar.beat_rotate\[3\]$_SDFF_PN0_ to SLVT: sample_data[102]$_DFF_P_/D setup 4.0 to 23.2 ps, worst hold -2.4 to -2.4 ps
+    [vt] sample_data\[102\]$_DFF_P_ to SLVT: sample_data[102]$_DFF_P_/D setup 23.2 to 26.6 ps, worst hold -2.4 to -2.4 ps
+    [vt] 178 swaps listed in build/flow/6_4_vt_swaps.txt
+
+The repair stage's second session now writes the routed database as read
+when its change list is empty, where it took up and routed every wire
+again (55 minutes) for no change.
