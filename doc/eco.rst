@@ -58,8 +58,9 @@ when its inputs change.
    route for the others. Routing only the changed nets among the standing
    wires stops on this base (the base's record Repair on the routed
    database).
-4. **Threshold-voltage pass** (flow/route_vt.tcl, with eco/eco_vt.tcl for
-   flops). Swaps keep each cell's outline and pins, so no wire changes.
+4. **Threshold-voltage pass** (flow/route_vt.tcl, whose flop swaps were
+   written for the ECO and kept in the base's pass). Swaps keep each cell's
+   outline and pins, so no wire changes.
 5. **Repair with new cells** (flow/route_fix.tcl through eco/eco_fix.tcl,
    then flow/route_fix_apply.tcl): the base's stage, with the names of its
    new cells and nets prefixed ``eco_``. It splits a net whose slew the

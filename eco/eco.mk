@@ -107,13 +107,13 @@ $(ECO_OUT)/6_2_route.odb: $(ECO_OUT)/stamps/eco.sha
 		$(ECO_OPENROAD) $(ECO_DIR)/eco_route.tcl)
 	@grep -h "^\[eco\]" $(ECO_OUT)/logs/6_1_cone.log $(ECO_OUT)/logs/6_2_route.log
 # The stages after routing are the base's, on the ECO's folder: a threshold-voltage pass
-# (with the ECO's flop swaps), the repair with new cells (here for the slew of a net that the
+# (its flop swaps first met here), the repair with new cells (here for the slew of a net that the
 # re-route lengthened) and its route, a second threshold-voltage pass, and the final stage
 ECO_AFTER := $(FLOW_SDC) flow/setup.tcl flow/reports.tcl
-ECO_VT_INPUTS := $(ECO_OUT)/6_2_route.odb $(ECO_AFTER) flow/route_vt.tcl $(ECO_DIR)/eco_vt.tcl flow/route_vt_apply.py
+ECO_VT_INPUTS := $(ECO_OUT)/6_2_route.odb $(ECO_AFTER) flow/route_vt.tcl flow/route_vt_apply.py
 $(eval $(call eco_stamp,vt,$(ECO_VT_INPUTS),$(ECO_VT_INPUTS),ECO_VT FLOW_VT FLOW_ROUTE_SETUP_MARGIN FLOW_HOLD_MARGIN))
 $(ECO_OUT)/6_4_vt.odb: $(ECO_OUT)/stamps/vt.sha
-	$(call eco_run,6_4_vt,$(FLOW_BOTH_CORNERS) $(ECO_ENV) $(ECO_VT) $(ECO_OPENROAD) $(ECO_DIR)/eco_vt.tcl)
+	$(call eco_run,6_4_vt,$(FLOW_BOTH_CORNERS) $(ECO_ENV) $(ECO_VT) $(ECO_OPENROAD) flow/route_vt.tcl)
 	$(call eco_run,6_4_vt_apply,$(ECO_ENV) $(ECO_VT) $(ECO_ODB_PYTHON) flow/route_vt_apply.py)
 	@grep -h "^\[vt\]" $(ECO_OUT)/logs/6_4_vt.log $(ECO_OUT)/logs/6_4_vt_apply.log
 
@@ -126,10 +126,10 @@ $(ECO_OUT)/6_5_fix.odb: $(ECO_OUT)/stamps/fix.sha
 	@grep -h "^\[fix\]" $(ECO_OUT)/logs/6_5_fix.log $(ECO_OUT)/logs/6_5_fix_apply.log
 
 ECO_VT2 := FLOW_VT_INPUT=6_5_fix FLOW_VT_OUTPUT=6_6_vt
-ECO_VT2_INPUTS := $(ECO_OUT)/6_5_fix.odb $(ECO_AFTER) flow/route_vt.tcl $(ECO_DIR)/eco_vt.tcl flow/route_vt_apply.py
+ECO_VT2_INPUTS := $(ECO_OUT)/6_5_fix.odb $(ECO_AFTER) flow/route_vt.tcl flow/route_vt_apply.py
 $(eval $(call eco_stamp,vt2,$(ECO_VT2_INPUTS),$(ECO_VT2_INPUTS),ECO_VT2 FLOW_VT FLOW_ROUTE_SETUP_MARGIN FLOW_HOLD_MARGIN))
 $(ECO_OUT)/6_6_vt.odb: $(ECO_OUT)/stamps/vt2.sha
-	$(call eco_run,6_6_vt,$(FLOW_BOTH_CORNERS) $(ECO_ENV) $(ECO_VT2) $(ECO_OPENROAD) $(ECO_DIR)/eco_vt.tcl)
+	$(call eco_run,6_6_vt,$(FLOW_BOTH_CORNERS) $(ECO_ENV) $(ECO_VT2) $(ECO_OPENROAD) flow/route_vt.tcl)
 	$(call eco_run,6_6_vt_apply,$(ECO_ENV) $(ECO_VT2) $(ECO_ODB_PYTHON) flow/route_vt_apply.py)
 	@grep -h "^\[vt\]" $(ECO_OUT)/logs/6_6_vt.log $(ECO_OUT)/logs/6_6_vt_apply.log
 

@@ -112,6 +112,13 @@ foreach name $removed_nets {
     }
     odb::dbNet_destroy $net
 }
+# With nothing listed, the routed database stands as read: no wire is taken up
+if {$applied == 0} {
+    puts "\[fix\] no changes listed; every wire stands and nothing is routed again"
+    write_db $out/6_5_fix.odb
+    exit
+}
+
 # Take up the wires of the changed nets, or of every signal net with FLOW_FIX_TAKE_UP = all.
 # Routing the changed nets alone among the standing wires failed on the second pass's base:
 # the router found no access point on the scan-enable pin of

@@ -85,7 +85,7 @@ set hold_swaps 0
 set margin $::env(FLOW_HOLD_MARGIN)
 foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 200 -endpoint_path_count 1 \
         -slack_max $margin] {
-    set endpoint [get_full_name [get_property $path endpoint]]
+    set end_pin [get_property $path endpoint]
     set candidates {}
     foreach point [get_property $path points] {
         set pin [get_property $point pin]
@@ -97,7 +97,7 @@ foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 2
     }
     foreach candidate [lsort -real -decreasing -index 0 $candidates] {
         lassign $candidate setup inst pin
-        if {[get_property [get_pins $endpoint] slack_min] >= $margin} break
+        if {[get_property $end_pin slack_min] >= $margin} break
         if {$setup < 3 * $margin || ![swap_to $inst L]} continue
         if {[get_property $pin slack_max] < $::env(FLOW_ROUTE_SETUP_MARGIN)} {
             swap_to $inst SL
@@ -133,6 +133,43 @@ foreach scene {slow fast} {
 }
 set_max_transition 1e6 [current_design]
 puts "\[vt\] $slew_swaps drivers swapped to SLVT for slew"
+
+# Flops: the flow keeps scan flops out of the resizer's reach (SDF* is a don't-use cell, so
+# that synthesis maps no scan flop), so the swaps above leave the flops at the ends of a
+# failing path as they are. Each flop that launches or captures a path still under the setup
+# margin at SS goes to SLVT when that raises the endpoint's slack and the worst hold at any
+# corner stays at least the smaller of its old figure and the hold margin (in the ECO's first
+# pass, +12.9 ps on the rotate-select path beat_rotate[3] to sample_data[102], run
+# eco-signoff2).
+set setup_margin $::env(FLOW_ROUTE_SETUP_MARGIN)
+set flop_swaps 0
+set tried {}
+foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 100 -endpoint_path_count 1 \
+        -slack_max $setup_margin] {
+    set end_pin [get_property $path endpoint]
+    set endpoint [get_full_name $end_pin]
+    foreach pin [list [get_property $path startpoint] $end_pin] {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {[llength $cell] == 0 || [catch {sta::sta_to_db_inst $cell} inst] || $inst eq "NULL"} continue
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$master isSequential] || [dict exists $tried [$inst getName]]} continue
+        dict set tried [$inst getName] 1
+        set setup_before [get_property $end_pin slack_max]
+        set hold_before [sta::worst_slack_cmd min]
+        if {![swap_to $inst SL]} continue
+        set setup_after [get_property $end_pin slack_max]
+        set hold_after [sta::worst_slack_cmd min]
+        if {$setup_after > $setup_before && $hold_after >= min($hold_before, $margin * 1e-12)} {
+            incr flop_swaps
+            puts [format "\[vt\] %s to SLVT: %s setup %.1f to %.1f ps, worst hold %.1f to %.1f ps" \
+                [$inst getName] $endpoint $setup_before $setup_after \
+                [expr {$hold_before * 1e12}] [expr {$hold_after * 1e12}]]
+        } else {
+            replace_cell [$inst getName] [lindex [get_lib_cells [$master getName]] 0]
+        }
+    }
+}
+puts "\[vt\] $flop_swaps flops swapped to SLVT on setup paths"
 
 # The wires stand, so the extracted parasitics still hold
 flow_report_timing "routed, after swaps"
