@@ -450,5 +450,14 @@ taps and fill.
      - not run
      - not run
      - 10,235 (all cells)
+   * - pass3-gr
+     - the flow of the commit that records it (record Third pass)
+     - global route and its two repair rounds on the SLVT tree with gate copies; register skew 40.0 ps, mean insertion 372.3 ps at SS by global-route parasitics
+     - 0.0 (-156.1 before repair)
+     - 0
+     - +10.0 (FF)
+     - 0 (22.54% of tracks)
+     - not run
+     - 10,161 (all cells)
 
 Records: `Trial placement <trial_placement.rst>`_, `Placement with scan flops <scan_placement.rst>`_, `Clock tree and repair <clock_tree.rst>`_, `First routing pass <routing.rst>`_, `Functional ECO on unrouted copies <eco_dev.rst>`_, `Second routing pass <second_pass.rst>`_, `Repair on the routed database <route_repair.rst>`_, `Experiments for the next base <next_base.rst>`_, `Functional ECO on the signed-off base <eco_route.rst>`_, `Third pass: gate copies and an SLVT clock tree <third_pass.rst>`_.

@@ -81,3 +81,49 @@ then 2 flop swaps on its worst path, beat_rotate[3] to sample_data[102]
 The repair stage's second session now writes the routed database as read
 when its change list is empty, where it took up and routed every wire
 again (55 minutes) for no change.
+
+Global route (run pass3-gr)
+---------------------------
+
+The global-route stage on the SLVT tree's database, from the stage's own
+log; the clock line is flow_report_clocks on the stage's database with the
+global route run again in a session of its own (global-route parasitics;
+that session's route differs a little from the stage's incremental one,
+and read the setup at -11.4 ps on 11 endpoints)::
+
+    [route] slow, global route, before repair: WNS -156.1 ps, TNS -40386.9 ps, worst hold 6.0 ps
+    [route] slow, global route, after the first repair round: WNS -0.1 ps, TNS -0.1 ps, worst hold 13.3 ps
+    [route] global route: 22.54% of the tracks used, overflow 0
+    [route] 73116 cells, 10161 um2, 4613 SLVT (6.3%)
+    [route] slow, global route, after repair: WNS 0.0 ps, TNS 0.0 ps, worst hold 13.3 ps
+    [route] fast, global route, after repair: WNS 0.0 ps, TNS 0.0 ps, worst hold 10.0 ps
+    [route] slow clock: 10763 register pins, mean 372.3 ps, 355.2 to 395.1 ps (skew 40.0 ps); 13 SRAMs 246.0 to 266.1 ps, mean 117.8 ps ahead
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route, SS
+     - Base (signoff-pass4's)
+     - Gate copies, LVT tree (tree-copies-gr)
+     - Gate copies, SLVT tree (this pass)
+   * - register skew, mean insertion
+     - 119.0, 483.8 ps
+     - 38.2, 431.1 ps
+     - 40.0, 372.3 ps
+   * - WNS before repair, after repair
+     - -91.4, 0.0 ps
+     - -102.0, 0.0 ps
+     - -156.1, 0.0 ps
+   * - worst hold after repair at SS, FF
+     - +10.1, +6.4 ps
+     - +23.1, +10.0 ps
+     - +13.3, +10.0 ps
+   * - cells, cell area
+     - 74,355, 10,235 um2
+     - 74,136, 10,260 um2
+     - 73,116, 10,161 um2
+
+Setup before repair reads worse than either LVT tree, and the first repair
+round closed it to -0.1 ps. The base's own routing lowered its skew by
+25 ps and its mean by 46 ps from these estimates to sign-off's figures.
+The detailed route started on this database with no overflow and setup met.
