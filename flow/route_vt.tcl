@@ -81,11 +81,13 @@ proc swap_to {inst vt} {
 
 # Hold at FF: on each failing path, SLVT cells of the data path go back to LVT, the one
 # with the most setup slack first, while every path through it keeps the setup margin
+# A swap invalidates the paths that find_timing_paths returned (reading one after a swap
+# crashed the pass in run pass3-vt1), so each path's pins are read before any swap
 set hold_swaps 0
 set margin $::env(FLOW_HOLD_MARGIN)
+set hold_paths {}
 foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 200 -endpoint_path_count 1 \
         -slack_max $margin] {
-    set end_pin [get_property $path endpoint]
     set candidates {}
     foreach point [get_property $path points] {
         set pin [get_property $point pin]
@@ -95,6 +97,10 @@ foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 2
         if {![string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} continue
         lappend candidates [list [get_property $pin slack_max] $inst $pin]
     }
+    lappend hold_paths [list [get_property $path endpoint] $candidates]
+}
+foreach hold_path $hold_paths {
+    lassign $hold_path end_pin candidates
     foreach candidate [lsort -real -decreasing -index 0 $candidates] {
         lassign $candidate setup inst pin
         if {[get_property $end_pin slack_min] >= $margin} break
@@ -144,11 +150,15 @@ puts "\[vt\] $slew_swaps drivers swapped to SLVT for slew"
 set setup_margin $::env(FLOW_ROUTE_SETUP_MARGIN)
 set flop_swaps 0
 set tried {}
+set setup_paths {}
 foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 100 -endpoint_path_count 1 \
         -slack_max $setup_margin] {
-    set end_pin [get_property $path endpoint]
+    lappend setup_paths [list [get_property $path startpoint] [get_property $path endpoint]]
+}
+foreach setup_path $setup_paths {
+    lassign $setup_path start_pin end_pin
     set endpoint [get_full_name $end_pin]
-    foreach pin [list [get_property $path startpoint] $end_pin] {
+    foreach pin [list $start_pin $end_pin] {
         set cell [get_cells -quiet -of_objects $pin]
         if {[llength $cell] == 0 || [catch {sta::sta_to_db_inst $cell} inst] || $inst eq "NULL"} continue
         set master [$inst getMaster]

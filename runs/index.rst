@@ -459,5 +459,32 @@ taps and fill.
      - 0 (22.54% of tracks)
      - not run
      - 10,161 (all cells)
+   * - pass3-dr
+     - the flow of the commit that records it (record Third pass)
+     - detailed route on pass3-gr's database, 88 min at 10 threads
+     - -71.3 (extracted, before swaps)
+     - -1,066.5
+     - +3.2 (FF)
+     - 0
+     - 0 router markers, 0 antenna violations
+     - 10,161 (all cells)
+   * - pass3-vt1
+     - the flow of the commit that records it, before the path fix (record Third pass)
+     - threshold-voltage pass with flop swaps: crashed in OpenSTA after the first path's flop swaps
+     - -11.1 (after 192 swaps)
+     - -26.3
+     - +3.2 (FF)
+     - not run
+     - not run
+     - 10,161 (all cells)
+   * - pass3-vt2
+     - the flow of the commit that records it (record Third pass)
+     - the same pass with each path's pins read before any swap: 197 swaps and 8 flops
+     - 0.0
+     - 0
+     - +3.2 (FF)
+     - not run
+     - not run
+     - 10,161 (all cells)
 
 Records: `Trial placement <trial_placement.rst>`_, `Placement with scan flops <scan_placement.rst>`_, `Clock tree and repair <clock_tree.rst>`_, `First routing pass <routing.rst>`_, `Functional ECO on unrouted copies <eco_dev.rst>`_, `Second routing pass <second_pass.rst>`_, `Repair on the routed database <route_repair.rst>`_, `Experiments for the next base <next_base.rst>`_, `Functional ECO on the signed-off base <eco_route.rst>`_, `Third pass: gate copies and an SLVT clock tree <third_pass.rst>`_.

@@ -127,3 +127,32 @@ Setup before repair reads worse than either LVT tree, and the first repair
 round closed it to -0.1 ps. The base's own routing lowered its skew by
 25 ps and its mean by 46 ps from these estimates to sign-off's figures.
 The detailed route started on this database with no overflow and setup met.
+
+Detailed route and the threshold-voltage pass (runs pass3-dr, pass3-vt1, pass3-vt2)
+-----------------------------------------------------------------------------------
+
+The detailed route took 88 minutes at 10 threads and ended with 0 markers
+and 0 antenna violations (markers by iteration: 18,002, 2,283, 1,554, 42,
+4, 0). Extracted, the routed database read -71.3 ps at SS on 64 endpoints,
+the crossbar's output paths from sample_crossbar.beat_rotate again, and
+hold +3.2 ps at FF.
+
+The first threshold-voltage pass (pass3-vt1) made 192 swaps (-11.1 ps
+left on 5 endpoints) and 2 flop swaps, then crashed with a segmentation
+fault in OpenSTA's PathExpanded::expand: the flop search read the second of
+its paths after the first path's swaps had changed the timing graph under
+it. The hold search had the same pattern, never met because it had made no
+swap on this design. Both searches now read every path's pins before the
+first swap; pin and cell objects stay valid across a swap. The pass again
+(pass3-vt2)::
+
+    [vt] 192 cells swapped to another threshold voltage, no other change
+    [vt] slow, routed, after setup swaps: WNS -11.1 ps, TNS -26.3 ps, worst hold 4.4 ps
+    [vt] 8 flops swapped to SLVT on setup paths
+    [vt] slow, routed, after swaps: WNS 0.0 ps, TNS 0.0 ps, worst hold 4.4 ps
+    [vt] fast, routed, after swaps: WNS 0.0 ps, TNS 0.0 ps, worst hold 3.2 ps
+    [vt] 73116 cells, 10161 um2, 4818 SLVT (6.6%)
+    [vt] 205 swaps listed in build/flow/6_4_vt_swaps.txt
+
+The flop swaps took the worst endpoint, sample_data[55], from -11.1 to
++5.7 ps (beat_rotate[0] and the capturing flop to SLVT).
