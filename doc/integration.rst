@@ -15,7 +15,7 @@ The outline is an L, fixed at RTL freeze: a 234.36 x 234.36 um bounding box
 with a 117.18 x 117.18 um notch in the north-east quarter. The L covers
 41,193.5 um2, and its core 40,186 um2. It was planned at about 222 um at 52%
 utilization for 50,000 cells; the block has about 60,000 cells after
-synthesis (74,534 after routing), which grew the box. The 96 copies take
+synthesis (73,280 after routing), which grew the box. The 96 copies take
 about 3.95 mm2, the notches included 5.27 mm2. Both revisions have the same
 outline and pins, and the LEF view carries the outline with the place of
 each pin.
@@ -49,8 +49,14 @@ The block has one clock, ``clk``, entering on the west edge. It runs at
 starts at the pin. Timing assumes 28 ps of setup and 8 ps of hold
 uncertainty, with 5% OCV on cells and nets and 10% on the SRAMs.
 
-The SRAM clock pins are driven about 50 ps ahead of the registers at FF,
-which is about 100 ps at SS. This pays for the SRAMs' 50 ps hold (55 ps with
+From the ``clk`` pin, the registers' mean clock arrival is 327.7 ps at SS
+and 213.7 ps at FF, with 46.3 ps of register skew at SS (run
+signoff-pass6). Balance the chip's tree to the block's pin with that
+insertion in mind; the timing views that make views writes from the final
+database carry it.
+
+The SRAM clock pins are driven about 70 ps ahead of the registers at FF,
+which is about 108 ps at SS (run signoff-pass6's database). This pays for the SRAMs' 50 ps hold (55 ps with
 derate) without hold buffers at their pins. The offset is inside the block
 and needs nothing from you. It does not change the port timing, because the
 port registers are ordinary flops on the main tree.
@@ -146,12 +152,12 @@ hold.
 
 The block's static drop limit is 3% (21 mV at 0.7 V) on each rail, from the
 pads to the cells, at TT on the workload's activity. The base revision's
-sign-off (run signoff-pass3) measured 2.42% on VDD and 0.87% on VSS at
-105.9 mW a copy (about 10.2 W for all 96 copies), with each SRAM taken at the
+sign-off (run signoff-pass6) measured 2.40% on VDD and 0.96% on VSS at
+108.4 mW a copy (about 10.4 W for all 96 copies), with each SRAM taken at the
 specification's estimate (1.5 mW for the tag SRAM, 2.5 mW for a bank,
 4.0 mW for a return SRAM), since their views carry no power. The drop
 above the pads, in the package and the chip's own grid, adds to the
-block's: the block uses 2.42 of its 3 points, so plan the package and chip
+block's: the block uses 2.40 of its 3 points, so plan the package and chip
 grid's share of the chip's limit on top of that.
 
 Hand-off views

@@ -486,5 +486,32 @@ taps and fill.
      - not run
      - not run
      - 10,161 (all cells)
+   * - pass3-fix
+     - the flow of the commit that records it (record Third pass)
+     - repair with new cells on pass3-vt2's database: 164 hold cells, every net routed again (68 min at 14 threads, 0 markers), then the second threshold-voltage pass (8 swaps)
+     - 0.0 (-2.5 before the second pass)
+     - 0
+     - +8.3 (FF)
+     - not run
+     - 0 router markers, 0 antenna violations
+     - 10,178 (all cells)
+   * - signoff-pass5
+     - b36e737 with the base's clock-tree rows still pending (record Third pass)
+     - the base's whole sign-off with --record on the third pass's final database: SIGNOFF FAIL on goals only, since the two pending rows had nothing left to excuse (46.3 ps, 327.7 ps)
+     - +5.1
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0 (drc default draw, routing check clean)
+     - 10,178 (all cells)
+   * - signoff-pass6
+     - the commit that records it, flow scripts of b36e737 (record Third pass; log in signoff-pass6.log)
+     - the same whole run with --record after the base's pending rows were removed: SIGNOFF PASS, 28 checks passed; register skew 46.3 ps, mean insertion 327.7 ps at SS
+     - +5.1
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0 (drc default draw, 116 of the L's 432 windows)
+     - 10,178 (all cells)
 
 Records: `Trial placement <trial_placement.rst>`_, `Placement with scan flops <scan_placement.rst>`_, `Clock tree and repair <clock_tree.rst>`_, `First routing pass <routing.rst>`_, `Functional ECO on unrouted copies <eco_dev.rst>`_, `Second routing pass <second_pass.rst>`_, `Repair on the routed database <route_repair.rst>`_, `Experiments for the next base <next_base.rst>`_, `Functional ECO on the signed-off base <eco_route.rst>`_, `Third pass: gate copies and an SLVT clock tree <third_pass.rst>`_.

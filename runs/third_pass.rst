@@ -156,3 +156,103 @@ first swap; pin and cell objects stay valid across a swap. The pass again
 
 The flop swaps took the worst endpoint, sample_data[55], from -11.1 to
 +5.7 ps (beat_rotate[0] and the capturing flop to SLVT).
+
+Repair with new cells, second pass and final stage (runs pass3-fix, pass3-final)
+--------------------------------------------------------------------------------
+
+The repair stage found setup met and hold at FF under its 10 ps margin,
+and listed 164 hold cells (no clock pin moved, no net split). Every wire
+was taken up and each net routed again on its guides: 68 minutes at 14
+threads, 0 markers, 0 antenna violations. The new wires moved setup at SS
+to -2.5 ps on 5 endpoints, which the second threshold-voltage pass closed
+with 8 swaps. The final stage's figures on the extracted database::
+
+    [final] slow clock: 10763 register pins, mean 327.7 ps, 305.9 to 352.2 ps (skew 46.3 ps); 13 SRAMs 212.3 to 230.3 ps, mean 108.3 ps ahead
+    [final] fast clock: 10763 register pins, mean 213.7 ps, 199.1 to 230.6 ps (skew 31.5 ps); 13 SRAMs 136.3 to 154.0 ps, mean 70.2 ps ahead
+    [final] 73280 cells, 10178 um2, 4826 SLVT (6.6%)
+    [final] slow, routed, extracted: WNS 0.0 ps, TNS 0.0 ps, worst hold 14.9 ps
+    [final] fast, routed, extracted: WNS 0.0 ps, TNS 0.0 ps, worst hold 8.3 ps
+    [final] tag SRAM to bank, setup at slow: slack 215.0 ps, to mask_cache.bank[4].memory.memory/addr_in[0]
+    [final] tag SRAM to bank, hold at fast: slack 254.1 ps, to mask_cache.bank[1].memory.memory/ce_in
+
+Read on the database before the repair's route (6_4_vt.odb, extracted, the
+same report), the registers spread from 304.0 to 351.4 ps at SS (skew
+47.4 ps, mean 326.9 ps). The earliest are 16 registers of
+mask_decode.skid_q on one gate copy (304.0 to 304.8 ps), and the latest
+are fetch_tracker's stage pointers (350.4 to 351.4 ps); 10,736 of the
+10,763 lie between 305 and 350 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Final stage, flow's report
+     - Base of signoff-pass4
+     - Third pass
+   * - register skew, mean insertion at SS
+     - 93.5, 437.3 ps (sign-off's figures)
+     - 46.3, 327.7 ps
+   * - same at FF
+     - not recorded
+     - 31.5, 213.7 ps
+   * - SRAMs ahead of the register mean at SS, FF
+     - about 100, 50 ps
+     - 108.3, 70.2 ps
+   * - setup at SS, hold at FF
+     - +3.5, +7.6 ps (sign-off's)
+     - 0 failing, +8.3 ps
+   * - cells, cell area, SLVT share
+     - 74,534, 10,253 um2, 2.8%
+     - 73,280, 10,178 um2, 6.6%
+   * - tag SRAM to bank: setup at SS, hold at FF
+     - 219.9, 253.0 ps
+     - 215.0, 254.1 ps
+
+Sign-off (runs signoff-pass5 and signoff-pass6)
+-----------------------------------------------
+
+The first whole run on the final database (signoff-pass5, with --record)
+passed every check but goals, which failed only because the two pending
+rows of the clock-tree goals had nothing left to excuse: sign-off measured
+46.3 ps of register skew and 327.7 ps of mean insertion at SS, both within
+the specification's bounds. Its log line::
+
+    fail pending/clock_skew_ns: nothing fails under the pending row sealane_tmu:goals:clock_skew_ns: remove the row
+
+With the base's two rows removed from signoff/pending, the same run again
+(signoff-pass6, whole, --record; log in signoff-pass6.log) gave SIGNOFF
+PASS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - signoff-pass4 (previous base)
+     - signoff-pass6 (third pass)
+   * - verdict
+     - SIGNOFF OPEN, goals open
+     - SIGNOFF PASS
+   * - setup at SS, hold at FF (worst of both modes)
+     - +3.5, +7.6 ps
+     - +5.1, +8.3 ps
+   * - register skew, mean insertion at SS
+     - 93.5, 437.3 ps
+     - 46.3, 327.7 ps
+   * - port registers' largest distance from the mean arrival at SS
+     - 34.9 ps
+     - 19.9 ps
+   * - worst clock-pin slew at TT
+     - 41.9 ps
+     - 39.0 ps
+   * - static IR drop VDD, VSS; power at TT
+     - 2.42%, 0.87%; 105.9 mW
+     - 2.40%, 0.96%; 108.4 mW
+   * - clock power at TT
+     - not recorded
+     - 10.4 mW
+   * - cells, cell area
+     - 74,534, 10,253 um2
+     - 73,280, 10,178 um2
+
+The project's own checks passed on the same database (make own-checks):
+scan shift through 16 chains of 672 to 673 flops, the four-state reset
+simulation, SLVT 6.6% of 73,280 cells, and the floorplan check's 10 items.

@@ -9,48 +9,48 @@ at 1.06 GHz at SS, 0.63 V, 100 C, and it is placed 96 times on the chip.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed base revision (runs fix-pass2 and vt2-pass2,
-flow scripts of commit 82698e4): the eight mask banks and the tag SRAM in
-the north-west quarter, the four return-buffer SRAMs around the crossbar
-channel in the south-east, and the notch for the texture L1's tag array in
-the north-east. The ECO revision (doc/images/routed_eco.png) has the same
-macros, clock tree, pins and power grid.
+The picture shows the routed base revision (the third pass, run
+signoff-pass6, flow scripts of commit b36e737): the eight mask banks and the
+tag SRAM in the north-west quarter, the four return-buffer SRAMs around the
+crossbar channel in the south-east, and the notch for the texture L1's tag
+array in the north-east. The ECO revision (doc/images/routed_eco.png, on
+the base before this pass) has the same macros, pins and power grid.
 
-**Neither revision is signed off.** Both whole sign-off runs end in SIGNOFF
-OPEN with every other check passed (27 for the base in run signoff-pass4,
-28 for the ECO with its frozen check in run eco-signoff2): what is open
-are the clock tree's two targets, register skew at most 50 ps and mean
-insertion at most 350 ps at SS (the specification's section Clock tree),
-which the configurations hold as goals on sign-off's own figures. The base has 93.5 ps and 437.3 ps,
-and the ECO, whose tree is frozen to the base's, 94.2 ps and 437.8 ps. Both
-rows stand in signoff/pending with their cause. Before those goals were
-added, the base's run gave SIGNOFF PASS (run signoff-pass3).
+**The base revision is signed off; the ECO revision is not yet.**
 
-- Base revision: setup +3.5 ps at SS and hold +7.6 ps at FF, the worst
-  corners of both modes (run signoff-pass3, flow scripts of 82698e4; run
-  signoff-pass4, the base's part of one `make signoff` with the goals in,
-  read the same database and gave the same figures).
-- ECO revision: setup +6.6 ps at SS and hold +8.9 ps at FF; 76 cells
-  added, none moved, one removed; the frozen check passes on macros, clock
-  tree, ports, pins, outline and V7 to M9; equivalence with the resynthesized
-  patched RTL is proved for all 10,765 registers and 777 outputs (run
-  eco-signoff2, ECO scripts of ca9c10c; the document Functional ECO, and
-  the record Functional ECO on the signed-off base).
-- The project's own checks pass on both final databases (make own-checks,
-  make eco-own-checks): scan shift through the 16 chains, the four-state
-  reset simulation, the SLVT share, and the floorplan check (outline,
-  utilization, keep-outs, macros, pin edges and layers, bank density,
-  chains, routing layers and every routed wire).
-- Hand-off views build and check for both revisions (make views,
-  views-eco, check-views, check-views-eco).
+- Base revision: SIGNOFF PASS (run signoff-pass6, whole run with
+  --record, 28 checks passed, flow scripts of b36e737). Setup +5.1 ps at
+  SS and hold +8.3 ps at FF, the worst corners of both modes. Register skew
+  46.3 ps and mean insertion 327.7 ps at SS, against the specification's
+  50 ps and 350 ps (section Clock tree). The project's own checks pass on
+  the same database (make own-checks): scan shift through the 16 chains,
+  the four-state reset simulation, the SLVT share, and the floorplan check
+  (outline, utilization, keep-outs, macros, pin edges and layers, bank
+  density, chains, routing layers and every routed wire).
+- ECO revision: SIGNOFF OPEN on the base before the third pass (run
+  eco-signoff2, ECO scripts of ca9c10c). Setup +6.6 ps at SS and hold
+  +8.9 ps at FF; 76 cells added, none moved, one removed; the frozen check
+  passes on macros, clock tree, ports, pins, outline and V7 to M9;
+  equivalence with the resynthesized patched RTL is proved for all 10,765
+  registers and 777 outputs (the document Functional ECO, and the record
+  Functional ECO on the signed-off base). Open are the two clock-tree goals,
+  since its tree is frozen to that base's (94.2 ps, 437.8 ps). The ECO has
+  not been run on the rebuilt base yet (about two hours and two detailed
+  routes); its pending rows say so.
+- Hand-off views were built and checked for both revisions on the databases
+  before the third pass (make views, views-eco, check-views,
+  check-views-eco); they were not built again on the rebuilt base.
 
-The base is the second pass (new power grid, two-round repair at global
-route, clean detailed route; record Second routing pass), then three stages
-on the routed database (record Repair on the routed database):
-threshold-voltage swaps, which change no wire; a repair with new cells (a
-register moved to a leaf buffer, a slow net split, hold cells) with every
-net routed again on its guides; and a second swap pass. The ECO runs the
-same stages after its own route.
+The base is the second pass's placement (new power grid, record Second
+routing pass) with the third pass's clock tree (record Third pass: gate
+copies and an SLVT clock tree): a copy of the clock gate for each cluster
+of registers placed over 40 um from their group, SLVT tree buffers and
+clock gates. Then global route with two repair rounds, a clean detailed
+route, and three stages on the routed database (record Repair on the routed
+database): threshold-voltage swaps (flops too), which change no wire; a
+repair with new cells (here 164 hold cells) with every net routed again on
+its guides; and a second swap pass. The ECO runs the same stages after its
+own route.
 
 ## RTL freeze
 
@@ -64,78 +64,68 @@ patch in eco/ applied to a copy, and a script on the routed database.
 ## Targets and results
 
 Figures name the run that made them (the run table in runs/) and the commit of its
-scripts. Base: run signoff-pass3 on the flow scripts of 82698e4. ECO: run
-eco-signoff2 on the ECO scripts of ca9c10c, from that base.
+scripts. Base: run signoff-pass6 on the flow scripts of b36e737. ECO: run
+eco-signoff2 on the ECO scripts of ca9c10c, from the base before the third
+pass (flow scripts of 82698e4).
 
-| Target | Specification | Base | ECO | Runs |
+| Target | Specification | Base | ECO (previous base) | Runs |
 |---|---|---|---|---|
-| Main clock | 943 ps at SS, 0.63 V, 100 C | setup +3.5 ps at SS, met at every corner in both modes | +6.6 ps at SS, met everywhere | signoff-pass3, eco-signoff2 |
-| Hold | 0 ps at every corner, both modes | +7.6 ps at FF, the worst corner | +8.9 ps at FF | signoff-pass3, eco-signoff2 |
-| Clock tree | register skew at most 50 ps, insertion at most 350 ps, at SS | **missed**: 93.5 ps, 437.3 ps | **missed**: 94.2 ps, 437.8 ps | signoff-pass3, eco-signoff2 |
-| Port budgets | request 380 ps, fill and color 425 ps, sample 470 ps | in the SDC; port registers within 34.9 ps of the mean arrival at SS (limit 47 ps) | within 32.2 ps | signoff-pass3, eco-signoff2 |
-| Slew and capacitance | Liberty's limits; clock pins 60 ps at TT | no pin over; clock pins at most 41.9 ps | no pin over; clock pins at most 41.7 ps | signoff-pass3, eco-signoff2 |
-| Scan shift | 10 ns, 16 chains | 16 chains of 672 to 673 flops; shift simulation passes; shift timing met | chain 2 holds 675 flops with the two new ones; shift simulation passes | own checks, signoff-pass3, eco-signoff2 |
-| Throughput | 8 samples a cycle on mask hits | 8.000 on RTL and both netlists | 8.000 | signoff-pass3, eco-signoff2 |
-| Hit to color fetch | at most 7 cycles | 7 on every uncontended hit the bench checks | 7 | signoff-pass3, eco-signoff2 |
-| SLVT share | at most 32% of cells | 2.8% (2,109 of 74,534) | 3.0% (2,230 of 74,609) | own checks |
-| Static IR drop | 3% per rail | 2.42% VDD, 0.87% VSS at 105.9 mW (TT) | 2.43%, 0.86% at 105.8 mW | signoff-pass3, eco-signoff2 |
-| Routing and DRC | signals M1 to M7, no DRC | M2 to M7; routing, drc and lvs pass (SRAMs as black boxes); drc read 258 of the L's 432 windows over seven draws | same; drc passes on the default draw and seed 2, 174 of the L's 432 windows | signoff-pass3, drc-seed2 to 7, eco-signoff2, eco-drc-seed2 |
-| Outline | L-shaped, 52% starting utilization; die at most 54,925 um2 | 234.36 um box, 117.18 um notch, 52.39% at the floorplan, 56.2% routed; die 54,925 um2 | the same, frozen | signoff-pass3, own checks |
+| Main clock | 943 ps at SS, 0.63 V, 100 C | setup +5.1 ps at SS, met at every corner in both modes | +6.6 ps at SS, met everywhere | signoff-pass6, eco-signoff2 |
+| Hold | 0 ps at every corner, both modes | +8.3 ps at FF, the worst corner | +8.9 ps at FF | signoff-pass6, eco-signoff2 |
+| Clock tree | register skew at most 50 ps, insertion at most 350 ps, at SS | 46.3 ps, 327.7 ps | **missed**: 94.2 ps, 437.8 ps (the previous base's tree) | signoff-pass6, eco-signoff2 |
+| Port budgets | request 380 ps, fill and color 425 ps, sample 470 ps | in the SDC; port registers within 19.9 ps of the mean arrival at SS (limit 47 ps) | within 32.2 ps | signoff-pass6, eco-signoff2 |
+| Slew and capacitance | Liberty's limits; clock pins 60 ps at TT | no pin over; clock pins at most 39.0 ps | no pin over; clock pins at most 41.7 ps | signoff-pass6, eco-signoff2 |
+| Scan shift | 10 ns, 16 chains | 16 chains of 672 to 673 flops; shift simulation passes; shift timing met | chain 2 holds 675 flops with the two new ones; shift simulation passes | own checks, signoff-pass6, eco-signoff2 |
+| Throughput | 8 samples a cycle on mask hits | 8.000 on RTL and both netlists | 8.000 | signoff-pass6, eco-signoff2 |
+| Hit to color fetch | at most 7 cycles | 7 on every uncontended hit the bench checks | 7 | signoff-pass6, eco-signoff2 |
+| SLVT share | at most 32% of cells | 6.6% (4,826 of 73,280) | 3.0% (2,230 of 74,609) | own checks |
+| Static IR drop | 3% per rail | 2.40% VDD, 0.96% VSS at 108.4 mW (TT) | 2.43%, 0.86% at 105.8 mW | signoff-pass6, eco-signoff2 |
+| Routing and DRC | signals M1 to M7, no DRC | M2 to M7; routing, drc and lvs pass (SRAMs as black boxes); drc read the default draw's 116 windows | drc passes on the default draw and seed 2, 174 of the L's 432 windows | signoff-pass6, eco-signoff2, eco-drc-seed2 |
+| Outline | L-shaped, 52% starting utilization; die at most 54,925 um2 | 234.36 um box, 117.18 um notch, 52.39% at the floorplan; die 54,925 um2 | the same, frozen | signoff-pass6, own checks |
 | Pin edges and layers | request west, samples south, L1 traffic on the notch | floorplan check passes on the final database | the same, frozen | own checks |
-| Cell count | about 50,000 (estimate) | 60,559 after synthesis at TRACKER_DEPTH 24, the nearest allowed depth; 74,534 routed | 74,609 | signoff-pass3, eco-signoff2 |
+| Cell count | about 50,000 (estimate) | 60,559 after synthesis at TRACKER_DEPTH 24, the nearest allowed depth; 73,280 routed | 74,609 | signoff-pass6, eco-signoff2 |
 | ECO bounds | at most 150 cells added, 300 moved | | 76 added, 0 moved, 1 removed, 99 swapped to another threshold voltage | eco-signoff2 |
 
 ## Release 1.0
 
-Not made. `signoff run --release` takes nothing open, and both
-configurations have the clock-tree goals open. One `make signoff` was run
-on the databases as built (48 minutes, commit ca9c10c with the goals in):
-it found every stage up to date by its content stamps, ran the base's
-whole sign-off (SIGNOFF OPEN, run signoff-pass4), the base's own checks
-(pass), the ECO's whole sign-off (SIGNOFF OPEN, the same figures as run
-eco-signoff2) and the ECO's own checks (pass). The rebuild of both
-revisions from a clean checkout (build/ empty) was not run: the base's flow
-takes about four hours to GDS on this machine and the ECO about two more.
-The release waits for a clock tree that meets its targets, which needs a
-rebuild of the base from the tree stage (with the gate copies of run
-tree-copies-gr, or better) and a new ECO run on it.
+Not made. `signoff run --release` takes nothing open, and the ECO's
+configuration still has the two clock-tree goals open until the ECO runs on
+the rebuilt base. The base's whole run (signoff-pass6) was made on the
+databases built stage by stage in this checkout's build folder, each stage
+from the committed scripts and rebuilt when its inputs' content changed;
+the rebuild of both revisions by one `make signoff` from a clean checkout
+(build/ empty) was not run: the base's flow takes about four hours to GDS
+on this machine and the ECO about two more.
 
 ## Open
 
-- Clock tree (both revisions): register skew 93.5 ps and insertion 437.3 ps
-  at SS against 50 ps and 350 ps (pending rows). Read by gate on the routed
-  base, 105 of the 107 gated groups and the ungated registers arrive within
-  32 ps of each other; 68 registers of the crossbar's read gate and the
-  return buffer's even gate, most of them placed far from the rest of their
-  group, make the miss (record Experiments for the next base). Three trees
-  have been tried: the base's, padded after the tree (119.0 ps at global
-  route, 93.5 ps routed); one balanced by its own structure (103 ps at
-  global route, run tree-structure-gr, which also missed the port budget by
-  its estimate and took four times the hold cells); and a copy of the clock
-  gate for each cluster of far registers (flow/cts.tcl, FLOW_GATE_CLONE_UM),
-  which gave 38.2 ps at global route with a 431.1 ps mean (run
-  tree-copies-gr). The last meets the skew target at global route but is
-  not routed yet: it is off (0) in the flow, and carrying it in means a
-  rebuild of the base from the tree stage and a new ECO run. The insertion
-  target is missed by all three.
-- The worst setup paths at SS start at the crossbar's rotate select
-  (+3.5 ps after routing in the base). In the ECO the re-route took one such
-  path to -0.8 ps, which two flop swaps closed, and pushed one of the
-  select's nets to 367 ps of slew, which a split closed. One copy of the
-  select for each group of eight slices removed those paths from the worst
-  100 at global route (run select-copies-gr). That is an RTL change after
-  freeze, not yet carried into a routed base.
+- The ECO on the rebuilt base: make eco-flow, its whole sign-off, own
+  checks and DRC draws, and the views of both revisions, have not been run
+  on the third pass's base. The ECO's figures in this page are from the
+  base before it (pending rows sealane_tmu_eco:goals:*).
+- The worst setup paths at SS start at the crossbar's rotate select. On
+  the third pass's routed database they read -71.3 ps before the
+  threshold-voltage pass, which closed them with 197 cell swaps and 8 flop
+  swaps (run pass3-vt2), so that pass is still the closure rather than a
+  last touch. One copy of the select for each group of eight slices removed
+  those paths from the worst 100 at global route (run select-copies-gr).
+  That is an RTL change after freeze, not yet carried into a routed base,
+  and it needs a rebuild from synthesis.
+- Register skew is met with 3.7 ps to spare (46.3 ps against 50 ps). The
+  earliest registers are 16 of mask_decode.skid_q on one gate copy, the
+  latest are fetch_tracker's stage pointers (record Third pass).
 - DRC coverage: the drc check reads 116 of the die's 576 windows a run, and
-  its draw favours windows with more wires. Seven draws on the base (the
-  default and seeds 2 to 7, all pass) read 258 of the 432 windows of the L
-  (scripts/drc_windows.py), adding 58, 36, 18, 12, 12 and 6 new windows, so
-  further seeds will not read them all; the 144
+  its draw favours windows with more wires. On the base before the third
+  pass, seven draws (the default and seeds 2 to 7, all pass) read 258 of
+  the 432 windows of the L (scripts/drc_windows.py), adding 58, 36, 18, 12,
+  12 and 6 new windows, so further seeds will not read them all; the 144
   windows of the notch hold no layout. The unread windows are mostly over
-  the SRAMs and along the west edge of the mask cache. On the ECO the
-  default draw and seed 2 passed and read 174 of the 432.
+  the SRAMs and along the west edge of the mask cache. On the rebuilt base
+  only the default draw has run (pass). On the ECO the default draw and
+  seed 2 passed and read 174 of the 432.
 - Routing only the changed nets on a routed database fails on this design
   (DRT-1231 on an untouched scan-enable pin), so each repair or ECO route
-  takes up every wire and routes each net again on its guides (53 to 59
+  takes up every wire and routes each net again on its guides (53 to 68
   minutes at 14 threads, 38 GB).
 - The planned size is corrected to about 60,000 cells: every allowed
   TRACKER_DEPTH gives more than 50,000 (the specification's section Units).
@@ -144,12 +134,10 @@ tree-copies-gr, or better) and a new ECO run on it.
   Verification gives the reason for each.
 - The hold of hits on pending lines changes nothing at the ports, so only
   the protocol models catch a fault in it, not the testbench.
-- The congestion-report paths of the placement and global-route stages are
-  passed unexpanded, so those reports are never written. Their global
-  routes have no overflow, and a fix would rebuild the base.
-- The hold search of the threshold-voltage pass (flow/route_vt.tcl) looks
-  its endpoint up again by name; it has not met a failing hold path on this
-  design, so that lookup has not been exercised on a name with brackets.
+- The congestion-report path of the placement stage is passed unexpanded,
+  so that report is never written (its global route has no overflow); the
+  fix would rebuild the base from placement. The global-route stage's was
+  fixed for the third pass.
 
 ## Use
 
