@@ -256,3 +256,22 @@ PASS:
 The project's own checks passed on the same database (make own-checks):
 scan shift through 16 chains of 672 to 673 flops, the four-state reset
 simulation, SLVT 6.6% of 73,280 cells, and the floorplan check's 10 items.
+
+The five worst setup paths at SS in sign-off's own report (func mode,
+timing/func/SS/setup.rpt of run signoff-pass6) all start at the crossbar's
+rotate select:
+
+=============================================  ========================  ========
+Startpoint                                     Endpoint                  Slack
+=============================================  ========================  ========
+``sample_crossbar.beat_rotate[3]$_SDFF_PN0_``  ``sample_data[86]``       +5.1 ps
+``sample_crossbar.beat_rotate[3]$_SDFF_PN0_``  ``sample_data[83]``       +6.8 ps
+``sample_crossbar.beat_rotate[3]$_SDFF_PN0_``  ``sample_data[74]``       +7.1 ps
+``sample_crossbar.beat_rotate[3]$_SDFF_PN0_``  ``sample_data[75]``       +8.2 ps
+``sample_crossbar.beat_rotate[3]$_SDFF_PN0_``  ``sample_data[84]``       +8.4 ps
+=============================================  ========================  ========
+
+The one-cycle path from the tag SRAM to the banks' address, which the
+functional ECO changes, has 215.0 ps of setup slack at SS and 254.1 ps of
+hold slack at FF by the flow's final report (flow/tag_path.tcl), against
+219.9 ps and 253.0 ps on the previous base.
