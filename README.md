@@ -37,9 +37,9 @@ the base before this pass) has the same macros, pins and power grid.
   since its tree is frozen to that base's (94.2 ps, 437.8 ps). The ECO has
   not been run on the rebuilt base yet (about two hours and two detailed
   routes); its pending rows say so.
-- Hand-off views were built and checked for both revisions on the databases
-  before the third pass (make views, views-eco, check-views,
-  check-views-eco); they were not built again on the rebuilt base.
+- Hand-off views: make views and make check-views pass on the rebuilt
+  base (11 checks, all 5 planted faults caught). The ECO's views
+  (views-eco, check-views-eco) passed on its run on the previous base.
 
 The base is the second pass's placement (new power grid, record Second
 routing pass) with the third pass's clock tree (record Third pass: gate
