@@ -100,8 +100,7 @@ on this machine and the ECO about two more.
 ## Open
 
 - The ECO on the rebuilt base: make eco-flow, its whole sign-off, own
-  checks and DRC draws, and the views of both revisions, have not been run
-  on the third pass's base. The ECO's figures in this page are from the
+  checks, DRC draws and views have not been run on the third pass's base. The ECO's figures in this page are from the
   base before it (pending rows sealane_tmu_eco:goals:*).
 - The worst setup paths at SS start at the crossbar's rotate select. On
   the third pass's routed database they read -71.3 ps before the
