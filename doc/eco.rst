@@ -74,7 +74,10 @@ Figures
 
 From the ECO's sign-off run eco-signoff2 (scripts of commit ca9c10c, on the
 base of run signoff-pass3) and, where marked (flow), the final stage's report
-on the extracted database (record Functional ECO on the signed-off base):
+on the extracted database (record Functional ECO on the signed-off base).
+The base has since been rebuilt from its clock tree (run signoff-pass6,
+record Third pass), and the ECO has not yet run on that base, so these
+figures are the previous base's ECO:
 
 =====================================  ======================================  ==================
 Figure                                 Result                                  Bound
