@@ -275,3 +275,10 @@ The one-cycle path from the tag SRAM to the banks' address, which the
 functional ECO changes, has 215.0 ps of setup slack at SS and 254.1 ps of
 hold slack at FF by the flow's final report (flow/tag_path.tcl), against
 219.9 ps and 253.0 ps on the previous base.
+
+DRC draws (run drc-pass6-seed2)
+-------------------------------
+
+The drc check alone with seed 2 on the same database passed, 0 markers
+outside the stock rules; with the whole run's default draw it has read 174
+of the L's 432 windows (scripts/drc_windows.py on both runs' drc folders).
