@@ -522,5 +522,14 @@ taps and fill.
      - not run
      - 0; 174 of the L's 432 windows read over two draws
      - not recorded
+   * - drc-pass6-seed3
+     - the commit that records it, on signoff-pass6's database
+     - the drc check alone with seed 3 on the third pass's base (116 windows, 35 not read before)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 0; 209 of the L's 432 windows read over three draws
+     - not recorded
 
 Records: `Trial placement <trial_placement.rst>`_, `Placement with scan flops <scan_placement.rst>`_, `Clock tree and repair <clock_tree.rst>`_, `First routing pass <routing.rst>`_, `Functional ECO on unrouted copies <eco_dev.rst>`_, `Second routing pass <second_pass.rst>`_, `Repair on the routed database <route_repair.rst>`_, `Experiments for the next base <next_base.rst>`_, `Functional ECO on the signed-off base <eco_route.rst>`_, `Third pass: gate copies and an SLVT clock tree <third_pass.rst>`_.

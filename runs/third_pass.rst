@@ -276,9 +276,10 @@ functional ECO changes, has 215.0 ps of setup slack at SS and 254.1 ps of
 hold slack at FF by the flow's final report (flow/tag_path.tcl), against
 219.9 ps and 253.0 ps on the previous base.
 
-DRC draws (run drc-pass6-seed2)
--------------------------------
+DRC draws (runs drc-pass6-seed2, drc-pass6-seed3)
+-------------------------------------------------
 
-The drc check alone with seed 2 on the same database passed, 0 markers
-outside the stock rules; with the whole run's default draw it has read 174
-of the L's 432 windows (scripts/drc_windows.py on both runs' drc folders).
+The drc check alone with seeds 2 and 3 on the same database passed, with
+no marker outside the stock rules. With the whole run's default draw, the
+three draws have read 209 of the L's 432 windows; seed 2 added 58 and seed
+3 added 35 (scripts/drc_windows.py on the three runs' drc folders).

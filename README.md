@@ -80,7 +80,7 @@ pass (flow scripts of 82698e4).
 | Hit to color fetch | at most 7 cycles | 7 on every uncontended hit the bench checks | 7 | signoff-pass6, eco-signoff2 |
 | SLVT share | at most 32% of cells | 6.6% (4,826 of 73,280) | 3.0% (2,230 of 74,609) | own checks |
 | Static IR drop | 3% per rail | 2.40% VDD, 0.96% VSS at 108.4 mW (TT) | 2.43%, 0.86% at 105.8 mW | signoff-pass6, eco-signoff2 |
-| Routing and DRC | signals M1 to M7, no DRC | M2 to M7; routing, drc and lvs pass (SRAMs as black boxes); drc passes on the default draw and seed 2, 174 of the L's 432 windows | drc passes on the default draw and seed 2, 174 of the L's 432 windows | signoff-pass6, drc-pass6-seed2, eco-signoff2, eco-drc-seed2 |
+| Routing and DRC | signals M1 to M7, no DRC | M2 to M7; routing, drc and lvs pass (SRAMs as black boxes); drc passes on the default draw and seeds 2 and 3, 209 of the L's 432 windows | drc passes on the default draw and seed 2, 174 of the L's 432 windows | signoff-pass6, drc-pass6-seed2 and 3, eco-signoff2, eco-drc-seed2 |
 | Outline | L-shaped, 52% starting utilization; die at most 54,925 um2 | 234.36 um box, 117.18 um notch, 52.39% at the floorplan; die 54,925 um2 | the same, frozen | signoff-pass6, own checks |
 | Pin edges and layers | request west, samples south, L1 traffic on the notch | floorplan check passes on the final database | the same, frozen | own checks |
 | Cell count | about 50,000 (estimate) | 60,559 after synthesis at TRACKER_DEPTH 24, the nearest allowed depth; 73,280 routed | 74,609 | signoff-pass6, eco-signoff2 |
@@ -120,8 +120,9 @@ on this machine and the ECO about two more.
   12 and 6 new windows, so further seeds will not read them all; the 144
   windows of the notch hold no layout. The unread windows are mostly over
   the SRAMs and along the west edge of the mask cache. On the rebuilt base
-  the default draw and seed 2 passed and read 174 of the 432 (run
-  drc-pass6-seed2); so did the ECO's on the previous base.
+  the default draw and seeds 2 and 3 passed and read 209 of the 432 (runs
+  drc-pass6-seed2 and drc-pass6-seed3); on the ECO, on the previous base,
+  the default draw and seed 2 passed and read 174.
 - Routing only the changed nets on a routed database fails on this design
   (DRT-1231 on an untouched scan-enable pin), so each repair or ECO route
   takes up every wire and routes each net again on its guides (53 to 68
