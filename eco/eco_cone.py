@@ -283,6 +283,30 @@ for inst in block.getInsts():
     base.add(inst.getName(), master.getName(), pins, outputs if master.isBlock() else None)
 say(f"base database {args.base}: {len(instances)} cells with signal pins, {len(base.endpoints)} endpoints")
 
+# The clock-tree stage copies a clock gate for registers placed far from the rest of its
+# group (NAME_copyK, with the original's enables). The netlist has the original only, so a
+# copy stands for its original where its clock, enable and scan-enable inputs have the
+# original's patterns (the repair stages may buffer them apart). Its output then reads as
+# the original's, and its inputs are not compared as endpoints of their own.
+copies = 0
+for name, (master, pins) in list(base.gates.items()):
+    match = re.fullmatch(r"(.*)_copy\d+", name)
+    if not match or not master.startswith("ICG"):
+        continue
+    original = base.gates.get(match.group(1))
+    if original is None or not original[0].startswith("ICG"):
+        sys.exit(f"clock gate copy {plain(name)} has no clock gate {plain(match.group(1))} in the base")
+    for pin in ("CLK", "ENA", "SE"):
+        if pins.get(pin) is None or base.value(pins[pin]) != base.value(original[1][pin]):
+            sys.exit(f"clock gate copy {plain(name)}: {pin} on {pins.get(pin)}, which is not "
+                     f"{plain(match.group(1))}'s {pin} on {original[1].get(pin)}")
+    base.drivers[pins["GCLK"]] = base.drivers[original[1]["GCLK"]]
+    for pin in ("CLK", "ENA", "SE"):
+        del base.endpoints[f"cell:{plain(name)}/{pin}"]
+    copies += 1
+base.caches.clear()
+say(f"{copies} clock gate copies read as their originals")
+
 # Read the patched netlist
 netlist = Netlist(args.netlist)
 patched = Logic(cells)

@@ -9,8 +9,10 @@
 #    down its own branch, onto the output of the nearest clock buffer that its net drives
 #    (it stays behind the same clock gate);
 #  - slew and capacitance by repair_design, with a small margin on the extracted wires;
-#  - hold at SS and FF by repair_timing with the kit's hold cells and FLOW_FIX_HOLD_MARGIN;
+#  - hold at SS and FF by repair_timing with the kit's hold cells and FLOW_FIX_HOLD_MARGIN,
+#    where hold misses or another fix brings a route;
 #  - setup that the hold cells took, by threshold-voltage swaps only.
+# With hold met and nothing else to change, the list is empty and the database stands.
 # New cells are legalized with every other cell locked.
 source flow/setup.tcl
 source flow/reports.tcl
@@ -171,14 +173,26 @@ dict for {name _} $drivers {
 puts "\[fix\] $splits nets split for slew"
 
 
-unset_dont_use [get_lib_cells $::env(FLOW_HOLD_CELLS)]
-# The hold margin covers the change of every wire when the second session routes each net
-# again on its guides
-repair_timing -hold -hold_margin $::env(FLOW_FIX_HOLD_MARGIN) -max_buffer_percent 2
-flow_report_timing "after slew and hold repair, new wires estimated"
-repair_timing -setup -setup_margin $::env(FLOW_ROUTE_SETUP_MARGIN) -sequence vt_swap \
-    -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal \
-    -skip_last_gasp
+# Hold cells come only with a route: any new cell makes the second session take up every
+# wire and route each net again, and those new wires moved hold at FF by several ps (from
+# +3.2 ps before the third pass's repair route to +8.3 ps after it, with 164 hold cells,
+# runs pass3-vt2 and pass3-fix). So where hold is met and no other change needs a route, the
+# routed wires stand as they are and no cell is added. Where a route comes, the hold cells
+# take FLOW_FIX_HOLD_MARGIN, which covers that change of every wire.
+set worst_hold [expr {min([sta::worst_slack_scene slow min], [sta::worst_slack_scene fast min]) * 1e12}]
+if {$moves == 0 && $splits == 0 && $worst_hold >= 0} {
+    puts [format "\[fix\] hold met (worst %.1f ps) and no other change: no hold cells, and the routed wires stand" \
+        $worst_hold]
+} else {
+    puts [format "\[fix\] worst hold %.1f ps, %d clock pins moved, %d nets split: hold cells at a %s ps margin" \
+        $worst_hold $moves $splits $::env(FLOW_FIX_HOLD_MARGIN)]
+    unset_dont_use [get_lib_cells $::env(FLOW_HOLD_CELLS)]
+    repair_timing -hold -hold_margin $::env(FLOW_FIX_HOLD_MARGIN) -max_buffer_percent 2
+    flow_report_timing "after slew and hold repair, new wires estimated"
+    repair_timing -setup -setup_margin $::env(FLOW_ROUTE_SETUP_MARGIN) -sequence vt_swap \
+        -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal \
+        -skip_last_gasp
+}
 
 # Legalize new and resized cells with every other cell locked
 set locked {}
