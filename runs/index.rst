@@ -531,5 +531,23 @@ taps and fill.
      - not run
      - 0; 209 of the L's 432 windows read over three draws
      - not recorded
+   * - pass7-fix
+     - 689b006 (record Third pass)
+     - the repair stage that adds hold cells only with a route, on pass3-vt2's database: hold met (+3.2 ps at FF), nothing listed, no wire taken up; second threshold-voltage pass: 0 swaps
+     - 0.0
+     - 0
+     - +3.2 (FF)
+     - not run
+     - the detailed route's (0 markers)
+     - 10,161 (all cells)
+   * - signoff-pass7
+     - 689b006 (record Third pass; log in signoff-pass7.log)
+     - whole sign-off with --record on that database: SIGNOFF PASS, 28 checks passed; register skew 47.4 ps, mean insertion 326.9 ps at SS
+     - +5.7
+     - 0
+     - +3.2 (FF)
+     - 0
+     - 0 (drc default draw)
+     - 10,161 (all cells)
 
 Records: `Trial placement <trial_placement.rst>`_, `Placement with scan flops <scan_placement.rst>`_, `Clock tree and repair <clock_tree.rst>`_, `First routing pass <routing.rst>`_, `Functional ECO on unrouted copies <eco_dev.rst>`_, `Second routing pass <second_pass.rst>`_, `Repair on the routed database <route_repair.rst>`_, `Experiments for the next base <next_base.rst>`_, `Functional ECO on the signed-off base <eco_route.rst>`_, `Third pass: gate copies and an SLVT clock tree <third_pass.rst>`_.

@@ -283,3 +283,90 @@ The drc check alone with seeds 2 and 3 on the same database passed, with
 no marker outside the stock rules. With the whole run's default draw, the
 three draws have read 209 of the L's 432 windows; seed 2 added 58 and seed
 3 added 35 (scripts/drc_windows.py on the three runs' drc folders).
+
+Repair stage without a route (runs pass7-fix, signoff-pass7, commit 689b006)
+-----------------------------------------------------------------------------
+
+On pass3-vt2's database hold was met at both corners (+4.4 ps at SS,
++3.2 ps at FF), setup was met, no clock pin was over 58 ps and no net
+needed a split. The repair stage still added 164 hold cells, since its
+margin is 10 ps, and every cell it adds makes its second session take up
+every wire and route each net again: 68 minutes of the flow's four hours
+to GDS, and a detailed route that cannot run beside anything large. Its
+route then moved setup at SS to -2.5 ps, which the second
+threshold-voltage pass had to close.
+
+The stage now adds hold cells only when a route comes anyway: when hold
+misses, or a clock pin moves or a net is split. With hold met and nothing
+else to change, its list is empty and the routed wires stand (the second
+session writes the database as it read it). On the same database the
+stage gave::
+
+    [fix] routed, before the fixes: 0 setup and 0 hold endpoints fail
+    [fix] 0 register clock pins moved
+    [fix] 0 nets split for slew
+    [fix] hold met (worst 3.2 ps) and no other change: no hold cells, and the routed wires stand
+    [fix] no changes listed; every wire stands and nothing is routed again
+
+and the second threshold-voltage pass found nothing to swap. The stages
+from the repair to GDS took about 6 minutes, where they had taken about
+76.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure (whole run with --record)
+     - signoff-pass6 (repair route)
+     - signoff-pass7 (no repair route)
+   * - verdict
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 28 checks
+   * - setup at SS, hold at FF (worst of both modes)
+     - +5.1, +8.3 ps
+     - +5.7, +3.2 ps
+   * - register skew, mean insertion at SS
+     - 46.3, 327.7 ps
+     - 47.4, 326.9 ps
+   * - port registers' largest distance from the mean arrival at SS
+     - 19.9 ps
+     - 20.0 ps
+   * - worst clock-pin slew at TT; worst pin slew at SS
+     - 39.0 ps; not recorded
+     - 38.9 ps; 306.7 ps (limit 320)
+   * - static IR drop VDD, VSS; power at TT
+     - 2.40%, 0.96%; 108.4 mW
+     - 2.39%, 0.96%; 108.35 mW
+   * - cells, cell area
+     - 73,280, 10,178 um2
+     - 73,116, 10,161 um2
+
+The cost is hold margin: +3.2 ps at FF beyond the specification's 8 ps
+hold uncertainty and 5% derate, where the repair route gave +8.3 ps. The
+worst hold paths at FF in sign-off's report are scan hops, a register's QN
+straight into the next SI, timed in func mode:
+``sample_crossbar.read_register[11]`` to ``read_register[148]`` at
++3.2 ps, ``mask_cache.staging[1].line_q[101]`` to
+``mask_cache.tracker[2].line_q[6]`` at +6.6 ps. Register skew has 2.6 ps
+to spare, 1.1 ps less than with the repair route.
+
+The five worst setup paths at SS in sign-off's report
+(timing/func/SS/setup.rpt of run signoff-pass7) start at the crossbar's
+rotate select, as before:
+
+=============================================  ========================  ========
+Startpoint                                     Endpoint                  Slack
+=============================================  ========================  ========
+``sample_crossbar.beat_rotate[0]$_SDFF_PP0_``  ``sample_data[55]``       +5.7 ps
+``sample_crossbar.beat_rotate[3]$_SDFF_PN0_``  ``sample_data[86]``       +5.8 ps
+``sample_crossbar.beat_rotate[3]$_SDFF_PN0_``  ``sample_data[58]``       +6.3 ps
+``sample_crossbar.beat_rotate[1]$_SDFF_PP0_``  ``sample_data[163]``      +8.2 ps
+``sample_crossbar.beat_rotate[0]$_SDFF_PP0_``  ``sample_data[54]``       +8.8 ps
+=============================================  ========================  ========
+
+The tag-to-bank path: 215.6 ps of setup slack at SS and 253.2 ps of hold
+slack at FF (flow/tag_path.tcl in the final stage).
+
+make own-checks passed on this database (scan shift through 16 chains,
+four-state reset, SLVT 6.6% of 73,116 cells, floorplan check 10 items), and
+make views and make check-views passed (11 checks, 5 planted faults
+caught). The previous base's build folder is kept outside the checkout.
