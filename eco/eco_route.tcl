@@ -97,7 +97,34 @@ foreach net [$block getNets] {
     }
 }
 repair_design
-repair_timing -setup -hold -setup_margin $::env(FLOW_SETUP_MARGIN) -hold_margin $::env(FLOW_HOLD_MARGIN)
+repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN)
+# The scan hop out of the last new flop ends on a base flop's SI pin (on the rebuilt base,
+# mask_cache.staging[0].line_q[136], at -14.8 ps of hold at FF once placed). The resizer
+# puts a hold cell only before loads that it may touch, and stopped with RSZ-3009 on that
+# net while the base flop was held. So the base flops that the new flops drive are freed for
+# the hold repair alone, which may move their SI pin behind a hold cell, and must keep
+# their master and place.
+set freed {}
+foreach inst [$block getInsts] {
+    if {[dict exists $base_places [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            set other [$load getInst]
+            if {[dict exists $base_places [$other getName]] && [$other isDoNotTouch]} {
+                $other setDoNotTouch 0
+                lappend freed $other [[$other getMaster] getName] [$other getLocation]
+                puts "\[eco\] [$other getName] freed for the hold repair: [[$load getMTerm] getName] on [[$iterm getNet] getName]"
+            }
+        }
+    }
+}
+repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN)
+foreach {inst master location} $freed {
+    if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location} {
+        error "the hold repair changed [$inst getName], a base flop"
+    }
+}
 foreach object $held {
     $object setDoNotTouch 0
 }
