@@ -82,7 +82,12 @@ proc swap_to {inst vt} {
 # Hold at FF: on each failing path, SLVT cells of the data path go back to LVT, the one
 # with the most setup slack first, while every path through it keeps the setup margin
 # A swap invalidates the paths that find_timing_paths returned (reading one after a swap
-# crashed the pass in run pass3-vt1), so each path's pins are read before any swap
+# crashed the pass in run pass3-vt1), so each path's pins are read before any swap. The
+# resizer's swaps above can leave the search's stored paths stale too: reading the first
+# hold path's points right after them stopped OpenSTA on an edge index out of range in the
+# ECO's pass on the rebuilt base (run eco7-vt1). So the timing is brought up to date in full
+# before each search.
+sta::find_timing -full_update
 set hold_swaps 0
 set margin $::env(FLOW_HOLD_MARGIN)
 set hold_paths {}
@@ -151,6 +156,7 @@ set setup_margin $::env(FLOW_ROUTE_SETUP_MARGIN)
 set flop_swaps 0
 set tried {}
 set setup_paths {}
+sta::find_timing -full_update
 foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 100 -endpoint_path_count 1 \
         -slack_max $setup_margin] {
     lappend setup_paths [list [get_property $path startpoint] [get_property $path endpoint]]
