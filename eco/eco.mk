@@ -117,9 +117,14 @@ $(ECO_OUT)/6_4_vt.odb: $(ECO_OUT)/stamps/vt.sha
 	$(call eco_run,6_4_vt_apply,$(ECO_ENV) $(ECO_VT) $(ECO_ODB_PYTHON) flow/route_vt_apply.py)
 	@grep -h "^\[vt\]" $(ECO_OUT)/logs/6_4_vt.log $(ECO_OUT)/logs/6_4_vt_apply.log
 
-ECO_FIX := FLOW_FIX_INPUT=6_4_vt
+# Hold cells of the ECO's repair go only to endpoints under 5 ps at FF: at the base's 10 ps,
+# 162 endpoints of the ECO's routed database would take about as many cells, over the ECO's
+# bound of 150 added, and the ECO's own full route moved the worst hold by 0.4 ps (from
+# +3.2 to +2.8 ps at FF, run eco7-route)
+ECO_FIX_HOLD_MARGIN := 5
+ECO_FIX := FLOW_FIX_INPUT=6_4_vt FLOW_FIX_HOLD_MARGIN=$(ECO_FIX_HOLD_MARGIN)
 ECO_FIX_INPUTS := $(ECO_OUT)/6_4_vt.odb $(ECO_AFTER) flow/route_fix.tcl $(ECO_DIR)/eco_fix.tcl flow/route_fix_apply.tcl
-$(eval $(call eco_stamp,fix,$(ECO_FIX_INPUTS),$(ECO_FIX_INPUTS),ECO_FIX FLOW_VT FLOW_ROUTE_SETUP_MARGIN FLOW_FIX_HOLD_MARGIN FLOW_HOLD_CELLS FLOW_FIX_SLEW_MARGIN FLOW_CLOCK_PIN_SLEW_PS FLOW_FIX_TAKE_UP ECO_THREADS FLOW_ROUTE_ADJUSTMENT))
+$(eval $(call eco_stamp,fix,$(ECO_FIX_INPUTS),$(ECO_FIX_INPUTS),ECO_FIX FLOW_VT FLOW_SETUP_MARGIN FLOW_ROUTE_SETUP_MARGIN FLOW_FIX_HOLD_MARGIN FLOW_HOLD_CELLS FLOW_FIX_SLEW_MARGIN FLOW_CLOCK_PIN_SLEW_PS FLOW_FIX_TAKE_UP ECO_THREADS FLOW_ROUTE_ADJUSTMENT))
 $(ECO_OUT)/6_5_fix.odb: $(ECO_OUT)/stamps/fix.sha
 	$(call eco_run,6_5_fix,$(FLOW_BOTH_CORNERS) $(ECO_ENV) $(ECO_FIX) $(ECO_OPENROAD) $(ECO_DIR)/eco_fix.tcl)
 	$(call eco_run,6_5_fix_apply,$(ECO_ENV) $(ECO_FIX) $(ECO_OPENROAD) flow/route_fix_apply.tcl)

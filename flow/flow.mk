@@ -215,7 +215,7 @@ flow-route-vt: $(FLOW_OUT)/6_4_vt.odb
 # and lists the changes, the second makes them on a fresh copy of the database and routes
 # only the nets that they touch, each on new guides from an incremental global route
 export FLOW_FIX_INPUT := 6_4_vt
-$(eval $(call flow_stamp,fix,$(FLOW_OUT)/$(FLOW_FIX_INPUT).odb $(FLOW_SDC) flow/setup.tcl flow/reports.tcl flow/route_fix.tcl flow/route_fix_apply.tcl,FLOW_VT FLOW_FIX_INPUT FLOW_ROUTE_SETUP_MARGIN FLOW_FIX_HOLD_MARGIN FLOW_HOLD_CELLS FLOW_FIX_SLEW_MARGIN FLOW_CLOCK_PIN_SLEW_PS FLOW_FIX_TAKE_UP FLOW_ROUTE_THREADS FLOW_ROUTE_ADJUSTMENT))
+$(eval $(call flow_stamp,fix,$(FLOW_OUT)/$(FLOW_FIX_INPUT).odb $(FLOW_SDC) flow/setup.tcl flow/reports.tcl flow/route_fix.tcl flow/route_fix_apply.tcl,FLOW_VT FLOW_FIX_INPUT FLOW_SETUP_MARGIN FLOW_ROUTE_SETUP_MARGIN FLOW_FIX_HOLD_MARGIN FLOW_HOLD_CELLS FLOW_FIX_SLEW_MARGIN FLOW_CLOCK_PIN_SLEW_PS FLOW_FIX_TAKE_UP FLOW_ROUTE_THREADS FLOW_ROUTE_ADJUSTMENT))
 $(FLOW_OUT)/6_5_fix.odb: $(FLOW_OUT)/stamps/fix.sha
 	$(call flow_run,6_5_fix,$(FLOW_BOTH_CORNERS) $(FLOW_OPENROAD) flow/route_fix.tcl)
 	$(call flow_run,6_5_fix_apply,FLOW_THREADS=$(FLOW_ROUTE_THREADS) openroad -no_init -no_splash -threads $(FLOW_ROUTE_THREADS) -exit flow/route_fix_apply.tcl)

@@ -9,6 +9,8 @@
 #    down its own branch, onto the output of the nearest clock buffer that its net drives
 #    (it stays behind the same clock gate);
 #  - slew and capacitance by repair_design, with a small margin on the extracted wires;
+#  - setup that the threshold-voltage pass left under 0, by sizing up cells of the failing
+#    paths;
 #  - hold at SS and FF by repair_timing with the kit's hold cells and FLOW_FIX_HOLD_MARGIN,
 #    where hold misses or another fix brings a route;
 #  - setup that the hold cells took, by threshold-voltage swaps only.
@@ -179,13 +181,39 @@ puts "\[fix\] $splits nets split for slew"
 # runs pass3-vt2 and pass3-fix). So where hold is met and no other change needs a route, the
 # routed wires stand as they are and no cell is added. Where a route comes, the hold cells
 # take FLOW_FIX_HOLD_MARGIN, which covers that change of every wire.
+# Setup still under 0 after the threshold-voltage pass, with every cell of the failing paths
+# already SLVT, needs larger cells, and so a route (the ECO's full route on the rebuilt base
+# left two of the crossbar's rotate-select paths at -2.8 ps at SS, run eco7-vt2). The cells
+# of the failing paths are sized up to the global-route stage's setup margin, since the route
+# that follows moves the wires by several ps as a global route's estimate does.
+set sized 0
+set worst_setup [expr {[sta::worst_slack_scene slow max] * 1e12}]
+if {$worst_setup < 0} {
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN) -sequence sizeup \
+        -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal \
+        -skip_last_gasp
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+            puts "\[fix\] $name sized from [dict get $masters $name] to [[$inst getMaster] getName] for setup"
+            incr sized
+        }
+    }
+    flow_report_timing "after sizing for setup, new wires estimated"
+}
+puts [format "\[fix\] worst setup %.1f ps at SS: %d cells sized up" $worst_setup $sized]
+
 set worst_hold [expr {min([sta::worst_slack_scene slow min], [sta::worst_slack_scene fast min]) * 1e12}]
-if {$moves == 0 && $splits == 0 && $worst_hold >= 0} {
+if {$moves == 0 && $splits == 0 && $sized == 0 && $worst_hold >= 0} {
     puts [format "\[fix\] hold met (worst %.1f ps) and no other change: no hold cells, and the routed wires stand" \
         $worst_hold]
 } else {
-    puts [format "\[fix\] worst hold %.1f ps, %d clock pins moved, %d nets split: hold cells at a %s ps margin" \
-        $worst_hold $moves $splits $::env(FLOW_FIX_HOLD_MARGIN)]
+    puts [format "\[fix\] worst hold %.1f ps, %d clock pins moved, %d nets split, %d cells sized: hold cells at a %s ps margin" \
+        $worst_hold $moves $splits $sized $::env(FLOW_FIX_HOLD_MARGIN)]
     unset_dont_use [get_lib_cells $::env(FLOW_HOLD_CELLS)]
     repair_timing -hold -hold_margin $::env(FLOW_FIX_HOLD_MARGIN) -max_buffer_percent 2
     flow_report_timing "after slew and hold repair, new wires estimated"
