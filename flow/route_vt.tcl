@@ -82,27 +82,35 @@ proc swap_to {inst vt} {
 # Hold at FF: on each failing path, SLVT cells of the data path go back to LVT, the one
 # with the most setup slack first, while every path through it keeps the setup margin
 # A swap invalidates the paths that find_timing_paths returned (reading one after a swap
-# crashed the pass in run pass3-vt1), so each path's pins are read before any swap. The
-# resizer's swaps above can leave the search's stored paths stale too: reading the first
-# hold path's points right after them stopped OpenSTA on an edge index out of range in the
-# ECO's pass on the rebuilt base (run eco7-vt1). So the timing is brought up to date in full
-# before each search.
+# crashed the pass in run pass3-vt1), and so does a pin's setup slack read while the paths
+# are held: the search it starts left a later path's points unreadable (OpenSTA stopped on an
+# edge index out of range at the hold path to the ECO's mask_cache.fill_wait_q[0], run
+# eco7-vt1). So every path's pins are read first, then their cells and setup slacks, and only
+# then is anything swapped.
 sta::find_timing -full_update
 set hold_swaps 0
 set margin $::env(FLOW_HOLD_MARGIN)
-set hold_paths {}
+set path_pins {}
 foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 200 -endpoint_path_count 1 \
         -slack_max $margin] {
-    set candidates {}
+    set pins {}
     foreach point [get_property $path points] {
-        set pin [get_property $point pin]
+        lappend pins [get_property $point pin]
+    }
+    lappend path_pins [list [get_property $path endpoint] $pins]
+}
+set hold_paths {}
+foreach path $path_pins {
+    lassign $path end_pin pins
+    set candidates {}
+    foreach pin $pins {
         if {[get_property $pin direction] ne "output"} continue
         set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
         if {[[$inst getMaster] isSequential]} continue
         if {![string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} continue
         lappend candidates [list [get_property $pin slack_max] $inst $pin]
     }
-    lappend hold_paths [list [get_property $path endpoint] $candidates]
+    lappend hold_paths [list $end_pin $candidates]
 }
 foreach hold_path $hold_paths {
     lassign $hold_path end_pin candidates
