@@ -50,8 +50,8 @@ write_db $::env(FLOW_OUT)/4_2_place.odb
 write_def $::env(FLOW_OUT)/4_2_place.def
 
 # Estimate congestion by a global route that is not kept
-tee -variable route_log {global_route -allow_congestion -verbose \
-    -congestion_report_file $::env(FLOW_OUT)/reports/4_place_congestion.rpt}
+tee -variable route_log [list global_route -allow_congestion -verbose \
+    -congestion_report_file $::env(FLOW_OUT)/reports/4_place_congestion.rpt]
 set route [open $reports/4_place_global_route.txt w]
 puts $route $route_log
 close $route
