@@ -39,7 +39,11 @@ when its inputs change.
    equivalence check.
 2. **Cone** (eco/eco_cone.py). Every register, SRAM, clock gate and port
    endpoint of the base database is matched by name with the patched
-   netlist and compared by random simulation: two registers changed
+   netlist and compared by random simulation. The clock-tree stage's copies
+   of a clock gate (``NAME_copyK``, 117 on the rebuilt base) are not in the
+   netlist; each reads as its original where its clock, enable and
+   scan-enable inputs have the original's patterns, and the stage stops on
+   any that does not. Two registers changed
    (``fill_rsp_ready`` and ``mask_cache.bank[0].memory.write``, which drives
    the grant) and two are new (``fill_wait_q[1:0]``). Each changed and new
    register's cone in the patched netlist is walked back to base nets that
@@ -52,7 +56,10 @@ when its inputs change.
    join scan chain 2.
 3. **Placement and route** (eco/eco_route.tcl). The patch is placed beside
    the mask banks with every base cell locked, and repaired at SS and FF
-   with every base cell and every untouched net held. Then every signal wire
+   with every base cell and every untouched net held. The base flop that
+   the new scan hop ends on is freed for the hold repair alone, since the
+   resizer puts a hold cell only before loads that it may touch, and it must
+   keep its master and place. Then every signal wire
    is taken up and each net routed again on its guides: the base's for the
    nets that the patch leaves alone, new ones from an incremental global
    route for the others. Routing only the changed nets among the standing
@@ -63,62 +70,68 @@ when its inputs change.
    outline and pins, so no wire changes.
 5. **Repair with new cells** (flow/route_fix.tcl through eco/eco_fix.tcl,
    then flow/route_fix_apply.tcl): the base's stage, with the names of its
-   new cells and nets prefixed ``eco_``. It splits a net whose slew the
-   re-route pushed over the limit and adds hold cells, then routes every net
-   again on its guides.
+   new cells and nets prefixed ``eco_``. It moves a register whose clock pin
+   is slow, splits a net whose slew the re-route pushed over the limit, and
+   sizes up cells of paths that the swaps left under 0 at SS (to the
+   global-route stage's 10 ps margin). Where any of these or a hold miss
+   calls for a route, it adds hold cells, here only to endpoints under 5 ps
+   at FF (at the base's 10 ps, 162 endpoints would have taken about as many
+   cells, over the ECO's bound), and routes every net again on its guides.
+   With nothing to do, it leaves the wires as they are.
 6. **Second threshold-voltage pass** on those wires, then the base's final
    stage (fill, netlist, extracted parasitics, reports) and the GDS.
 
 Figures
 -------
 
-From the ECO's sign-off run eco-signoff2 (scripts of commit ca9c10c, on the
-base of run signoff-pass3) and, where marked (flow), the final stage's report
-on the extracted database (record Functional ECO on the signed-off base).
-The base has since been rebuilt from its clock tree (run signoff-pass6,
-record Third pass), and the ECO has not yet run on that base, so these
-figures are the previous base's ECO:
+From the ECO's sign-off run eco-signoff7 (ECO scripts of commit 909eab0,
+the repair stage of efeec1f, on the base of run signoff-pass7) and, where
+marked (flow), the final stage's report on the extracted database (record
+Functional ECO on the rebuilt base):
 
 =====================================  ======================================  ==================
 Figure                                 Result                                  Bound
 =====================================  ======================================  ==================
-Cells added                            76: 2 flops, 27 patch gates and one     at most 150
-                                       buffer of the patch's repair; one
-                                       split buffer; 45 hold cells
-Cells moved                            0                                       at most 300
+Cells added                            34: 2 flops, 27 patch gates, 3 hold     at most 150
+                                       cells of the patch's repair, 2 hold
+                                       cells of the repair stage
+Cells moved                            2, each sized up for setup and          at most 300
+                                       legalized (``_057894_``, ``_100192_``)
 Cells removed                          1, the dead gate ``_105396_``           named under
                                                                                [frozen] except
-Cells resized                          99 threshold-voltage swaps (97 gates    same outline and
-                                       and 2 flops), no change of drive        pins
-Nets routed again                      every signal net (76,089 and then       none bound
-                                       76,135 wires taken up); 38,072 differ
-                                       from the base's wires by sign-off's
-                                       count
-Frozen (macros, clock tree, ports,     0 changes                               0
-pins, pin order, outline, V7 to M9)
-Setup at SS, hold at FF                +6.6 ps, +8.9 ps                        0
-Tag SRAM to bank, setup at SS (flow)   219.9 ps in the base, 218.6 ps          0
-Same path, hold at FF (flow)           253.0 ps in the base, 252.2 ps          0
-Register skew, insertion at SS         94.2 ps, 437.8 ps (base 93.5 ps,        50 ps, 350 ps
-                                       437.3 ps)
-Port register skew at SS               32.2 ps                                 47.15 ps
-Static IR drop, power at TT            2.43% VDD, 0.86% VSS, 105.8 mW          3%
+Cells resized                          128: threshold-voltage swaps, and 18    none bound
+                                       cells to a larger drive by the repair
+                                       stage
+Nets routed again                      every signal net, twice (74,689 and     none bound
+                                       then 74,721 wires taken up); 37,079
+                                       differ from the base's wires by
+                                       sign-off's count
+Frozen (placement, clock tree, ports,  0 changes beyond the five objects of    0
+pins, pin order, outline, V7 to M9)    the except list
+Setup at SS; hold, worst corner        +7.2 ps; +5.2 ps at TT                  0
+Tag SRAM to bank, setup at SS (flow)   215.6 ps in the base, 211.3 ps          0
+Same path, hold at FF (flow)           253.2 ps in the base, 254.9 ps          0
+Register skew, insertion at SS         45.2 ps, 326.9 ps (base 47.4 ps,        50 ps, 350 ps
+                                       326.9 ps)
+Port register skew at SS               18.9 ps                                 47.15 ps
+Static IR drop, power at TT            2.40% VDD, 0.96% VSS, 108.26 mW         3%
 =====================================  ======================================  ==================
 
 The tag-to-bank path is the one-cycle path whose bank enable and address
-select the ECO changes; it keeps 218.6 ps of setup, so its select and enable
-gates needed no sizing. The paths that the ECO did take to a miss ran into
-its two changed registers from ``intake.lookup_accepted`` (-57.1 ps after
-the first route), and threshold-voltage swaps on them sufficed. The
-verdict of the run is SIGNOFF OPEN: every check passed, and only the
-clock-tree goals, which the base misses too, are open.
+select the ECO changes; it keeps 211.3 ps of setup, so no cell on it was
+sized for it. The paths that the ECO did take to a miss ran into its two
+changed registers from ``intake.lookup_accepted`` (-26.2 ps after its
+route), which threshold-voltage swaps closed, and two of the crossbar's
+rotate-select paths that its route of every net moved from +5.7 ps to
+-2.8 ps with every cell on them SLVT; the repair stage sized 18 cells up
+and routed again. The verdict of the run is SIGNOFF PASS with 29 checks.
 
 Equivalence
 -----------
 
 Sign-off's equiv check compares the ECO's final netlist with the netlist
 synthesized from the patched RTL, register by register, from matching start
-states, with ``scan_en`` at 0 (run eco-signoff2):
+states, with ``scan_en`` at 0 (run eco-signoff7):
 
 ==========  ==================================================================
 Item        Result
@@ -136,7 +149,7 @@ The rtl check compared the same netlist with the patched RTL: 11,038 of
 11,110 register points proved and 72 resting on 64 random runs of 20,000
 cycles with no difference (the same 72 points as in the base). The
 patched bench (15 runs, ``fill_burst`` among them) passed on the RTL and on
-both netlists in gatesim.
+both netlists in gatesim (run eco-signoff7).
 
 The ECO stage's own proof is narrower and comes first. It covers the 13
 base nets at which the walk back through each changed register's cone

@@ -49,14 +49,16 @@ The block has one clock, ``clk``, entering on the west edge. It runs at
 starts at the pin. Timing assumes 28 ps of setup and 8 ps of hold
 uncertainty, with 5% OCV on cells and nets and 10% on the SRAMs.
 
-From the ``clk`` pin, the registers' mean clock arrival is 327.7 ps at SS
-and 213.7 ps at FF, with 46.3 ps of register skew at SS (run
-signoff-pass6). Balance the chip's tree to the block's pin with that
+From the ``clk`` pin, the registers' mean clock arrival is 326.9 ps at SS
+and 213.1 ps at FF, with 47.4 ps of register skew at SS (run
+signoff-pass7); the ECO revision's is 326.9 ps and 213.2 ps, with 45.2 ps
+(run eco-signoff7). Balance the chip's tree to the block's pin with that
 insertion in mind; the timing views that make views writes from the final
 database carry it.
 
 The SRAM clock pins are driven about 70 ps ahead of the registers at FF,
-which is about 108 ps at SS (run signoff-pass6's database). This pays for the SRAMs' 50 ps hold (55 ps with
+which is about 109 ps at SS (the final stage's report on run signoff-pass7's
+database: 70.7 ps at FF, 108.9 ps at SS). This pays for the SRAMs' 50 ps hold (55 ps with
 derate) without hold buffers at their pins. The offset is inside the block
 and needs nothing from you. It does not change the port timing, because the
 port registers are ordinary flops on the main tree.
@@ -152,12 +154,13 @@ hold.
 
 The block's static drop limit is 3% (21 mV at 0.7 V) on each rail, from the
 pads to the cells, at TT on the workload's activity. The base revision's
-sign-off (run signoff-pass6) measured 2.40% on VDD and 0.96% on VSS at
-108.4 mW a copy (about 10.4 W for all 96 copies), with each SRAM taken at the
+sign-off (run signoff-pass7) measured 2.39% on VDD and 0.96% on VSS at
+108.35 mW a copy (about 10.4 W for all 96 copies; the ECO revision 2.40%
+and 0.96% at 108.26 mW, run eco-signoff7), with each SRAM taken at the
 specification's estimate (1.5 mW for the tag SRAM, 2.5 mW for a bank,
 4.0 mW for a return SRAM), since their views carry no power. The drop
 above the pads, in the package and the chip's own grid, adds to the
-block's: the block uses 2.40 of its 3 points, so plan the package and chip
+block's: the block uses 2.4 of its 3 points, so plan the package and chip
 grid's share of the chip's limit on top of that.
 
 Hand-off views

@@ -549,5 +549,68 @@ taps and fill.
      - 0
      - 0 (drc default draw)
      - 10,161 (all cells)
+   * - eco7-cone1
+     - 61fda5e (record Functional ECO on the rebuilt base)
+     - ECO cone on signoff-pass7's base: stopped, 351 endpoints only in the base (the tree stage's 117 clock-gate copies)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not recorded
+   * - eco7-route1
+     - 689b006 (same record)
+     - cone passes (copies read as their originals); stopped in the patch's hold repair, RSZ-3009 on the new scan hop into a held base flop
+     - -24.9 (placed)
+     - -46.5
+     - -14.8 (FF, placed)
+     - not run
+     - not run
+     - not recorded
+   * - eco7-route2
+     - 909eab0 (same record)
+     - base flop freed for the hold repair; every wire taken up, route of every net (about 58 min at 14 threads)
+     - -26.2
+     - -56.6
+     - +2.8 (FF)
+     - 0
+     - 0 router markers
+     - 10,164 (all cells)
+   * - eco7-vt1
+     - c225cd2 (same record)
+     - threshold-voltage pass: OpenSTA stopped twice reading the hold paths after a setup-slack lookup (also before the full timing update of c225cd2)
+     - -2.8 (after setup swaps)
+     - -4.5
+     - +2.8 (FF)
+     - not run
+     - not run
+     - not recorded
+   * - eco7-vt2
+     - 537ce10 (same record)
+     - the pass with every path's pins read first: 12 swaps; two rotate-select paths left at -2.8 ps with every cell SLVT
+     - -2.8
+     - -4.5
+     - +2.8 (FF)
+     - not run
+     - not run
+     - 10,164 (all cells)
+   * - eco7-fix
+     - efeec1f (same record)
+     - repair: 115 cells sized up (18 to a larger drive), 2 hold cells, every net routed again (55 min, 0 markers); second pass 3 swaps
+     - 0.0
+     - 0
+     - +6.4 (FF)
+     - not run
+     - 0 router markers, 0 antenna violations
+     - 10,165 (all cells)
+   * - eco-signoff7
+     - 155958f (same record; log in eco-signoff7.log)
+     - whole sign-off of the ECO with --record: SIGNOFF PASS, 29 checks; 34 cells added, 2 moved, 1 removed, 128 resized; skew 45.2 ps, insertion 326.9 ps
+     - +7.2
+     - 0
+     - +5.2 (TT)
+     - 0
+     - 0 (drc default draw)
+     - 10,165 (all cells)
 
-Records: `Trial placement <trial_placement.rst>`_, `Placement with scan flops <scan_placement.rst>`_, `Clock tree and repair <clock_tree.rst>`_, `First routing pass <routing.rst>`_, `Functional ECO on unrouted copies <eco_dev.rst>`_, `Second routing pass <second_pass.rst>`_, `Repair on the routed database <route_repair.rst>`_, `Experiments for the next base <next_base.rst>`_, `Functional ECO on the signed-off base <eco_route.rst>`_, `Third pass: gate copies and an SLVT clock tree <third_pass.rst>`_.
+Records: `Trial placement <trial_placement.rst>`_, `Placement with scan flops <scan_placement.rst>`_, `Clock tree and repair <clock_tree.rst>`_, `First routing pass <routing.rst>`_, `Functional ECO on unrouted copies <eco_dev.rst>`_, `Second routing pass <second_pass.rst>`_, `Repair on the routed database <route_repair.rst>`_, `Experiments for the next base <next_base.rst>`_, `Functional ECO on the signed-off base <eco_route.rst>`_, `Third pass: gate copies and an SLVT clock tree <third_pass.rst>`_, `Functional ECO on the rebuilt base <eco_rebuilt.rst>`_.

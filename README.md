@@ -9,37 +9,37 @@ at 1.06 GHz at SS, 0.63 V, 100 C, and it is placed 96 times on the chip.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed base revision (the third pass, run
-signoff-pass6, flow scripts of commit b36e737): the eight mask banks and the
-tag SRAM in the north-west quarter, the four return-buffer SRAMs around the
-crossbar channel in the south-east, and the notch for the texture L1's tag
-array in the north-east. The ECO revision (doc/images/routed_eco.png, on
-the base before this pass) has the same macros, pins and power grid.
+The picture shows the routed base revision (run signoff-pass7, flow
+scripts of commit 689b006): the eight mask banks and the tag SRAM in the
+north-west quarter, the four return-buffer SRAMs around the crossbar
+channel in the south-east, and the notch for the texture L1's tag array in
+the north-east. The ECO revision (doc/images/routed_eco.png, run
+eco-signoff7) has the same macros, pins, clock tree and power grid.
 
-**The base revision is signed off; the ECO revision is not yet.**
+**Both revisions are signed off, each stage by stage in one build folder;
+release 1.0, one rebuild of both from a clean checkout, is not made yet.**
 
-- Base revision: SIGNOFF PASS (run signoff-pass6, whole run with
-  --record, 28 checks passed, flow scripts of b36e737). Setup +5.1 ps at
-  SS and hold +8.3 ps at FF, the worst corners of both modes. Register skew
-  46.3 ps and mean insertion 327.7 ps at SS, against the specification's
-  50 ps and 350 ps (section Clock tree). The project's own checks pass on
-  the same database (make own-checks): scan shift through the 16 chains,
-  the four-state reset simulation, the SLVT share, and the floorplan check
+- Base revision: SIGNOFF PASS (run signoff-pass7, whole run with --record,
+  28 checks passed, flow scripts of 689b006). Setup +5.7 ps at SS and hold
+  +3.2 ps at FF, the worst corners of both modes. Register skew 47.4 ps and
+  mean insertion 326.9 ps at SS, against the specification's 50 ps and
+  350 ps (section Clock tree). The project's own checks pass on the same
+  database (make own-checks): scan shift through the 16 chains, the
+  four-state reset simulation, the SLVT share, and the floorplan check
   (outline, utilization, keep-outs, macros, pin edges and layers, bank
   density, chains, routing layers and every routed wire).
-- ECO revision: SIGNOFF OPEN on the base before the third pass (run
-  eco-signoff2, ECO scripts of ca9c10c). Setup +6.6 ps at SS and hold
-  +8.9 ps at FF; 76 cells added, none moved, one removed; the frozen check
-  passes on macros, clock tree, ports, pins, outline and V7 to M9;
-  equivalence with the resynthesized patched RTL is proved for all 10,765
-  registers and 777 outputs (the document Functional ECO, and the record
-  Functional ECO on the signed-off base). Open are the two clock-tree goals,
-  since its tree is frozen to that base's (94.2 ps, 437.8 ps). The ECO has
-  not been run on the rebuilt base yet (about two hours and two detailed
-  routes); its pending rows say so.
-- Hand-off views: make views and make check-views pass on the rebuilt
-  base (11 checks, all 5 planted faults caught). The ECO's views
-  (views-eco, check-views-eco) passed on its run on the previous base.
+- ECO revision: SIGNOFF PASS (run eco-signoff7, whole run with --record,
+  29 checks passed, ECO scripts of 909eab0 with the repair stage of
+  efeec1f). Setup +7.2 ps at SS, hold +5.2 ps at TT; 34 cells added, 2
+  moved, 1 removed, 128 resized (18 of them to a larger drive); the frozen
+  check passes on placement, clock tree, ports, pins, outline and V7 to M9,
+  with its except list naming the five changed objects; equivalence with
+  the resynthesized patched RTL is proved for all 10,765 registers and 777
+  outputs (the document Functional ECO, and the record Functional ECO on
+  the rebuilt base). The ECO's own checks pass on its database.
+- Hand-off views: make views and make check-views pass on the base (11
+  checks, all 5 planted faults caught); views-eco and check-views-eco on
+  the ECO revision are listed under Open if they have not run.
 
 The base is the second pass's placement (new power grid, record Second
 routing pass) with the third pass's clock tree (record Third pass: gate
@@ -48,9 +48,11 @@ of registers placed over 40 um from their group, SLVT tree buffers and
 clock gates. Then global route with two repair rounds, a clean detailed
 route, and three stages on the routed database (record Repair on the routed
 database): threshold-voltage swaps (flops too), which change no wire; a
-repair with new cells (here 164 hold cells) with every net routed again on
-its guides; and a second swap pass. The ECO runs the same stages after its
-own route.
+repair with new cells, which on this base found hold met and nothing to
+change, so the routed wires stand (record Third pass, section Repair stage
+without a route); and a second swap pass. The ECO runs the same stages
+after its own route; there the repair sized 18 cells up for setup and
+routed every net again.
 
 ## RTL freeze
 
@@ -64,69 +66,76 @@ patch in eco/ applied to a copy, and a script on the routed database.
 ## Targets and results
 
 Figures name the run that made them (the run table in runs/) and the commit of its
-scripts. Base: run signoff-pass6 on the flow scripts of b36e737. ECO: run
-eco-signoff2 on the ECO scripts of ca9c10c, from the base before the third
-pass (flow scripts of 82698e4).
+scripts. Base: run signoff-pass7 on the flow scripts of 689b006 (its later
+commits change the repair and threshold-voltage stages in ways that list
+the same changes on this base, checked by rerunning them). ECO: run
+eco-signoff7 on the ECO scripts of 909eab0 with the repair stage of efeec1f
+and the configuration of 155958f.
 
-| Target | Specification | Base | ECO (previous base) | Runs |
+| Target | Specification | Base | ECO | Runs |
 |---|---|---|---|---|
-| Main clock | 943 ps at SS, 0.63 V, 100 C | setup +5.1 ps at SS, met at every corner in both modes | +6.6 ps at SS, met everywhere | signoff-pass6, eco-signoff2 |
-| Hold | 0 ps at every corner, both modes | +8.3 ps at FF, the worst corner | +8.9 ps at FF | signoff-pass6, eco-signoff2 |
-| Clock tree | register skew at most 50 ps, insertion at most 350 ps, at SS | 46.3 ps, 327.7 ps | **missed**: 94.2 ps, 437.8 ps (the previous base's tree) | signoff-pass6, eco-signoff2 |
-| Port budgets | request 380 ps, fill and color 425 ps, sample 470 ps | in the SDC; port registers within 19.9 ps of the mean arrival at SS (limit 47 ps) | within 32.2 ps | signoff-pass6, eco-signoff2 |
-| Slew and capacitance | Liberty's limits; clock pins 60 ps at TT | no pin over; clock pins at most 39.0 ps | no pin over; clock pins at most 41.7 ps | signoff-pass6, eco-signoff2 |
-| Scan shift | 10 ns, 16 chains | 16 chains of 672 to 673 flops; shift simulation passes; shift timing met | chain 2 holds 675 flops with the two new ones; shift simulation passes | own checks, signoff-pass6, eco-signoff2 |
-| Throughput | 8 samples a cycle on mask hits | 8.000 on RTL and both netlists | 8.000 | signoff-pass6, eco-signoff2 |
-| Hit to color fetch | at most 7 cycles | 7 on every uncontended hit the bench checks | 7 | signoff-pass6, eco-signoff2 |
-| SLVT share | at most 32% of cells | 6.6% (4,826 of 73,280) | 3.0% (2,230 of 74,609) | own checks |
-| Static IR drop | 3% per rail | 2.40% VDD, 0.96% VSS at 108.4 mW (TT) | 2.43%, 0.86% at 105.8 mW | signoff-pass6, eco-signoff2 |
-| Routing and DRC | signals M1 to M7, no DRC | M2 to M7; routing, drc and lvs pass (SRAMs as black boxes); drc passes on the default draw and seeds 2 and 3, 209 of the L's 432 windows | drc passes on the default draw and seed 2, 174 of the L's 432 windows | signoff-pass6, drc-pass6-seed2 and 3, eco-signoff2, eco-drc-seed2 |
-| Outline | L-shaped, 52% starting utilization; die at most 54,925 um2 | 234.36 um box, 117.18 um notch, 52.39% at the floorplan; die 54,925 um2 | the same, frozen | signoff-pass6, own checks |
+| Main clock | 943 ps at SS, 0.63 V, 100 C | setup +5.7 ps at SS, met at every corner in both modes | +7.2 ps at SS, met everywhere | signoff-pass7, eco-signoff7 |
+| Hold | 0 ps at every corner, both modes | +3.2 ps at FF, the worst corner | +5.2 ps at TT, the worst corner | signoff-pass7, eco-signoff7 |
+| Clock tree | register skew at most 50 ps, insertion at most 350 ps, at SS | 47.4 ps, 326.9 ps | 45.2 ps, 326.9 ps | signoff-pass7, eco-signoff7 |
+| Port budgets | request 380 ps, fill and color 425 ps, sample 470 ps | in the SDC; port registers within 20.0 ps of the mean arrival at SS (limit 47 ps) | within 18.9 ps | signoff-pass7, eco-signoff7 |
+| Slew and capacitance | Liberty's limits; clock pins 60 ps at TT | no pin over (worst 306.7 ps against 320 at SS); clock pins at most 38.9 ps | no pin over; clock pins at most 41.0 ps | signoff-pass7, eco-signoff7 |
+| Scan shift | 10 ns, 16 chains | 16 chains of 672 to 673 flops; shift simulation passes; shift timing met | chain 2 holds 675 flops with the two new ones; shift simulation passes | own checks, signoff-pass7, eco-signoff7 |
+| Throughput | 8 samples a cycle on mask hits | 8.000 on RTL and both netlists | 8.000 | signoff-pass7, eco-signoff7 |
+| Hit to color fetch | at most 7 cycles | 7 on every uncontended hit the bench checks | 7 | signoff-pass7, eco-signoff7 |
+| SLVT share | at most 32% of cells | 6.6% (4,818 of 73,116) | 6.8% (4,939 of 73,149) | own checks |
+| Static IR drop | 3% per rail | 2.39% VDD, 0.96% VSS at 108.35 mW (TT) | 2.40%, 0.96% at 108.26 mW | signoff-pass7, eco-signoff7 |
+| Routing and DRC | signals M1 to M7, no DRC | M2 to M7; routing, drc and lvs pass (SRAMs as black boxes); drc passes on the default draw | the same | signoff-pass7, eco-signoff7 |
+| Outline | L-shaped, 52% starting utilization; die at most 54,925 um2 | 234.36 um box, 117.18 um notch, 52.39% at the floorplan; die 54,925 um2 | the same, frozen | signoff-pass7, own checks |
 | Pin edges and layers | request west, samples south, L1 traffic on the notch | floorplan check passes on the final database | the same, frozen | own checks |
-| Cell count | about 50,000 (estimate) | 60,559 after synthesis at TRACKER_DEPTH 24, the nearest allowed depth; 73,280 routed | 74,609 | signoff-pass6, eco-signoff2 |
-| ECO bounds | at most 150 cells added, 300 moved | | 76 added, 0 moved, 1 removed, 99 swapped to another threshold voltage | eco-signoff2 |
+| Cell count | about 50,000 (estimate) | 60,559 after synthesis at TRACKER_DEPTH 24, the nearest allowed depth; 73,116 routed | 73,149 | signoff-pass7, eco-signoff7 |
+| ECO bounds | at most 150 cells added, 300 moved | | 34 added, 2 moved, 1 removed, 128 resized | eco-signoff7 |
 
 ## Release 1.0
 
-Not made. `signoff run --release` takes nothing open, and the ECO's
-configuration still has the two clock-tree goals open until the ECO runs on
-the rebuilt base. The base's whole run (signoff-pass6) was made on the
-databases built stage by stage in this checkout's build folder, each stage
-from the committed scripts and rebuilt when its inputs' content changed;
-the rebuild of both revisions by one `make signoff` from a clean checkout
-(build/ empty) was not run: the base's flow takes about four hours to GDS
-on this machine and the ECO about two more.
+Not made. Both revisions pass their whole sign-off runs (signoff-pass7,
+eco-signoff7), and neither configuration has a pending row, so nothing
+stands open for `signoff run --release`. But both runs read databases built
+stage by stage in this checkout's build folder, each stage from the
+committed scripts and rebuilt when its inputs' content changed. The rebuild
+of both revisions by one `make signoff` from a clean checkout (build/ empty)
+has not been run. Its length, from the stage times of these runs at the
+pinned thread counts: about 2.6 hours for the base to GDS (88 minutes of it
+the detailed route), 20 minutes for its sign-off and own checks, about
+2.2 hours for the ECO (two routes of every net, 58 and 55 minutes), and 20
+minutes for its sign-off and own checks, about 5.4 hours in all. The
+release is that run with `SIGNOFF_ARGS="--record --release"`.
 
 ## Open
 
-- The ECO on the rebuilt base: make eco-flow, its whole sign-off, own
-  checks, DRC draws and views have not been run on the third pass's base. The ECO's figures in this page are from the
-  base before it (pending rows sealane_tmu_eco:goals:*).
+- Release 1.0, above.
+- The ECO routes every signal net again, twice: once after its patch and
+  once after its repair, so 37,079 nets' wires differ from the base's,
+  where only the nets that it changes should be routed. Routing only the
+  changed nets among the standing wires failed on this design (DRT-1231 on
+  an untouched scan-enable pin, then thousands of markers; record Repair on
+  the routed database), and its route of every net moved two rotate-select
+  paths by 8.5 ps, which the repair stage then had to size. Holding the
+  standing nets as special nets in a session read from the DEF and routing
+  the changed nets among them has not been tried.
 - The worst setup paths at SS start at the crossbar's rotate select. On
-  the third pass's routed database they read -71.3 ps before the
-  threshold-voltage pass, which closed them with 197 cell swaps and 8 flop
-  swaps (run pass3-vt2), so that pass is still the closure rather than a
-  last touch. One copy of the select for each group of eight slices removed
-  those paths from the worst 100 at global route (run select-copies-gr).
-  That is an RTL change after freeze, not yet carried into a routed base,
-  and it needs a rebuild from synthesis.
-- Register skew is met with 3.7 ps to spare (46.3 ps against 50 ps). The
-  earliest registers are 16 of mask_decode.skid_q on one gate copy, the
-  latest are fetch_tracker's stage pointers (record Third pass).
+  the routed base they read -71.3 ps before the threshold-voltage pass,
+  which closed them with 197 cell swaps and 8 flop swaps (run pass3-vt2),
+  so that pass is still the closure rather than a last touch, and the base
+  keeps +5.7 ps. One copy of the select for each group of eight slices
+  removed those paths from the worst 100 at global route (run
+  select-copies-gr). That is an RTL change after freeze, not yet carried
+  into a routed base, and it needs a rebuild from synthesis.
+- Margins: hold at FF is +3.2 ps on the base, on scan hops (a QN straight
+  into the next SI), since the repair stage no longer adds hold cells where
+  hold is met (record Third pass); register skew is met with 2.6 ps to
+  spare (47.4 ps against 50 ps).
 - DRC coverage: the drc check reads 116 of the die's 576 windows a run, and
   its draw favours windows with more wires. On the base before the third
   pass, seven draws (the default and seeds 2 to 7, all pass) read 258 of
   the 432 windows of the L (scripts/drc_windows.py), adding 58, 36, 18, 12,
   12 and 6 new windows, so further seeds will not read them all; the 144
   windows of the notch hold no layout. The unread windows are mostly over
-  the SRAMs and along the west edge of the mask cache. On the rebuilt base
-  the default draw and seeds 2 and 3 passed and read 209 of the 432 (runs
-  drc-pass6-seed2 and drc-pass6-seed3); on the ECO, on the previous base,
-  the default draw and seed 2 passed and read 174.
-- Routing only the changed nets on a routed database fails on this design
-  (DRT-1231 on an untouched scan-enable pin), so each repair or ECO route
-  takes up every wire and routes each net again on its guides (53 to 68
-  minutes at 14 threads, 38 GB).
+  the SRAMs and along the west edge of the mask cache. DRC_SEEDS_LINE
 - The planned size is corrected to about 60,000 cells: every allowed
   TRACKER_DEPTH gives more than 50,000 (the specification's section Units).
 - Five mutants survive the sign-off mutant run (27 of 30 and 18 of 20
@@ -134,10 +143,13 @@ on this machine and the ECO about two more.
   Verification gives the reason for each.
 - The hold of hits on pending lines changes nothing at the ports, so only
   the protocol models catch a fault in it, not the testbench.
-- The congestion-report path of the placement stage is passed unexpanded,
-  so that report is never written (its global route has no overflow); the
-  fix would rebuild the base from placement. The global-route stage's was
-  fixed for the third pass.
+- The views' Liberty sessions report 947 drivers without parasitics in the
+  SPEF. Listed on the base (report_parasitic_annotation): 889 are the
+  clock-tree builder's dummy loads (clkload*, output unconnected), 57 are
+  the reserved request inputs that nothing reads, and one is
+  ``place10225``, a BUFx2 of placement whose net has no load left. That
+  buffer serves nothing; removing it changes the base's layout, so it
+  stays until the next rebuild.
 
 ## Use
 
