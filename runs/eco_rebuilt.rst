@@ -162,3 +162,19 @@ the base.
 The tag-to-bank path, whose enable and address select the ECO changes, kept
 211.3 ps of setup at SS and 254.9 ps of hold at FF, so no cell on it was
 sized for it; it lost 4.3 ps of setup to the ECO.
+
+DRC draws (runs drc-pass7-seed2, drc-eco7-seed2)
+------------------------------------------------
+
+The drc check alone with seed 2 passed on the base of signoff-pass7 and on
+the ECO of eco-signoff7, with no marker outside the stock rules. With each
+whole run's default draw, the two draws read 174 of the L's 432 windows on
+the base (seed 2 added 58) and 175 on the ECO (59), by scripts/drc_windows.py
+on the runs' drc folders.
+
+The ECO's own checks passed on its database (make eco-own-checks): scan shift
+through the 16 chains with the new order (chain 2 holds 675 flops), the
+four-state reset simulation on the patched RTL and the ECO netlist, SLVT
+6.8% of 73,149 cells, and the floorplan check's 10 items. make views-eco and
+make check-views-eco passed (11 checks, each of the five planted faults
+caught).

@@ -612,5 +612,23 @@ taps and fill.
      - 0
      - 0 (drc default draw)
      - 10,165 (all cells)
+   * - drc-pass7-seed2
+     - the commit that records it, on signoff-pass7's database
+     - the drc check alone with seed 2 (116 windows, 58 not read by the default draw)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 0; 174 of the L's 432 windows read over two draws
+     - not recorded
+   * - drc-eco7-seed2
+     - the commit that records it, on eco-signoff7's database
+     - the drc check alone with seed 2 on the ECO (116 windows, 59 not read by the default draw)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 0; 175 of the L's 432 windows read over two draws
+     - not recorded
 
 Records: `Trial placement <trial_placement.rst>`_, `Placement with scan flops <scan_placement.rst>`_, `Clock tree and repair <clock_tree.rst>`_, `First routing pass <routing.rst>`_, `Functional ECO on unrouted copies <eco_dev.rst>`_, `Second routing pass <second_pass.rst>`_, `Repair on the routed database <route_repair.rst>`_, `Experiments for the next base <next_base.rst>`_, `Functional ECO on the signed-off base <eco_route.rst>`_, `Third pass: gate copies and an SLVT clock tree <third_pass.rst>`_, `Functional ECO on the rebuilt base <eco_rebuilt.rst>`_.

@@ -37,9 +37,9 @@ release 1.0, one rebuild of both from a clean checkout, is not made yet.**
   the resynthesized patched RTL is proved for all 10,765 registers and 777
   outputs (the document Functional ECO, and the record Functional ECO on
   the rebuilt base). The ECO's own checks pass on its database.
-- Hand-off views: make views and make check-views pass on the base (11
-  checks, all 5 planted faults caught); views-eco and check-views-eco on
-  the ECO revision are listed under Open if they have not run.
+- Hand-off views: make views and make check-views pass on the base, and
+  make views-eco and make check-views-eco on the ECO revision (11 checks
+  each, all 5 planted faults caught each time).
 
 The base is the second pass's placement (new power grid, record Second
 routing pass) with the third pass's clock tree (record Third pass: gate
@@ -84,7 +84,7 @@ and the configuration of 155958f.
 | Hit to color fetch | at most 7 cycles | 7 on every uncontended hit the bench checks | 7 | signoff-pass7, eco-signoff7 |
 | SLVT share | at most 32% of cells | 6.6% (4,818 of 73,116) | 6.8% (4,939 of 73,149) | own checks |
 | Static IR drop | 3% per rail | 2.39% VDD, 0.96% VSS at 108.35 mW (TT) | 2.40%, 0.96% at 108.26 mW | signoff-pass7, eco-signoff7 |
-| Routing and DRC | signals M1 to M7, no DRC | M2 to M7; routing, drc and lvs pass (SRAMs as black boxes); drc passes on the default draw | the same | signoff-pass7, eco-signoff7 |
+| Routing and DRC | signals M1 to M7, no DRC | M2 to M7; routing, drc and lvs pass (SRAMs as black boxes); drc passes on the default draw and seed 2, 174 of the L's 432 windows | the same; 175 windows over the same two draws | signoff-pass7, drc-pass7-seed2, eco-signoff7, drc-eco7-seed2 |
 | Outline | L-shaped, 52% starting utilization; die at most 54,925 um2 | 234.36 um box, 117.18 um notch, 52.39% at the floorplan; die 54,925 um2 | the same, frozen | signoff-pass7, own checks |
 | Pin edges and layers | request west, samples south, L1 traffic on the notch | floorplan check passes on the final database | the same, frozen | own checks |
 | Cell count | about 50,000 (estimate) | 60,559 after synthesis at TRACKER_DEPTH 24, the nearest allowed depth; 73,116 routed | 73,149 | signoff-pass7, eco-signoff7 |
@@ -103,7 +103,10 @@ pinned thread counts: about 2.6 hours for the base to GDS (88 minutes of it
 the detailed route), 20 minutes for its sign-off and own checks, about
 2.2 hours for the ECO (two routes of every net, 58 and 55 minutes), and 20
 minutes for its sign-off and own checks, about 5.4 hours in all. The
-release is that run with `SIGNOFF_ARGS="--record --release"`.
+release is that run with `SIGNOFF_ARGS="--record --release"`. It relies on
+every stage repeating exactly at its pinned thread count: the ECO
+configuration's [frozen] except list names the cells that this build's
+repair sized and moved, and a different build would move others.
 
 ## Open
 
@@ -135,7 +138,10 @@ release is that run with `SIGNOFF_ARGS="--record --release"`.
   the 432 windows of the L (scripts/drc_windows.py), adding 58, 36, 18, 12,
   12 and 6 new windows, so further seeds will not read them all; the 144
   windows of the notch hold no layout. The unread windows are mostly over
-  the SRAMs and along the west edge of the mask cache. DRC_SEEDS_LINE
+  the SRAMs and along the west edge of the mask cache. On the signed-off
+  base the default draw and seed 2 passed and read 174 of the 432 (runs
+  signoff-pass7, drc-pass7-seed2); on the ECO the same two draws passed and
+  read 175 (eco-signoff7, drc-eco7-seed2).
 - The planned size is corrected to about 60,000 cells: every allowed
   TRACKER_DEPTH gives more than 50,000 (the specification's section Units).
 - Five mutants survive the sign-off mutant run (27 of 30 and 18 of 20
