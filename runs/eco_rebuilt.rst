@@ -154,6 +154,14 @@ macro inputs, equal to the netlist synthesized from the patched RTL, with
 on 64 random runs of 20,000 cycles with no difference. The patched bench
 passed on the RTL and in gatesim on both netlists.
 
+The mutants check passed its bars with 27 of 30 and 17 of 20 control
+mutants caught. Five survivors are the base's (the specification's section
+Verification gives each reason); the sixth is new in the patched mask
+cache: ``l_valid_q & ~l_advance`` held at 0 in ``l_valid_next``
+(mutants.csv row 108), which feeds only the write grant's test of whether a
+read needs the banks in the next cycle. No run of the patched bench sees
+it, and no test for it has been written.
+
 The ECO stage's own proof covers less: the 13 base nets at which the walk
 back through each changed register's cone stopped (by SAT, out of reset),
 and the next state of the four changed or new registers with the patch in

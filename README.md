@@ -147,6 +147,12 @@ repair sized and moved, and a different build would move others.
 - Five mutants survive the sign-off mutant run (27 of 30 and 18 of 20
   caught); none changes an output, and the specification's section
   Verification gives the reason for each.
+- On the ECO revision a sixth mutant survives (run eco-signoff7, 27 of 30
+  and 17 of 20 caught, above the check's bars): in the patched mask cache,
+  ``l_valid_q & ~l_advance`` held at 0 in ``l_valid_next``, which feeds only
+  the write grant's test of whether a read needs the banks in the next
+  cycle. The patched bench has no run that sees it, and none has been
+  written yet; whether it can change an output has not been worked out.
 - The hold of hits on pending lines changes nothing at the ports, so only
   the protocol models catch a fault in it, not the testbench.
 - The views' Liberty sessions report 947 drivers without parasitics in the
