@@ -106,7 +106,15 @@ minutes for its sign-off and own checks, about 5.4 hours in all. The
 release is that run with `SIGNOFF_ARGS="--record --release"`. It relies on
 every stage repeating exactly at its pinned thread count: the ECO
 configuration's [frozen] except list names the cells that this build's
-repair sized and moved, and a different build would move others.
+repair sized and moved, and a different build would move others. As a
+check of that, a clean clone of d5276ab, with its build folder empty, was
+built through CI's stages and then through the clock-tree stage: its
+1_synth.v, 3_pdn.odb, 4_1_global_place.odb, 4_place.odb, 5_1_tree.odb and
+5_cts.odb have the same sha256 as the signed-off base's. Its global-route stage's log lines
+(repair, slack, hold, overflow, clock figures) are the same as the base's,
+but its 6_1_global_route.odb is not the same file; where the two databases
+differ has not been read, so that the detailed route and everything after
+it repeat exactly is not shown.
 
 ## Open
 
