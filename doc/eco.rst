@@ -151,6 +151,27 @@ cycles with no difference (the same 72 points as in the base). The
 patched bench (15 runs, ``fill_burst`` among them) passed on the RTL and on
 both netlists in gatesim (run eco-signoff7).
 
+The mutants check passed its bars with 27 of 30 and 17 of 20 control
+mutants caught (run eco-signoff7). Five survivors are the base's (the
+specification's section Verification). The sixth holds the term
+``l_valid_q & ~l_advance`` of ``l_valid_next`` at 0. Worked out from the
+RTL, not proved by a tool, it changes no output:
+
+* ``l_valid_next`` is read only in the grant's no-read test, as "L holds a
+  lookup and the queue is empty in the next cycle", and that test decides
+  the grant only when a line stays in staging after this cycle's write.
+* Such a line came back for a miss whose group entered the wait queue in
+  the cycle its tracker was allocated, before the request went out. The
+  entry becomes ready only when its own line is written, and only a ready
+  head pops, so the entry is still queued in the next cycle.
+* The queue is therefore never empty when the test decides, and the term
+  changes no grant, no ``fill_rsp_ready`` and no read.
+
+The pipeline model checks the same fact as its invariant "a staged fill has
+a lookup waiting for it", which holds in its ECO runs; the model leaves out
+decode back-pressure (document Mask cache protocol models, section What the
+models leave out). No bench run can tell the mutant from the design.
+
 The ECO stage's own proof is narrower and comes first. It covers the 13
 base nets at which the walk back through each changed register's cone
 stopped, each proved by SAT equal to its counterpart in the patched netlist

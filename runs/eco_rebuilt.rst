@@ -160,7 +160,11 @@ Verification gives each reason); the sixth is new in the patched mask
 cache: ``l_valid_q & ~l_advance`` held at 0 in ``l_valid_next``
 (mutants.csv row 108), which feeds only the write grant's test of whether a
 read needs the banks in the next cycle. No run of the patched bench sees
-it, and no test for it has been written.
+it. Worked out later from the RTL (document Functional ECO, section
+Equivalence), it changes no output: the test decides the grant only while a
+line stays in staging, and that line's own lookup is then still queued, so
+the queue is not empty and the term counts for nothing. No tool has proved
+this.
 
 The ECO stage's own proof covers less: the 13 base nets at which the walk
 back through each changed register's cone stopped (by SAT, out of reset),

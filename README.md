@@ -157,10 +157,12 @@ it repeat exactly is not shown.
   Verification gives the reason for each.
 - On the ECO revision a sixth mutant survives (run eco-signoff7, 27 of 30
   and 17 of 20 caught, above the check's bars): in the patched mask cache,
-  ``l_valid_q & ~l_advance`` held at 0 in ``l_valid_next``, which feeds only
-  the write grant's test of whether a read needs the banks in the next
-  cycle. The patched bench has no run that sees it, and none has been
-  written yet; whether it can change an output has not been worked out.
+  ``l_valid_q & ~l_advance`` held at 0 in ``l_valid_next``. Worked out from
+  the RTL, not by a tool, it changes no output: the term counts only when a
+  line stays in staging, and that line's own lookup is then still in the
+  wait queue, so the queue is not empty and the term decides nothing
+  (document Functional ECO, section Equivalence; the pipeline model's
+  invariant "a staged fill has a lookup waiting for it" is the same fact).
 - The hold of hits on pending lines changes nothing at the ports, so only
   the protocol models catch a fault in it, not the testbench.
 - The views' Liberty sessions report 947 drivers without parasitics in the
