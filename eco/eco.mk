@@ -149,5 +149,5 @@ $(ECO_OUT)/6_final.gds: $(ECO_OUT)/stamps/final.sha
 eco-flow: $(ECO_OUT)/6_final.gds
 
 # Sign off the ECO revision
-eco-signoff: $(ECO_OUT)/6_final.gds
+eco-signoff: $(ECO_OUT)/6_final.gds eco-tb
 	signoff run $(ECO_CONFIG) -j $(ECO_CORES) --out build/signoff/sealane_tmu_eco $(SIGNOFF_ARGS)
