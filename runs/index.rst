@@ -630,5 +630,32 @@ taps and fill.
      - not run
      - 0; 175 of the L's 432 windows read over two draws
      - not recorded
+   * - release-1
+     - 3cb6424
+     - clean clone, make signoff: base from synthesis to GDS in 2 h 3 min; sign-off refused --record with --release
+     - met (flow's final report, 0 failing endpoints)
+     - 0
+     - +3.2 (FF, flow's final report)
+     - 0
+     - 0 router markers
+     - 10,161 (all cells)
+   * - release-2
+     - 3cb6424
+     - same clone: base sign-off with --release SIGNOFF PASS (28 checks); ECO to GDS in 1 h 52 min; ECO sign-off failed with no patched bench built
+     - +5.7 (base)
+     - 0
+     - +3.2 (FF, base)
+     - 0
+     - 0 (drc default draw, base)
+     - 10,161 (base, all cells)
+   * - release-3
+     - 961be7e (record Release 1.0; logs release-base.log, release-eco.log)
+     - same clone, make signoff with --release: SIGNOFF PASS for both (28 and 29 checks), own checks pass; every stage up to date
+     - +5.7 / +7.2
+     - 0
+     - +3.2 (FF) / +5.2 (TT)
+     - 0
+     - 0 (drc default draw)
+     - 10,161 / 10,165 (all cells)
 
-Records: `Trial placement <trial_placement.rst>`_, `Placement with scan flops <scan_placement.rst>`_, `Clock tree and repair <clock_tree.rst>`_, `First routing pass <routing.rst>`_, `Functional ECO on unrouted copies <eco_dev.rst>`_, `Second routing pass <second_pass.rst>`_, `Repair on the routed database <route_repair.rst>`_, `Experiments for the next base <next_base.rst>`_, `Functional ECO on the signed-off base <eco_route.rst>`_, `Third pass: gate copies and an SLVT clock tree <third_pass.rst>`_, `Functional ECO on the rebuilt base <eco_rebuilt.rst>`_.
+Records: `Trial placement <trial_placement.rst>`_, `Placement with scan flops <scan_placement.rst>`_, `Clock tree and repair <clock_tree.rst>`_, `First routing pass <routing.rst>`_, `Functional ECO on unrouted copies <eco_dev.rst>`_, `Second routing pass <second_pass.rst>`_, `Repair on the routed database <route_repair.rst>`_, `Experiments for the next base <next_base.rst>`_, `Functional ECO on the signed-off base <eco_route.rst>`_, `Third pass: gate copies and an SLVT clock tree <third_pass.rst>`_, `Functional ECO on the rebuilt base <eco_rebuilt.rst>`_, `Release 1.0 <release.rst>`_.

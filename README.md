@@ -16,8 +16,10 @@ channel in the south-east, and the notch for the texture L1's tag array in
 the north-east. The ECO revision (doc/images/routed_eco.png, run
 eco-signoff7) has the same macros, pins, clock tree and power grid.
 
-**Both revisions are signed off, each stage by stage in one build folder;
-release 1.0, one rebuild of both from a clean checkout, is not made yet.**
+**Both revisions are signed off, and release 1.0 is made: a clean clone
+rebuilt both to GDS, and `make signoff SIGNOFF_ARGS=--release` at commit
+961be7e gave SIGNOFF PASS for both configurations, with the project's own
+checks passing on both (run release-3, record Release 1.0).**
 
 - Base revision: SIGNOFF PASS (run signoff-pass7, whole run with --record,
   28 checks passed, flow scripts of 689b006). Setup +5.7 ps at SS and hold
@@ -70,7 +72,10 @@ scripts. Base: run signoff-pass7 on the flow scripts of 689b006 (its later
 commits change the repair and threshold-voltage stages in ways that list
 the same changes on this base, checked by rerunning them). ECO: run
 eco-signoff7 on the ECO scripts of 909eab0 with the repair stage of efeec1f
-and the configuration of 155958f.
+and the configuration of 155958f. The release run release-3 (commit 961be7e)
+rebuilt both from a clean clone and measured the same figures: setup,
+hold, skew, insertion, port skew, IR, power and cell counts below are equal
+in its reports.
 
 | Target | Specification | Base | ECO | Runs |
 |---|---|---|---|---|
@@ -92,33 +97,47 @@ and the configuration of 155958f.
 
 ## Release 1.0
 
-Not made. Both revisions pass their whole sign-off runs (signoff-pass7,
-eco-signoff7), and neither configuration has a pending row, so nothing
-stands open for `signoff run --release`. But both runs read databases built
-stage by stage in this checkout's build folder, each stage from the
-committed scripts and rebuilt when its inputs' content changed. The rebuild
-of both revisions by one `make signoff` from a clean checkout (build/ empty)
-has not been run. Its length, from the stage times of these runs at the
-pinned thread counts: about 2.6 hours for the base to GDS (88 minutes of it
-the detailed route), 20 minutes for its sign-off and own checks, about
-2.2 hours for the ECO (two routes of every net, 58 and 55 minutes), and 20
-minutes for its sign-off and own checks, about 5.4 hours in all. The
-release is that run with `SIGNOFF_ARGS="--record --release"`. It relies on
-every stage repeating exactly at its pinned thread count: the ECO
-configuration's [frozen] except list names the cells that this build's
-repair sized and moved, and a different build would move others. As a
-check of that, a clean clone of d5276ab, with its build folder empty, was
-built through CI's stages and then through the clock-tree stage: its
-1_synth.v, 3_pdn.odb, 4_1_global_place.odb, 4_place.odb, 5_1_tree.odb and
-5_cts.odb have the same sha256 as the signed-off base's. Its global-route stage's log lines
-(repair, slack, hold, overflow, clock figures) are the same as the base's,
-but its 6_1_global_route.odb is not the same file; where the two databases
-differ has not been read, so that the detailed route and everything after
-it repeat exactly is not shown.
+Made at commit **961be7e** (run release-3, record Release 1.0 in runs/,
+logs runs/release-base.log and runs/release-eco.log). A fresh clone with
+an empty build folder rebuilt the base from synthesis to GDS (2 h 3 min,
+run release-1) and the ECO from its synthesis to GDS (1 h 52 min, run
+release-2), each stage once. Then `make signoff SIGNOFF_ARGS=--release`
+found every stage up to date and gave:
+
+- base, signoff/sealane_tmu.toml: SIGNOFF PASS, 28 checks, record 18 of 18
+  within 2% of signoff-pass7;
+- ECO, signoff/sealane_tmu_eco.toml: SIGNOFF PASS, 29 checks, frozen 11 of
+  11, record 18 of 18 within 2% of eco-signoff7;
+- make own-checks and make eco-own-checks: pass;
+- make views, views-eco, check-views and check-views-eco in the same clone:
+  pass.
+
+It took three invocations of `make signoff` in the one clone, and each is in
+the run table. The first, at 3cb6424 with `--record --release`, built the
+base and was refused by sign-off, which records only in a run of its own.
+The second, with `--release`, signed off the base and built the ECO, whose
+sign-off then had no patched bench: its target did not build it, which a
+build folder that already held the bench had hidden. Commit 961be7e makes
+the target build it, and changes no stage's inputs, so no stage ran again.
+By the stage times, one clean `make signoff SIGNOFF_ARGS=--release` at
+961be7e takes about 4.6 hours.
+
+The rebuild repeats the working checkout's build: both revisions'
+6_final.v and 6_final.def are the same files, the GDS files the same but
+for their header dates, the ECO's repair listed the same 195 changes (so
+the [frozen] except list holds), and the hand-off views are the same but
+for dates. The global-route and detailed-route databases differ as files
+only in pin-access bookkeeping (13 instances point to another pin-access
+slot), with the same guides, wires and access points on every net. The
+lock check is not applicable in the clone, which has no locked limits
+beside it; `signoff lock` in the working checkout passes on the same locked
+files.
+
+Closed: both revisions signed off at the specification's targets, with
+nothing pending. Open: the items below.
 
 ## Open
 
-- Release 1.0, above.
 - The ECO routes every signal net again, twice: once after its patch and
   once after its repair, so 37,079 nets' wires differ from the base's,
   where only the nets that it changes should be routed. Routing only the
@@ -188,7 +207,7 @@ it repeat exactly is not shown.
 | `make flow-final` | The flow to the final database, netlist and GDS, through the repair stages on the routed database. |
 | `make views`, `make views-eco` | The hand-off views of each revision: GDS, LEF, SS and FF Liberty (each from a session of its own), netlist, SPEF and SDC. |
 | `make check-views`, `make check-views-eco` | The views against each other and the database, then five planted faults. |
-| `make signoff` | The flow to GDS, the base's whole sign-off run, its own checks, the ECO to GDS, its sign-off run and its own checks. |
+| `make signoff` | The flow to GDS, the base's whole sign-off run, its own checks, the ECO to GDS, its sign-off run and its own checks; `SIGNOFF_ARGS=--release` makes both sign-off runs release runs (about 4.6 hours from an empty build folder). |
 
 The project needs the `signoff` command (the sign-off), OpenROAD, Yosys
 with read_slang, Verilator, Icarus Verilog, KLayout and the ASAP7 platform
