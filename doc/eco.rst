@@ -172,6 +172,38 @@ a lookup waiting for it", which holds in its ECO runs; the model leaves out
 decode back-pressure (document Mask cache protocol models, section What the
 models leave out). No bench run can tell the mutant from the design.
 
+The reference netlist
+~~~~~~~~~~~~~~~~~~~~~
+
+The patched RTL synthesizes to 52,853 cells, where the same script gives
+60,559 on the frozen RTL (run synth-diff). Both syntheses read the same
+settings (``FLOW_SYNTH_VT``, ``FLOW_DONT_USE``, ``FLOW_PERIOD_PS`` and the
+same Liberty files, by the hashes in their stage stamps), and only
+tmu_mask_cache.sv differs in their inputs. The logic that Yosys hands to
+ABC differs by 28 AND nodes out of about 69,400, and by the two new
+registers. The difference appears in ABC's ``map`` step, which maps the
+whole flattened design as one network against one delay target:
+
+==========================================  ============  ============
+ABC figure                                  Frozen RTL    Patched RTL
+==========================================  ============  ============
+AND nodes before mapping                    69,398        69,426
+Logic levels                                35            40
+Gates after ``map``                         46,725        38,968
+Delay after ``map``, before buffering       16,137.6 ps   12,893.2 ps
+Gates after buffering and sizing            49,652        41,944
+Critical path end                           intake        intake
+==========================================  ============  ============
+
+The patch moves the mapper's slowest path, and with it the delay target
+under which area is recovered everywhere, so cells change across the whole
+design and not only in the mask cache. The largest shifts are in adders and
+comparators: the patched netlist has 863 more XOR2x2 and 644 more MAJx2,
+and 1,669 fewer INVx1, 1,018 fewer NOR2x1 and 580 fewer NAND3x1. The ECO
+uses this netlist only as the reference of the cone search and of the
+equivalence check, so its different mapping is not carried into the
+layout.
+
 The ECO stage's own proof is narrower and comes first. It covers the 13
 base nets at which the walk back through each changed register's cone
 stopped, each proved by SAT equal to its counterpart in the patched netlist

@@ -94,18 +94,30 @@ $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/6_final.gds
 ECO_FILL_CELLS := $(FLOW_FILL_CELLS)
 ECO_VT := FLOW_VT_INPUT=6_2_route FLOW_VT_OUTPUT=6_4_vt
 
-# 6 ECO on the routed base: the patch from the cones, placement with the base held, routing,
-# a threshold-voltage pass on the routed wires as in the base, then the base's final stage
+# 6 ECO on the routed base: the patch from the cones, placement with the base held, the
+# changed nets' wires taken up and routed again among the base's standing wires, a
+# threshold-voltage pass on the routed wires as in the base, then the base's final stage
 # (fill, views, extracted reports) and GDS
 ECO_INPUTS := $(ECO_OUT)/1_synth.v $(ECO_BASE) $(ECO_BASE_CHAINS) $(ECO_LIBS) $(ECO_FAST_LIBS) $(FLOW_SDC) \
 	flow/setup.tcl flow/reports.tcl flow/tag_path.tcl flow/stream_gds.py scripts/netlist.py $(ECO_DIR)/eco_cone.py $(ECO_DIR)/eco_route.tcl
 $(eval $(call eco_stamp,eco,$(ECO_INPUTS),$(ECO_INPUTS),ECO_BASE FLOW_VT FLOW_DONT_USE FLOW_SIGNAL_LAYERS FLOW_CLOCK_LAYERS FLOW_SETUP_MARGIN FLOW_HOLD_MARGIN ECO_FILL_CELLS))
-$(ECO_OUT)/6_2_route.odb: $(ECO_OUT)/stamps/eco.sha
+$(ECO_OUT)/6_2_placed.odb: $(ECO_OUT)/stamps/eco.sha
 	$(call eco_run,6_1_cone,$(ECO_ENV) $(ECO_ODB_PYTHON) $(ECO_DIR)/eco_cone.py --base $(ECO_BASE) \
 		--netlist $(ECO_OUT)/1_synth.v --chains $(ECO_BASE_CHAINS) --out $(ECO_OUT) --inserted "scan_out*")
-	$(call eco_run,6_2_route,$(FLOW_BOTH_CORNERS) $(ECO_ENV) ECO_BASE=$(ECO_BASE) FLOW_FILL_CELLS="$(ECO_FILL_CELLS)" \
+	$(call eco_run,6_2_placed,$(FLOW_BOTH_CORNERS) $(ECO_ENV) ECO_BASE=$(ECO_BASE) FLOW_FILL_CELLS="$(ECO_FILL_CELLS)" \
 		$(ECO_OPENROAD) $(ECO_DIR)/eco_route.tcl)
-	@grep -h "^\[eco\]" $(ECO_OUT)/logs/6_1_cone.log $(ECO_OUT)/logs/6_2_route.log
+	@grep -h "^\[eco\]" $(ECO_OUT)/logs/6_1_cone.log $(ECO_OUT)/logs/6_2_placed.log
+
+# The standing nets that a new cell's shapes meet are listed, and routed again with the
+# changed nets
+ECO_DETAIL_INPUTS := $(ECO_OUT)/6_2_placed.odb $(FLOW_SDC) flow/setup.tcl flow/reports.tcl flow/tag_path.tcl \
+	$(ECO_DIR)/eco_neighbours.py $(ECO_DIR)/eco_detail.tcl
+$(eval $(call eco_stamp,detail,$(ECO_DETAIL_INPUTS),$(ECO_DETAIL_INPUTS) $(ECO_OUT)/eco_changes.txt,FLOW_SIGNAL_LAYERS FLOW_CLOCK_LAYERS ECO_THREADS))
+$(ECO_OUT)/6_2_route.odb: $(ECO_OUT)/stamps/detail.sha
+	$(call eco_run,6_2_neighbours,$(ECO_ODB_PYTHON) $(ECO_DIR)/eco_neighbours.py $(ECO_OUT)/6_2_placed.odb \
+		$(ECO_OUT)/eco_changes.txt --out $(ECO_OUT)/eco_neighbours.txt)
+	$(call eco_run,6_2_route,$(FLOW_BOTH_CORNERS) $(ECO_ENV) $(ECO_OPENROAD) $(ECO_DIR)/eco_detail.tcl)
+	@grep -h "^\[eco\]" $(ECO_OUT)/logs/6_2_neighbours.log $(ECO_OUT)/logs/6_2_route.log
 # The stages after routing are the base's, on the ECO's folder: a threshold-voltage pass
 # (its flop swaps first met here), the repair with new cells (here for the slew of a net that the
 # re-route lengthened) and its route, a second threshold-voltage pass, and the final stage
@@ -117,12 +129,8 @@ $(ECO_OUT)/6_4_vt.odb: $(ECO_OUT)/stamps/vt.sha
 	$(call eco_run,6_4_vt_apply,$(ECO_ENV) $(ECO_VT) $(ECO_ODB_PYTHON) flow/route_vt_apply.py)
 	@grep -h "^\[vt\]" $(ECO_OUT)/logs/6_4_vt.log $(ECO_OUT)/logs/6_4_vt_apply.log
 
-# Hold cells of the ECO's repair go only to endpoints under 5 ps at FF: at the base's 10 ps,
-# 162 endpoints of the ECO's routed database would take about as many cells, over the ECO's
-# bound of 150 added, and the ECO's own full route moved the worst hold by 0.4 ps (from
-# +3.2 to +2.8 ps at FF, run eco7-route)
-ECO_FIX_HOLD_MARGIN := 5
-ECO_FIX := FLOW_FIX_INPUT=6_4_vt FLOW_FIX_HOLD_MARGIN=$(ECO_FIX_HOLD_MARGIN)
+# The repair's changes route only the nets that they touch, among the standing wires
+ECO_FIX := FLOW_FIX_INPUT=6_4_vt FLOW_FIX_TAKE_UP=changed
 ECO_FIX_INPUTS := $(ECO_OUT)/6_4_vt.odb $(ECO_AFTER) flow/route_fix.tcl $(ECO_DIR)/eco_fix.tcl flow/route_fix_apply.tcl
 $(eval $(call eco_stamp,fix,$(ECO_FIX_INPUTS),$(ECO_FIX_INPUTS),ECO_FIX FLOW_VT FLOW_SETUP_MARGIN FLOW_ROUTE_SETUP_MARGIN FLOW_FIX_HOLD_MARGIN FLOW_HOLD_CELLS FLOW_FIX_SLEW_MARGIN FLOW_CLOCK_PIN_SLEW_PS FLOW_FIX_TAKE_UP ECO_THREADS FLOW_ROUTE_ADJUSTMENT))
 $(ECO_OUT)/6_5_fix.odb: $(ECO_OUT)/stamps/fix.sha

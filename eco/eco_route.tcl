@@ -18,6 +18,10 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
     dict set base_places [$inst getName] [$inst getLocation]
 }
+set base_nets {}
+foreach net [$block getNets] {
+    dict set base_nets [$net getName] 1
+}
 
 # Edits of the patch; each notes the nets whose pins change
 set new_nets {}
@@ -144,22 +148,24 @@ check_placement -verbose
 estimate_parasitics -placement
 flow_report_timing "patch repaired"
 
-# Route every signal net again in detail on the global route guides: the base's guides for
-# the nets that the patch leaves alone, new ones for the nets it changes. Routing only the
-# changed nets among the standing wires fails on this base, as the base's own repair on the
-# routed database found: the router reads no access point on a scan-enable pin of a net that
-# no change touches (DRT-1231), and with that net's wires taken up too it leaves thousands of
-# markers. A fresh global route of every net moved the clock wires and cost 32 ps of hold.
-# Cells stay where they are; only the wires change.
-set destroyed 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
+# Take up the wires of the nets that the patch and its repair change, and give them new
+# guides by the incremental global route. Every other net keeps its wires and guides.
+set taken 0
+dict for {name -} $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
-        incr destroyed
+        incr taken
     }
 }
-puts "\[eco\] wires taken up on $destroyed nets, [dict size $touched] of them change pins"
+set added 0
+dict for {name -} $touched {
+    if {![dict exists $base_nets $name]} {
+        incr added
+    }
+}
+puts "\[eco\] [dict size $touched] nets to route, $added of them new; wires taken up on $taken"
 tee -variable route_log [list global_route -end_incremental -verbose \
     -congestion_report_file $reports/eco_congestion.rpt]
 set overflow -1
@@ -171,46 +177,17 @@ foreach line [split $route_log "\n"] {
 if {$overflow != 0} {
     error "global route leaves overflow $overflow"
 }
-set unguided 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
+set unguided {}
+dict for {name -} $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
-        incr unguided
+        lappend unguided $name
     }
 }
-puts "\[eco\] $unguided nets with two or more pins have no guides"
-if {$unguided} {
-    error "$unguided nets would be left unrouted"
+if {[llength $unguided]} {
+    error "[llength $unguided] changed nets have no guides: [lrange $unguided 0 9]"
 }
-detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
-
-# Check antennas, and bridge any by a layer change as the base does
-set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
-for {set round 1} {$antennas && $round <= 3} {incr round} {
-    repair_antennas -jumper_only
-    detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
-    set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
-}
-puts "\[eco\] $antennas nets break antenna rules"
-# Count the markers, and apart those that involve a clock net
-set markers 0
-set on_clock 0
-set report [open $reports/eco_route_drc.rpt]
-foreach line [split [read $report] "\n"] {
-    if {[string match "*violation type*" $line]} {
-        incr markers
-    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-        foreach source [regexp -all -inline {net:\S+} $sources] {
-            set net [$block findNet [string range $source 4 end]]
-            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-                incr on_clock
-                break
-            }
-        }
-    }
-}
-close $report
-puts "\[eco\] $markers DRC markers, $on_clock of them on clock nets"
 
 # Join the new cells to the rails; the fill follows in the final stage, after the
 # threshold-voltage pass on these wires, as in the base
@@ -233,38 +210,14 @@ foreach inst [$block getInsts] {
 }
 puts "\[eco\] [llength $new_cells] cells added, $moved moved, [expr {[dict size $base_places] - $kept}] removed"
 
-# Write the database before extraction, which drops the router's patches
-write_db $out/6_2_route.odb
-
-# Extract and time at SS and FF, the ECO's registers too
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_PLATFORM)/rcx_patterns.rules
-write_spef $out/6_2_route.spef
-read_spef -corner slow $out/6_2_route.spef
-read_spef -corner fast $out/6_2_route.spef
-flow_report_clocks
-flow_report_cells
-flow_report_timing "routed, extracted"
-flow_report_paths eco
-flow_report_tag_path eco
-set ends {}
+# List the new cells and the nets to route for the detail-route session
+set file [open $out/eco_changes.txt w]
 foreach inst $new_cells {
-    if {[[$inst getMaster] isSequential]} {
-        lappend ends [get_pins [$inst getName]/D]
-    }
+    puts $file "cell [$inst getName]"
 }
-set patch [open $out/eco_patch.tcl]
-foreach line [split [read $patch] "\n"] {
-    if {[regexp {^eco_connect \{(.*)\} D } $line -> name]} {
-        lappend ends [get_pins $name/D]
-    }
+dict for {name -} $touched {
+    if {[$block findNet $name] eq "NULL"} continue
+    puts $file [expr {[dict exists $base_nets $name] ? "changed $name" : "new $name"}]
 }
-close $patch
-foreach pin [lsort -unique $ends] {
-    puts [format "\[eco\] %s: setup slack %.1f ps, hold slack %.1f ps" [get_full_name $pin] \
-        [get_property $pin slack_max] [get_property $pin slack_min]]
-}
-report_checks -path_delay max -through $ends -format full_clock_expanded -fields {slew cap fanout} \
-    -group_path_count 10 -endpoint_path_count 1 > $reports/eco_setup_paths.txt
-report_checks -path_delay min -through $ends -format full_clock_expanded -fields {slew cap fanout} \
-    -group_path_count 10 -endpoint_path_count 1 > $reports/eco_hold_paths.txt
+close $file
+write_db $out/6_2_placed.odb

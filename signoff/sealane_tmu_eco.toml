@@ -82,6 +82,12 @@ max = 150
 figure = "cells_moved"
 max = 300
 
+# Only the nets that the patch and its repair change are routed again, with the neighbours
+# that the router must move for them
+[[goal]]
+figure = "nets_rerouted"
+max = 500
+
 # The clock tree's targets at SS on the routed database, from the specification's section
 # Clock tree: register skew and insertion (the mean register arrival), as sign-off's clocks
 # check measures them
