@@ -54,77 +54,71 @@ when its inputs change.
    netlist's. A gate of the base that loses all its loads is removed. The
    two new flops are scan flops on the clock leaf of their neighbours, and
    join scan chain 2.
-3. **Placement and route** (eco/eco_route.tcl). The patch is placed beside
-   the mask banks with every base cell locked, and repaired at SS and FF
-   with every base cell and every untouched net held. The base flop that
-   the new scan hop ends on is freed for the hold repair alone, since the
-   resizer puts a hold cell only before loads that it may touch, and it must
-   keep its master and place. Then every signal wire
-   is taken up and each net routed again on its guides: the base's for the
-   nets that the patch leaves alone, new ones from an incremental global
-   route for the others. Routing only the changed nets among the standing
-   wires stops on this base (the base's record Repair on the routed
-   database).
-4. **Threshold-voltage pass** (flow/route_vt.tcl, whose flop swaps were
+3. **Placement** (eco/eco_route.tcl). The patch is placed beside the mask
+   banks with every base cell locked, and repaired at SS and FF with every
+   base cell and every untouched net held. The base flop that the new scan
+   hop ends on is freed for the hold repair alone, since the resizer puts a
+   hold cell only before loads that it may touch, and it must keep its
+   master and place. The wires of the nets that the patch and its repair
+   change are taken up, and an incremental global route gives them new
+   guides.
+4. **Route among the standing wires** (eco/eco_neighbours.py, then
+   eco/eco_detail.tcl). Each standing net whose M1 or M2 wire meets a new
+   cell's pin or obstruction shapes, grown by the layer's spacing, is
+   listed with that cell, and its wires are taken up too. The router
+   routes every net that has guides, so the guides of every net that keeps
+   its wires are cleared. The clock tree's non-default rules are taken off
+   those nets for the route, since the router judges their standing wires
+   at each pin against the double spacing, and are put back after it. The
+   router then routes the changed nets and the listed neighbours, and may
+   move a standing net that a marker names.
+5. **Threshold-voltage pass** (flow/route_vt.tcl, whose flop swaps were
    written for the ECO and kept in the base's pass). Swaps keep each cell's
    outline and pins, so no wire changes.
-5. **Repair with new cells** (flow/route_fix.tcl through eco/eco_fix.tcl,
+6. **Repair with new cells** (flow/route_fix.tcl through eco/eco_fix.tcl,
    then flow/route_fix_apply.tcl): the base's stage, with the names of its
-   new cells and nets prefixed ``eco_``. It moves a register whose clock pin
-   is slow, splits a net whose slew the re-route pushed over the limit, and
-   sizes up cells of paths that the swaps left under 0 at SS (to the
-   global-route stage's 10 ps margin). Where any of these or a hold miss
-   calls for a route, it adds hold cells, here only to endpoints under 5 ps
-   at FF (at the base's 10 ps, 162 endpoints would have taken about as many
-   cells, over the ECO's bound), and routes every net again on its guides.
-   With nothing to do, it leaves the wires as they are.
-6. **Second threshold-voltage pass** on those wires, then the base's final
+   new cells and nets prefixed ``eco_``. With hold met and nothing else to
+   change, it leaves the wires as they are, as it did on this ECO.
+7. **Second threshold-voltage pass** on those wires, then the base's final
    stage (fill, netlist, extracted parasitics, reports) and the GDS.
 
 Figures
 -------
 
-From the ECO's sign-off run eco-signoff7 (ECO scripts of commit 909eab0,
-the repair stage of efeec1f, on the base of run signoff-pass7) and, where
-marked (flow), the final stage's report on the extracted database (record
-Functional ECO on the rebuilt base):
+From the ECO's sign-off run eco-signoff8 (ECO scripts of commit db87924, on
+the base rebuilt at 0a24547, byte-equal to release 1.0's) and, where marked
+(flow), the final stage's report on the extracted database (record
+Functional ECO among the standing wires):
 
 =====================================  ======================================  ==================
 Figure                                 Result                                  Bound
 =====================================  ======================================  ==================
-Cells added                            34: 2 flops, 27 patch gates, 3 hold     at most 150
-                                       cells of the patch's repair, 2 hold
-                                       cells of the repair stage
-Cells moved                            2, each sized up for setup and          at most 300
-                                       legalized (``_057894_``, ``_100192_``)
+Cells added                            32: 2 flops, 27 patch gates, 3 hold     at most 150
+                                       cells of the patch's repair
+Cells moved                            0                                       at most 300
 Cells removed                          1, the dead gate ``_105396_``           named under
                                                                                [frozen] except
-Cells resized                          128: threshold-voltage swaps, and 18    none bound
-                                       cells to a larger drive by the repair
-                                       stage
-Nets routed again                      every signal net, twice (74,689 and     none bound
-                                       then 74,721 wires taken up); 37,079
-                                       differ from the base's wires by
-                                       sign-off's count
-Frozen (placement, clock tree, ports,  0 changes beyond the five objects of    0
+Cells resized                          5, threshold-voltage swaps              none bound
+Nets with new wires                    56: 32 new, 17 changed, 5 neighbours    none bound
+                                       taken up under the new flops, 2 moved
+                                       by the router
+Nets rerouted (sign-off's count)       484, the 56 and 427 clock nets written  at most 500
+                                       back with the same segments
+Frozen (placement, clock tree, ports,  0 changes beyond the three objects of   0
 pins, pin order, outline, V7 to M9)    the except list
-Setup at SS; hold, worst corner        +7.2 ps; +5.2 ps at TT                  0
-Tag SRAM to bank, setup at SS (flow)   215.6 ps in the base, 211.3 ps          0
-Same path, hold at FF (flow)           253.2 ps in the base, 254.9 ps          0
-Register skew, insertion at SS         45.2 ps, 326.9 ps (base 47.4 ps,        50 ps, 350 ps
-                                       326.9 ps)
-Port register skew at SS               18.9 ps                                 47.15 ps
-Static IR drop, power at TT            2.40% VDD, 0.96% VSS, 108.26 mW         3%
+Setup at SS; hold at FF                +5.7 ps; +3.2 ps                        0
+Tag SRAM to bank, setup at SS (flow)   215.6 ps in the base and the ECO        0
+Same path, hold at FF (flow)           253.2 ps in the base, 253.1 ps          0
+Register skew, insertion at SS         47.4 ps, 326.9 ps (the base's)          50 ps, 350 ps
+Port register skew at SS               19.9 ps                                 47.15 ps
+Static IR drop, power at TT            2.40% VDD, 108.25 mW                    3%
 =====================================  ======================================  ==================
 
-The tag-to-bank path is the one-cycle path whose bank enable and address
-select the ECO changes; it keeps 211.3 ps of setup, so no cell on it was
-sized for it. The paths that the ECO did take to a miss ran into its two
-changed registers from ``intake.lookup_accepted`` (-26.2 ps after its
-route), which threshold-voltage swaps closed, and two of the crossbar's
-rotate-select paths that its route of every net moved from +5.7 ps to
--2.8 ps with every cell on them SLVT; the repair stage sized 18 cells up
-and routed again. The verdict of the run is SIGNOFF PASS with 29 checks.
+The two changed registers' setup (-19.6 and -11.7 ps after the route,
+through the patch from ``intake.lookup_accepted``) was closed by 7
+threshold-voltage swaps, and the repair stage then listed no change. The
+endpoint comparison against the base is in the record; it does not yet
+show that only the ECO's fan-out moved.
 
 Equivalence
 -----------

@@ -27,52 +27,56 @@ foreach pin [sta::endpoints] {
 close $file
 puts "\[slack\] $corner: $count endpoints with a $kind slack written to $::env(SLACK_FILE)"
 
-# With a list of nets, write the endpoints in their fan-out: every endpoint after each net's
-# driver, and the data pins of registers clocked through a listed clock net
+# With a list of nets, write the endpoints in their fan-out: every register, SRAM or port
+# input reached forward from each net through combinational cells, and the data pins of
+# registers clocked through a listed clock net
 if {[info exists ::env(CONE_NETS)]} {
     set block [ord::get_db_block]
-    set drivers {}
-    set clocked {}
+    set cone [dict create]
+    set visited [dict create]
+    set queue {}
     set file [open $::env(CONE_NETS)]
     foreach line [split [string trim [read $file]] "\n"] {
         regexp {^\S+ (.*)$} $line -> name
         set net [$block findNet $name]
         if {$net eq "NULL"} {
-            set net [$block findNet [string map {\\ {}} $name]]
-        }
-        if {$net eq "NULL"} {
-            if {[string match "removed *" $line]} continue
             error "listed net $name is not in the database"
         }
-        foreach iterm [$net getITerms] {
-            set pin [get_pins -quiet "[string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
-            if {[llength $pin] == 0} {
-                error "no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-            }
-            if {[$iterm isOutputSignal]} {
-                lappend drivers $pin
-            } elseif {[$net getSigType] eq "CLOCK" && [[$iterm getInst] getMaster] ne "NULL" \
-                    && [[[$iterm getInst] getMaster] isSequential]} {
-                lappend clocked [[$iterm getInst] getName]
-            }
-        }
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} {
-                lappend drivers [get_ports [$bterm getName]]
-            }
-        }
+        lappend queue $net
     }
     close $file
-    set cone [dict create]
-    foreach driver $drivers {
-        foreach pin [all_fanout -from $driver -endpoints_only -flat] {
-            dict set cone [get_full_name $pin] 1
+    set listed [llength $queue]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $visited [$net getName]]} continue
+        dict set visited [$net getName] 1
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                dict set cone [$bterm getName] 1
+            }
         }
-    }
-    foreach name $clocked {
-        foreach pin [get_pins -quiet "[string map {[ \\[ ] \\]} $name]/*"] {
-            if {[get_property $pin direction] eq "input"} {
-                dict set cone [get_full_name $pin] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            set pin "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
+            if {[$master isSequential] || [$master isBlock]} {
+                if {[$net getSigType] eq "CLOCK"} {
+                    foreach data [$inst getITerms] {
+                        if {[$data isInputSignal] && [$data getNet] ne "NULL" && [[$data getNet] getSigType] ne "CLOCK"} {
+                            dict set cone "[string map {\\ {}} [$inst getName]]/[[$data getMTerm] getName]" 1
+                        }
+                    }
+                } else {
+                    dict set cone $pin 1
+                    continue
+                }
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
             }
         }
     }
@@ -81,5 +85,5 @@ if {[info exists ::env(CONE_NETS)]} {
         puts $file $name
     }
     close $file
-    puts "\[slack\] [llength $drivers] drivers and [llength $clocked] clocked registers of the listed nets; [dict size $cone] endpoints in their fan-out"
+    puts "\[slack\] $listed listed nets, [dict size $visited] nets in their fan-out, [dict size $cone] endpoints"
 }

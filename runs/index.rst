@@ -657,5 +657,68 @@ taps and fill.
      - 0
      - 0 (drc default draw)
      - 10,161 / 10,165 (all cells)
+   * - eco-inc-stored
+     - db87924 (record Functional ECO among the standing wires)
+     - ECO route with the base route's stored pin access: not routed, 320 swapped cells hold their old master's access index
+     - not timed
+     - not timed
+     - not timed
+     - 0 (patch's incremental global route)
+     - not run
+     - not recorded
+   * - eco-inc-guides
+     - db87924
+     - ECO route with every standing net's guides kept; stopped at 30% of the first iteration, every guided net being routed again
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 603 at 30% of the first iteration
+     - not recorded
+   * - eco-inc-diag
+     - db87924
+     - ECO route with standing nets' guides cleared, two iterations
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 1,443 (1,416 at standing clock pins against the non-default rule)
+     - not recorded
+   * - eco-inc3
+     - db87924
+     - ECO route of 49 changed nets and 5 neighbours among the standing wires, non-default rules off for the route; then the ECO's later stages to GDS
+     - +5.7
+     - 0
+     - +3.2 (FF)
+     - 0
+     - 0 router markers
+     - 10,164 (all cells)
+   * - eco-signoff8
+     - db87924 (log in eco-signoff8.log)
+     - ECO sign-off with --record: SIGNOFF PASS, 29 checks; nets_rerouted 484, cells added 32, moved 0
+     - +5.7
+     - 0
+     - +3.2 (FF)
+     - 0
+     - 0 (drc default draw)
+     - 10,164 (all cells)
+   * - drc-base-seeds-1.1
+     - db87924, on the rebuilt base
+     - the drc check alone with the default draw and seeds 2 and 3 (116 windows each; 116, 58 and 35 not read before)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 0 each; 209 of the L's 432 windows read
+     - not recorded
+   * - synth-diff
+     - db87924
+     - synthesis of the frozen and the patched RTL with ABC's figures after each step
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 60,559 and 52,853 cells
 
-Records: `Trial placement <trial_placement.rst>`_, `Placement with scan flops <scan_placement.rst>`_, `Clock tree and repair <clock_tree.rst>`_, `First routing pass <routing.rst>`_, `Functional ECO on unrouted copies <eco_dev.rst>`_, `Second routing pass <second_pass.rst>`_, `Repair on the routed database <route_repair.rst>`_, `Experiments for the next base <next_base.rst>`_, `Functional ECO on the signed-off base <eco_route.rst>`_, `Third pass: gate copies and an SLVT clock tree <third_pass.rst>`_, `Functional ECO on the rebuilt base <eco_rebuilt.rst>`_, `Release 1.0 <release.rst>`_.
+Records: `Trial placement <trial_placement.rst>`_, `Placement with scan flops <scan_placement.rst>`_, `Clock tree and repair <clock_tree.rst>`_, `First routing pass <routing.rst>`_, `Functional ECO on unrouted copies <eco_dev.rst>`_, `Second routing pass <second_pass.rst>`_, `Repair on the routed database <route_repair.rst>`_, `Experiments for the next base <next_base.rst>`_, `Functional ECO on the signed-off base <eco_route.rst>`_, `Third pass: gate copies and an SLVT clock tree <third_pass.rst>`_, `Functional ECO on the rebuilt base <eco_rebuilt.rst>`_, `Release 1.0 <release.rst>`_, `Functional ECO among the standing wires <eco_incremental.rst>`_.

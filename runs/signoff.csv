@@ -19,15 +19,15 @@ sealane_tmu_eco,bench_cycles,5161
 sealane_tmu_eco,bench_samples_per_cycle,8
 sealane_tmu_eco,bench_window_end_ns,4641.4
 sealane_tmu_eco,bench_window_start_ns,869.4
-sealane_tmu_eco,cell_area_um2,10165.1
+sealane_tmu_eco,cell_area_um2,10164.5
 sealane_tmu_eco,core_area_um2,53916.8
 sealane_tmu_eco,die_area_um2,54924.6
 sealane_tmu_eco,excepted_endpoints,0
 sealane_tmu_eco,exceptions,2
-sealane_tmu_eco,hold_slack_ns,0.005219
+sealane_tmu_eco,hold_slack_ns,0.003214
 sealane_tmu_eco,period_ns,0.943
-sealane_tmu_eco,power_mw,108.26
-sealane_tmu_eco,setup_slack_ns,0.00723
+sealane_tmu_eco,power_mw,108.25
+sealane_tmu_eco,setup_slack_ns,0.005685
 sealane_tmu_eco,synth_cells,52853
 sealane_tmu_eco,timed_endpoints,48488
-sealane_tmu_eco,wire_length_um,590598
+sealane_tmu_eco,wire_length_um,590653

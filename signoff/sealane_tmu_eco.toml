@@ -69,9 +69,9 @@ keep = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
 except = [
     "mask_cache.fill_wait_q[0]$_SDFF_PP0_", "mask_cache.fill_wait_q[1]$_SDFF_PP0_",
-    "_105396_", "_057894_", "_100192_"
+    "_105396_"
 ]
-reason = "mask_cache.fill_wait_q[0] and fill_wait_q[1] are the fill wait counter's two flops, the ECO's only new registers, hung on an existing clock leaf; _105396_ is the base grant gate that the patch leaves without loads, and the ECO removes it; _057894_ (AND2x2 to AND2x4) and _100192_ (INVx2 to INVx3) are sized up by the repair stage for setup at SS on paths under its 10 ps margin after the ECO's full route (_100192_ on the path from intake.lookup_accepted to the bank write grant), and each moves to the nearest legal site of its larger outline"
+reason = "mask_cache.fill_wait_q[0] and fill_wait_q[1] are the fill wait counter's two flops, the ECO's only new registers, hung on an existing clock leaf; _105396_ is the base grant gate that the patch leaves without loads, and the ECO removes it"
 
 # The ECO's own bounds on the routed database
 [[goal]]

@@ -1,0 +1,177 @@
+Functional ECO among the standing wires
+=======================================
+
+The ECO stage now routes only the nets that the patch changes, among the
+base's standing wires, where release 1.0 took up every signal wire twice.
+All runs are on a base rebuilt from a clean build folder at 0a24547, whose
+6_final.v and 6_final.def have the sha256 of release 1.0 (a1de58f0... and
+b6cd687c...). The routes ran alone on the machine at 14 threads.
+
+Router runs
+-----------
+
+==================  =====================================================  ==============================================
+Run                 Setting                                                Result
+==================  =====================================================  ==============================================
+eco-inc-stored      the base route's stored pin access                      not routed: 446 access classes, and 320 cells
+                    (``detailed_route -no_pin_access``)                     disagree with the class of their master,
+                                                                            orientation and track offset. Every one is
+                                                                            SLVT: the threshold-voltage passes swap
+                                                                            masters after the route, and a swapped cell
+                                                                            keeps the access index of its old master.
+eco-inc-guides      the router's own pin access, 49 changed nets           stopped at 30% of the first iteration: track
+                    without wires, every other net's guides kept            assignment took 554,399 wires, so every guided
+                                                                            net was being routed again (29.6 GB)
+eco-inc-diag        the same with the guides of every standing net         1,596 markers after the first iteration,
+                    cleared, two iterations                                 1,443 after the second; 1,416 of them on M1
+                                                                            and M2 between standing clock nets and the
+                                                                            rails or their own cells (419 of the 427 nets
+                                                                            with a non-default rule), and 12 M2 shorts at
+                                                                            the two new flops
+eco-inc3            the same, the non-default rules taken off the          0 markers after 18 iterations, 16 min;
+                    standing nets for the route, and the 5 standing nets    0 antenna nets
+                    that meet a new cell's shapes taken up
+==================  =====================================================  ==============================================
+
+The router's stop on a standing pin (DRT-1231 in runs route-fix-test1 and
+route-fix-test2) did not come back. With its own pin-access analysis on
+this database, which comes straight from the detailed-route session, the
+router found access for every pin::
+
+    #stdCellPinNoAp        = 0
+    #stdCellPinCnt         = 241634
+
+The stored access could not be used as it stands, and no route was run
+with it (run eco-inc-stored).
+
+The router routes each net that has guides, whether or not it has wires
+(run eco-inc-guides), so the route session clears the guides of every net
+that keeps its wires. Its check then judged standing clock wires against
+the clock tree's double-spacing rule at every pin (run eco-inc-diag)::
+
+    violation type: Metal Spacing
+        srcs: net:clknet_0_intake.entry\[0\].gate.gated_clk net:VSS
+        bbox = (9.9720, 64.2690) - (9.9900, 64.2940) on Layer M1
+
+The rules are taken off the 427 standing nets for the route and put back
+after it. The 12 shorts lay under the new flops, whose M2 shapes covered
+standing M2 wires. eco/eco_neighbours.py lists each standing net whose
+M1 or M2 wire meets a new cell's pin or obstruction shapes, grown by the
+layer's spacing, and the route session takes up their wires and routes
+them again on the base's guides::
+
+    [eco] wires of mask_cache.tracker\[0\].gate.enable taken up: its M2 wire meets new cell mask_cache.fill_wait_q\[1\]$_SDFF_PP0_
+    [eco] wires of mask_cache.tracker\[1\].gate.enable taken up: its M2 wire meets new cell mask_cache.fill_wait_q\[1\]$_SDFF_PP0_
+    [eco] wires of net10287 taken up: its M2 wire meets new cell mask_cache.fill_wait_q\[1\]$_SDFF_PP0_
+    [eco] wires of net13734 taken up: its M2 wire meets new cell mask_cache.fill_wait_q\[1\]$_SDFF_PP0_
+    [eco] wires of net14805 taken up: its M2 wire meets new cell mask_cache.fill_wait_q\[0\]$_SDFF_PP0_
+
+No cell padding or gap was needed: no marker remained beside a new cell.
+
+Nets routed again
+-----------------
+
+eco/eco_nets.py compares the NETS sections of the two final DEFs (run
+eco-inc3, DEF of its final stage):
+
+==============================================  =====
+Class                                           Nets
+==============================================  =====
+New (patch, repair and hold cells)              32
+Changed pins                                    17
+Neighbours taken up (meet a new cell)           5
+Neighbours the router moved                     2
+Clock nets re-encoded, same geometry            427
+Removed                                         1
+==============================================  =====
+
+The two that the router moved are ``net9332`` and
+``mask_cache.bank[1].memory.write_data[56]``, beside the patch gates at
+(59, 155) um, where the first iteration left shorts between them and the
+changed nets ``_055811_`` and ``_055813_``. The 427 clock nets are those
+whose non-default rule was taken off: the router wrote their wires back
+with the same segments in another order, and with the rule back on, the
+DEF marks the segments that no longer carry it as TAPER. So 56 nets have
+new wires, and 483 differ in their DEF text.
+
+Repair stages after the route
+-----------------------------
+
+The threshold-voltage pass made 7 swaps, which closed the two changed
+registers' setup (-19.6 and -11.7 ps after the route). The repair stage
+then found setup at +5.7 ps and hold at +3.2 ps and listed no change, so
+no wire was routed again::
+
+    [fix] hold met (worst 3.2 ps) and no other change: no hold cells, and the routed wires stand
+
+The second threshold-voltage pass made no swap.
+
+Endpoint slack against the base
+-------------------------------
+
+eco/eco_slack.tcl wrote every endpoint's setup slack at SS and hold slack
+at FF on each final database with its own extraction, one corner a
+session, and eco/eco_slack_compare.py compared them, taking as the ECO's
+fan-out the endpoints reached forward from the 56 nets with new wires
+(1,267 endpoints):
+
+=========================  ===========  ===========  =================  ==========
+Check                      Base worst   ECO worst    Moved over 1 ps    Outside
+=========================  ===========  ===========  =================  ==========
+Setup at SS                +5.7 ps      +5.7 ps      2,921              2,669
+Hold at FF                 +3.2 ps      +0.3 ps      2,663              2,557
+=========================  ===========  ===========  =================  ==========
+
+Most of the endpoints that moved lie outside that fan-out, so the claim
+that the standing wires keep the base's timing is not shown. The largest
+moves outside it are on the staging registers' data inputs (for example
+``mask_cache.staging[0].line_q[91]`` from 238.5 to 211.6 ps at SS). The
+cause was not found in this session. One candidate is the 427 re-encoded
+clock nets, whose extraction changes slightly with the new segment order
+(``clknet_0_clk`` from 6.506 to 6.499 fF); another is that the fan-out
+walk misses paths. The flow's own reports of the two revisions give the
+same worst setup (+5.7 ps), register skew (47.4 ps) and mean insertion
+(326.9 ps).
+
+Sign-off (run eco-signoff8)
+---------------------------
+
+``make eco-signoff SIGNOFF_ARGS=--record`` on the database of run eco-inc3
+gave ``SIGNOFF PASS sealane_tmu_eco: 29 passed``, with frozen 11 of 11 (the
+except list now names the two new flops and the removed gate only)::
+
+    setup_slack_ns 0.005685     hold_slack_func_FF_ns 0.003214
+    clock_skew_ns 0.047423      clock_latency_ns 0.326871
+    cells_added 32              cells_moved 0
+    cells_removed 1             cells_resized 5
+    nets_rerouted 484           ir_drop_pct 2.40
+
+Sign-off's nets_rerouted (484) counts the 427 re-encoded clock nets with
+the 56 nets that have new wires. Its worst hold at FF (+3.2 ps) is the
+base's, where the project's one-corner session above reads +0.35 ps on
+``mask_cache.staging[0].line_q[506]``; that disagreement is not resolved.
+
+Synthesis of the patched RTL (run synth-diff)
+---------------------------------------------
+
+The patched RTL gives 52,853 cells where the frozen RTL gives 60,559, with
+the same script, settings and Liberty files (their stage stamps differ
+only in tmu_mask_cache.sv). A copy of the synthesis script with ABC's
+script printing its figures after each step showed where::
+
+    frozen:  netlist : i/o =11416/ 6410  lat =    0  and =  69398  lev = 35
+    frozen:  Gates =  46725  Area = 4475.43  Delay = 16137.60 ps   (after map)
+    patched: netlist : i/o =11418/ 6412  lat =    0  and =  69426  lev = 40
+    patched: Gates =  38968  Area = 3810.66  Delay = 12893.20 ps   (after map)
+
+The document Functional ECO, section The reference netlist, gives the
+cell classes that differ.
+
+DRC draws on the base
+---------------------
+
+The drc check alone on the rebuilt base (each draw with its own output
+folder, 4 cores, about 25 minutes a draw) passed on the default draw and
+seeds 2 and 3, which read 116, 58 new and 35 new windows: 209 of the L's
+432 windows. Seed 4 was stopped to free the machine for the ECO's
+sign-off. The ECO's final database had only the whole run's default draw.

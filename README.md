@@ -39,6 +39,15 @@ checks passing on both (run release-3, record Release 1.0).**
   the resynthesized patched RTL is proved for all 10,765 registers and 777
   outputs (the document Functional ECO, and the record Functional ECO on
   the rebuilt base). The ECO's own checks pass on its database.
+- ECO revision, built by the new ECO stage (release 1.1 in progress, ECO
+  scripts of commit db87924, run eco-signoff8): only the 49 nets that the
+  patch changes, 5 standing neighbours under the new flops and 2 that the
+  router moved get new wires, among the base's standing wires. SIGNOFF
+  PASS with --record, 29 checks: setup +5.7 ps at SS, hold +3.2 ps at FF,
+  register skew 47.4 ps, insertion 326.9 ps, 32 cells added, 0 moved, 1
+  removed, 5 resized, nets_rerouted 484 against the goal of 500 (record
+  Functional ECO among the standing wires). Release 1.1 is not made yet
+  (section Open).
 - Hand-off views: make views and make check-views pass on the base, and
   make views-eco and make check-views-eco on the ECO revision (11 checks
   each, all 5 planted faults caught each time).
@@ -138,15 +147,27 @@ nothing pending. Open: the items below.
 
 ## Open
 
-- The ECO routes every signal net again, twice: once after its patch and
-  once after its repair, so 37,079 nets' wires differ from the base's,
-  where only the nets that it changes should be routed. Routing only the
-  changed nets among the standing wires failed on this design (DRT-1231 on
-  an untouched scan-enable pin, then thousands of markers; record Repair on
-  the routed database), and its route of every net moved two rotate-select
-  paths by 8.5 ps, which the repair stage then had to size. Holding the
-  standing nets as special nets in a session read from the DEF and routing
-  the changed nets among them has not been tried.
+- The ECO revision of release 1.0 routed every signal net again, twice.
+  The ECO stage now routes only the changed nets among the standing wires
+  (record Functional ECO among the standing wires): the route session
+  clears the guides of every net that keeps its wires and takes the clock
+  tree's non-default rules off them for the route. The router then writes
+  those 427 clock nets back with the same segments in another order, and
+  their extraction changes slightly, so the endpoint comparison against
+  the base does not yet hold: 2,921 endpoints moved by over 1 ps at SS
+  and 2,663 at FF, most outside the ECO's fan-out, with a staging
+  register's hold at FF from 7.6 to 0.4 ps in the project's own one-corner
+  session on the flow's extraction (run eco-inc3), where sign-off's own
+  timing gives +3.2 ps as the worst hold at FF of both revisions. The two
+  disagree, and the cause is not found. Copying those nets' base wires back after the
+  route is the next step; it is not yet tried. The repair stage's route
+  of changed nets (flow/route_fix_apply.tcl with FLOW_FIX_TAKE_UP other
+  than all) keeps every net's guides, so it would route every guided net
+  again; it listed no change on this ECO and did not run.
+- Release 1.1 (both revisions in one clean `make signoff
+  SIGNOFF_ARGS=--release`) is not made. DRC draws on the rebuilt base:
+  the default and seeds 2 and 3 pass and read 209 of the L's 432 windows;
+  further seeds and the ECO's draws are not run.
 - The worst setup paths at SS start at the crossbar's rotate select. On
   the routed base they read -71.3 ps before the threshold-voltage pass,
   which closed them with 197 cell swaps and 8 flop swaps (run pass3-vt2),
