@@ -150,6 +150,8 @@ Sign-off's nets_rerouted (484) counts the 427 re-encoded clock nets with
 the 56 nets that have new wires. Its worst hold at FF (+3.2 ps) is the
 base's, where the project's one-corner session above reads +0.35 ps on
 ``mask_cache.staging[0].line_q[506]``; that disagreement is not resolved.
+make eco-own-checks passed on the same database (4 of 4 checks). The
+hand-off views of the ECO revision were not written again.
 
 Synthesis of the patched RTL (run synth-diff)
 ---------------------------------------------
