@@ -122,16 +122,29 @@ Setup at SS                +5.7 ps      +5.7 ps      2,921              2,669
 Hold at FF                 +3.2 ps      +0.3 ps      2,663              2,557
 =========================  ===========  ===========  =================  ==========
 
-Most of the endpoints that moved lie outside that fan-out, so the claim
-that the standing wires keep the base's timing is not shown. The largest
-moves outside it are on the staging registers' data inputs (for example
-``mask_cache.staging[0].line_q[91]`` from 238.5 to 211.6 ps at SS). The
-cause was not found in this session. One candidate is the 427 re-encoded
-clock nets, whose extraction changes slightly with the new segment order
-(``clknet_0_clk`` from 6.506 to 6.499 fF); another is that the fan-out
-walk misses paths. The flow's own reports of the two revisions give the
-same worst setup (+5.7 ps), register skew (47.4 ps) and mean insertion
-(326.9 ps).
+Most of the endpoints that moved lie outside that fan-out. They are port
+paths: the port budgets count from the register nearest the mean clock
+arrival (``at_mean_arrival clk`` in the SDC), and with the ECO's two flops
+on the tree that register changes. For ``mask_cache.staging[0].line_q[506]``
+(fed from ``fill_rsp_data[506]``), the input delay's reference moves from
+``fetch_tracker.entries[20].stored[18]`` at 197.46 ps to
+``mask_cache.line_pending_q[130]`` at 190.26 ps at FF, and its hold from
+7.55 to 0.35 ps in this session. Counting the fan-out of every input port
+and every output port as well (13,774 endpoints):
+
+=========================  =================  =====================
+Check                      Moved over 1 ps    Outside that fan-out
+=========================  =================  =====================
+Setup at SS                2,921              99
+Hold at FF                 2,663              10
+=========================  =================  =====================
+
+The 99 left are mostly ``fill_req_data`` registers (42, about +2.7 ps),
+``mask_cache.output_entry`` (21) and ``grp_mask`` (18) registers. Their
+cause was not found. Sign-off, which picks its own reference in each
+corner's session, gives +3.2 ps as the worst hold at FF of both revisions.
+The 427 re-encoded clock nets extract slightly differently
+(``clknet_0_clk`` from 6.506 to 6.499 fF), which may explain the rest.
 
 Sign-off (run eco-signoff8)
 ---------------------------
@@ -148,8 +161,9 @@ except list now names the two new flops and the removed gate only)::
 
 Sign-off's nets_rerouted (484) counts the 427 re-encoded clock nets with
 the 56 nets that have new wires. Its worst hold at FF (+3.2 ps) is the
-base's, where the project's one-corner session above reads +0.35 ps on
-``mask_cache.staging[0].line_q[506]``; that disagreement is not resolved.
+base's. The project's one-corner session above reads +0.35 ps on
+``mask_cache.staging[0].line_q[506]``, because it took another reference
+register for the port budgets.
 make eco-own-checks passed on the same database (4 of 4 checks). The
 hand-off views of the ECO revision were not written again.
 

@@ -154,13 +154,12 @@ nothing pending. Open: the items below.
   clears the guides of every net that keeps its wires and takes the clock
   tree's non-default rules off them for the route. The router then writes
   those 427 clock nets back with the same segments in another order, and
-  their extraction changes slightly, so the endpoint comparison against
-  the base does not yet hold: 2,921 endpoints moved by over 1 ps at SS
-  and 2,663 at FF, most outside the ECO's fan-out, with a staging
-  register's hold at FF from 7.6 to 0.4 ps in the project's own one-corner
-  session on the flow's extraction (run eco-inc3), where sign-off's own
-  timing gives +3.2 ps as the worst hold at FF of both revisions. The two
-  disagree, and the cause is not found. Copying those nets' base wires back after the
+  their extraction changes slightly. Against the base, 2,921 endpoints
+  moved by over 1 ps at SS and 2,663 at FF (run eco-inc3). Nearly all are
+  port paths, whose budgets count from the register nearest the mean
+  clock arrival, which the ECO's two flops changed. 99 at SS and 10 at FF
+  lie outside the fan-out of the ECO's nets and of the ports, and their
+  cause is not found. Copying the clock nets' base wires back after the
   route is the next step; it is not yet tried. The repair stage's route
   of changed nets (flow/route_fix_apply.tcl with FLOW_FIX_TAKE_UP other
   than all) keeps every net's guides, so it would route every guided net
