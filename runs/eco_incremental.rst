@@ -164,8 +164,9 @@ the 56 nets that have new wires. Its worst hold at FF (+3.2 ps) is the
 base's. The project's one-corner session above reads +0.35 ps on
 ``mask_cache.staging[0].line_q[506]``, because it took another reference
 register for the port budgets.
-make eco-own-checks passed on the same database (4 of 4 checks). The
-hand-off views of the ECO revision were not written again.
+make eco-own-checks passed on the same database (4 of 4 checks), and make
+views-eco and make check-views-eco passed (11 checks, each of the five
+planted faults caught).
 
 Synthesis of the patched RTL (run synth-diff)
 ---------------------------------------------

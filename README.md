@@ -46,8 +46,9 @@ checks passing on both (run release-3, record Release 1.0).**
   PASS with --record, 29 checks: setup +5.7 ps at SS, hold +3.2 ps at FF,
   register skew 47.4 ps, insertion 326.9 ps, 32 cells added, 0 moved, 1
   removed, 5 resized, nets_rerouted 484 against the goal of 500 (record
-  Functional ECO among the standing wires). make eco-own-checks passes on
-  it; make views-eco and check-views-eco have not been run on it. Release 1.1 is not made yet
+  Functional ECO among the standing wires). make eco-own-checks, make
+  views-eco and make check-views-eco (11 checks, 5 planted faults caught)
+  pass on it. Release 1.1 is not made yet
   (section Open).
 - Hand-off views: make views and make check-views pass on the base, and
   make views-eco and make check-views-eco on the ECO revision (11 checks
