@@ -71,7 +71,10 @@ when its inputs change.
    those nets for the route, since the router judges their standing wires
    at each pin against the double spacing, and are put back after it. The
    router then routes the changed nets and the listed neighbours, and may
-   move a standing net that a marker names.
+   move a standing net that a marker names. It writes the clock nets whose
+   rules were taken off back with the same segments in another order, so
+   eco/eco_clock_wires.py checks that their segments and vias are the
+   base's and puts the base's wires back on them, pin for pin.
 5. **Threshold-voltage pass** (flow/route_vt.tcl, whose flop swaps were
    written for the ECO and kept in the base's pass). Swaps keep each cell's
    outline and pins, so no wire changes.
@@ -85,7 +88,7 @@ when its inputs change.
 Figures
 -------
 
-From the ECO's sign-off run eco-signoff8 (ECO scripts of commit db87924, on
+From the ECO's sign-off run eco-signoff9 (ECO scripts of this commit, on
 the base rebuilt at 0a24547, byte-equal to release 1.0's) and, where marked
 (flow), the final stage's report on the extracted database (record
 Functional ECO among the standing wires):
@@ -102,11 +105,10 @@ Cells resized                          5, threshold-voltage swaps              n
 Nets with new wires                    56: 32 new, 17 changed, 5 neighbours    none bound
                                        taken up under the new flops, 2 moved
                                        by the router
-Nets rerouted (sign-off's count)       484, the 56 and 427 clock nets written  at most 500
-                                       back with the same segments
+Nets rerouted (sign-off's count)       57                                      at most 500
 Frozen (placement, clock tree, ports,  0 changes beyond the three objects of   0
 pins, pin order, outline, V7 to M9)    the except list
-Setup at SS; hold at FF                +5.7 ps; +3.2 ps                        0
+Setup at SS; hold at FF                +5.7 ps; +3.2 ps (the base's)           0
 Tag SRAM to bank, setup at SS (flow)   215.6 ps in the base and the ECO        0
 Same path, hold at FF (flow)           253.2 ps in the base, 253.1 ps          0
 Register skew, insertion at SS         47.4 ps, 326.9 ps (the base's)          50 ps, 350 ps

@@ -92,7 +92,7 @@ eco-synth: $(ECO_OUT)/1_synth.v
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/6_final.gds
 
 ECO_FILL_CELLS := $(FLOW_FILL_CELLS)
-ECO_VT := FLOW_VT_INPUT=6_2_route FLOW_VT_OUTPUT=6_4_vt
+ECO_VT := FLOW_VT_INPUT=6_3_wires FLOW_VT_OUTPUT=6_4_vt
 
 # 6 ECO on the routed base: the patch from the cones, placement with the base held, the
 # changed nets' wires taken up and routed again among the base's standing wires, a
@@ -118,11 +118,20 @@ $(ECO_OUT)/6_2_route.odb: $(ECO_OUT)/stamps/detail.sha
 		$(ECO_OUT)/eco_changes.txt --out $(ECO_OUT)/eco_neighbours.txt)
 	$(call eco_run,6_2_route,$(FLOW_BOTH_CORNERS) $(ECO_ENV) $(ECO_OPENROAD) $(ECO_DIR)/eco_detail.tcl)
 	@grep -h "^\[eco\]" $(ECO_OUT)/logs/6_2_neighbours.log $(ECO_OUT)/logs/6_2_route.log
+# The clock nets whose non-default rule was taken off for the route get the base's wires back
+ECO_WIRES_INPUTS := $(ECO_OUT)/6_2_route.odb $(ECO_BASE) $(ECO_DIR)/eco_clock_wires.py
+$(eval $(call eco_stamp,wires,$(ECO_WIRES_INPUTS),$(ECO_WIRES_INPUTS) $(ECO_OUT)/eco_changes.txt $(ECO_OUT)/eco_neighbours.txt,ECO_BASE))
+$(ECO_OUT)/6_3_wires.odb: $(ECO_OUT)/stamps/wires.sha
+	$(call eco_run,6_3_wires,$(ECO_ODB_PYTHON) $(ECO_DIR)/eco_clock_wires.py --base $(ECO_BASE) \
+		--routed $(ECO_OUT)/6_2_route.odb --changes $(ECO_OUT)/eco_changes.txt \
+		--neighbours $(ECO_OUT)/eco_neighbours.txt --out $@)
+	@grep -h "^\[eco\]" $(ECO_OUT)/logs/6_3_wires.log
+
 # The stages after routing are the base's, on the ECO's folder: a threshold-voltage pass
 # (its flop swaps first met here), the repair with new cells (here for the slew of a net that the
 # re-route lengthened) and its route, a second threshold-voltage pass, and the final stage
 ECO_AFTER := $(FLOW_SDC) flow/setup.tcl flow/reports.tcl
-ECO_VT_INPUTS := $(ECO_OUT)/6_2_route.odb $(ECO_AFTER) flow/route_vt.tcl flow/route_vt_apply.py
+ECO_VT_INPUTS := $(ECO_OUT)/6_3_wires.odb $(ECO_AFTER) flow/route_vt.tcl flow/route_vt_apply.py
 $(eval $(call eco_stamp,vt,$(ECO_VT_INPUTS),$(ECO_VT_INPUTS),ECO_VT FLOW_VT FLOW_ROUTE_SETUP_MARGIN FLOW_HOLD_MARGIN))
 $(ECO_OUT)/6_4_vt.odb: $(ECO_OUT)/stamps/vt.sha
 	$(call eco_run,6_4_vt,$(FLOW_BOTH_CORNERS) $(ECO_ENV) $(ECO_VT) $(ECO_OPENROAD) flow/route_vt.tcl)

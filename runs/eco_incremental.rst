@@ -92,7 +92,17 @@ changed nets ``_055811_`` and ``_055813_``. The 427 clock nets are those
 whose non-default rule was taken off: the router wrote their wires back
 with the same segments in another order, and with the rule back on, the
 DEF marks the segments that no longer carry it as TAPER. So 56 nets have
-new wires, and 483 differ in their DEF text.
+new wires, and 483 differ in their DEF text (run eco-inc3).
+
+eco/eco_clock_wires.py, a stage after the route, checks that each such
+net's segment ends, vias and patch count are the base's and puts the base's
+wires back on it; the copies keep every pin reference (run eco-inc4)::
+
+    [eco] base wires put back on 427 standing clock nets with a non-default rule
+
+With it, the final DEFs differ in 56 nets: 32 new, 17 changed and 7
+rerouted with the same pins. The later stages made the same 7 swaps and
+listed no repair.
 
 Repair stages after the route
 -----------------------------
@@ -143,30 +153,38 @@ The 99 left are mostly ``fill_req_data`` registers (42, about +2.7 ps),
 ``mask_cache.output_entry`` (21) and ``grp_mask`` (18) registers. Their
 cause was not found. Sign-off, which picks its own reference in each
 corner's session, gives +3.2 ps as the worst hold at FF of both revisions.
-The 427 re-encoded clock nets extract slightly differently
-(``clknet_0_clk`` from 6.506 to 6.499 fF), which may explain the rest.
+The 427 re-encoded clock nets extracted slightly differently
+(``clknet_0_clk`` from 6.506 to 6.499 fF), but they are not the cause:
+with the base's wires back on them (run eco-inc4), the comparison gives
+the same counts, 99 and 10.
 
-Sign-off (run eco-signoff8)
----------------------------
+Sign-off (runs eco-signoff8 and eco-signoff9)
+---------------------------------------------
 
-``make eco-signoff SIGNOFF_ARGS=--record`` on the database of run eco-inc3
-gave ``SIGNOFF PASS sealane_tmu_eco: 29 passed``, with frozen 11 of 11 (the
-except list now names the two new flops and the removed gate only)::
+``make eco-signoff SIGNOFF_ARGS=--record`` gave ``SIGNOFF PASS
+sealane_tmu_eco: 29 passed`` on both databases, with lock passing and
+frozen 11 of 11 (the except list now names the two new flops and the
+removed gate only):
 
-    setup_slack_ns 0.005685     hold_slack_func_FF_ns 0.003214
-    clock_skew_ns 0.047423      clock_latency_ns 0.326871
-    cells_added 32              cells_moved 0
-    cells_removed 1             cells_resized 5
-    nets_rerouted 484           ir_drop_pct 2.40
+=======================  ==========================  ==========================
+Figure                   eco-signoff8 (eco-inc3)     eco-signoff9 (eco-inc4)
+=======================  ==========================  ==========================
+Setup at SS              +5.685 ps                   +5.674 ps
+Hold at FF               +3.214 ps                   +3.182 ps
+Register skew            47.42 ps                    47.43 ps
+Mean insertion           326.87 ps                   326.88 ps
+Cells added, moved       32, 0                       32, 0
+Cells removed, resized   1, 5                        1, 5
+nets_rerouted            484                         57
+IR drop, power at TT     2.40%, 108.25 mW            2.40%, 108.25 mW
+=======================  ==========================  ==========================
 
-Sign-off's nets_rerouted (484) counts the 427 re-encoded clock nets with
-the 56 nets that have new wires. Its worst hold at FF (+3.2 ps) is the
-base's. The project's one-corner session above reads +0.35 ps on
-``mask_cache.staging[0].line_q[506]``, because it took another reference
-register for the port budgets.
-make eco-own-checks passed on the same database (4 of 4 checks), and make
-views-eco and make check-views-eco passed (11 checks, each of the five
-planted faults caught).
+Sign-off's hold at FF is the base's, where the project's one-corner
+session above reads +0.35 ps on ``mask_cache.staging[0].line_q[506]``,
+because it took another reference register for the port budgets. make
+eco-own-checks (4 of 4), make views-eco and make check-views-eco (11
+checks, each of the five planted faults caught) passed on the database of
+eco-inc3; they were not run again on eco-inc4.
 
 Synthesis of the patched RTL (run synth-diff)
 ---------------------------------------------
@@ -191,4 +209,6 @@ The drc check alone on the rebuilt base (each draw with its own output
 folder, 4 cores, about 25 minutes a draw) passed on the default draw and
 seeds 2 and 3, which read 116, 58 new and 35 new windows: 209 of the L's
 432 windows. Seed 4 was stopped to free the machine for the ECO's
-sign-off. The ECO's final database had only the whole run's default draw.
+sign-off. On the ECO, seed 2 passed on the GDS of eco-inc3 (whose shapes
+eco-inc4 keeps), and the whole runs' default draws passed; their windows
+were not counted together.

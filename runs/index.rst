@@ -702,6 +702,24 @@ taps and fill.
      - 0
      - 0 (drc default draw)
      - 10,164 (all cells)
+   * - eco-inc4
+     - this commit (record Functional ECO among the standing wires)
+     - eco-inc3's route with the base's wires put back on the 427 standing clock nets; the later stages to GDS
+     - +5.7
+     - 0
+     - +3.2 (FF)
+     - 0
+     - 0 router markers
+     - 10,164 (all cells)
+   * - eco-signoff9
+     - this commit (log in eco-signoff9.log)
+     - ECO sign-off with --record: SIGNOFF PASS, 29 checks; nets_rerouted 57, cells added 32, moved 0
+     - +5.7
+     - 0
+     - +3.2 (FF)
+     - 0
+     - 0 (drc default draw; seed 2 on eco-inc3's GDS)
+     - 10,164 (all cells)
    * - drc-base-seeds-1.1
      - db87924, on the rebuilt base
      - the drc check alone with the default draw and seeds 2 and 3 (116 windows each; 116, 58 and 35 not read before)

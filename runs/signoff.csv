@@ -24,10 +24,10 @@ sealane_tmu_eco,core_area_um2,53916.8
 sealane_tmu_eco,die_area_um2,54924.6
 sealane_tmu_eco,excepted_endpoints,0
 sealane_tmu_eco,exceptions,2
-sealane_tmu_eco,hold_slack_ns,0.003214
+sealane_tmu_eco,hold_slack_ns,0.003182
 sealane_tmu_eco,period_ns,0.943
 sealane_tmu_eco,power_mw,108.25
-sealane_tmu_eco,setup_slack_ns,0.005685
+sealane_tmu_eco,setup_slack_ns,0.005674
 sealane_tmu_eco,synth_cells,52853
 sealane_tmu_eco,timed_endpoints,48488
 sealane_tmu_eco,wire_length_um,590653

@@ -39,17 +39,17 @@ checks passing on both (run release-3, record Release 1.0).**
   the resynthesized patched RTL is proved for all 10,765 registers and 777
   outputs (the document Functional ECO, and the record Functional ECO on
   the rebuilt base). The ECO's own checks pass on its database.
-- ECO revision, built by the new ECO stage (release 1.1 in progress, ECO
-  scripts of commit db87924, run eco-signoff8): only the 49 nets that the
-  patch changes, 5 standing neighbours under the new flops and 2 that the
-  router moved get new wires, among the base's standing wires. SIGNOFF
-  PASS with --record, 29 checks: setup +5.7 ps at SS, hold +3.2 ps at FF,
-  register skew 47.4 ps, insertion 326.9 ps, 32 cells added, 0 moved, 1
-  removed, 5 resized, nets_rerouted 484 against the goal of 500 (record
-  Functional ECO among the standing wires). make eco-own-checks, make
-  views-eco and make check-views-eco (11 checks, 5 planted faults caught)
-  pass on it. Release 1.1 is not made yet
-  (section Open).
+- ECO revision, built by the new ECO stage (release 1.1 in progress, run
+  eco-signoff9 on the ECO scripts of the commit that records it): only
+  the 49 nets that the patch changes, 5 standing neighbours under the new
+  flops and 2 that the router moved get new wires, among the base's
+  standing wires. SIGNOFF PASS with --record, 29 checks: setup +5.7 ps at
+  SS, hold +3.2 ps at FF, register skew 47.4 ps, insertion 326.9 ps, 32
+  cells added, 0 moved, 1 removed, 5 resized, nets_rerouted 57 against
+  the goal of 500 (record Functional ECO among the standing wires). make
+  eco-own-checks, views-eco and check-views-eco passed on the database of
+  the run before it (eco-inc3), which differs only in the wire encoding
+  of 427 clock nets. Release 1.1 is not made yet (section Open).
 - Hand-off views: make views and make check-views pass on the base, and
   make views-eco and make check-views-eco on the ECO revision (11 checks
   each, all 5 planted faults caught each time).
@@ -151,20 +151,16 @@ nothing pending. Open: the items below.
 
 - The ECO revision of release 1.0 routed every signal net again, twice.
   The ECO stage now routes only the changed nets among the standing wires
-  (record Functional ECO among the standing wires): the route session
-  clears the guides of every net that keeps its wires and takes the clock
-  tree's non-default rules off them for the route. The router then writes
-  those 427 clock nets back with the same segments in another order, and
-  their extraction changes slightly. Against the base, 2,921 endpoints
-  moved by over 1 ps at SS and 2,663 at FF (run eco-inc3). Nearly all are
-  port paths, whose budgets count from the register nearest the mean
-  clock arrival, which the ECO's two flops changed. 99 at SS and 10 at FF
-  lie outside the fan-out of the ECO's nets and of the ports, and their
-  cause is not found. Copying the clock nets' base wires back after the
-  route is the next step; it is not yet tried. The repair stage's route
-  of changed nets (flow/route_fix_apply.tcl with FLOW_FIX_TAKE_UP other
-  than all) keeps every net's guides, so it would route every guided net
-  again; it listed no change on this ECO and did not run.
+  (record Functional ECO among the standing wires). Against the base,
+  2,921 endpoints moved by over 1 ps at SS and 2,663 at FF (run eco-inc4).
+  Nearly all are port paths, whose budgets count from the register
+  nearest the mean clock arrival, which the ECO's two flops changed. 99 at
+  SS and 10 at FF lie outside the fan-out of the ECO's nets and of the
+  ports, and their cause is not found. The repair stage's route of
+  changed nets (flow/route_fix_apply.tcl with FLOW_FIX_TAKE_UP other than
+  all) keeps every net's guides and the clock tree's rules, so it would
+  route every guided net again; it listed no change on this ECO and did
+  not run.
 - Release 1.1 (both revisions in one clean `make signoff
   SIGNOFF_ARGS=--release`) is not made. DRC draws on the rebuilt base:
   the default and seeds 2 and 3 pass and read 209 of the L's 432 windows;
