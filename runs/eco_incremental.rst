@@ -183,8 +183,8 @@ Sign-off's hold at FF is the base's, where the project's one-corner
 session above reads +0.35 ps on ``mask_cache.staging[0].line_q[506]``,
 because it took another reference register for the port budgets. make
 eco-own-checks (4 of 4), make views-eco and make check-views-eco (11
-checks, each of the five planted faults caught) passed on the database of
-eco-inc3; they were not run again on eco-inc4.
+checks, each of the five planted faults caught) passed on the databases
+of both runs.
 
 Synthesis of the patched RTL (run synth-diff)
 ---------------------------------------------

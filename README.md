@@ -47,9 +47,9 @@ checks passing on both (run release-3, record Release 1.0).**
   SS, hold +3.2 ps at FF, register skew 47.4 ps, insertion 326.9 ps, 32
   cells added, 0 moved, 1 removed, 5 resized, nets_rerouted 57 against
   the goal of 500 (record Functional ECO among the standing wires). make
-  eco-own-checks, views-eco and check-views-eco passed on the database of
-  the run before it (eco-inc3), which differs only in the wire encoding
-  of 427 clock nets. Release 1.1 is not made yet (section Open).
+  eco-own-checks, views-eco and check-views-eco (11 checks, 5 planted
+  faults caught) pass on the same database. Release 1.1 is not made yet
+  (section Open).
 - Hand-off views: make views and make check-views pass on the base, and
   make views-eco and make check-views-eco on the ECO revision (11 checks
   each, all 5 planted faults caught each time).
