@@ -88,6 +88,11 @@ rebuilt both from a clean clone and measured the same figures: setup,
 hold, skew, insertion, port skew, IR, power and cell counts below are equal
 in its reports.
 
+The table gives release 1.0's figures. The ECO revision that the current
+ECO scripts build is signed off in run eco-signoff9, with setup +5.7 ps,
+hold +3.2 ps at FF, skew 47.4 ps, insertion 326.9 ps, 32 cells added and 0
+moved (above).
+
 | Target | Specification | Base | ECO | Runs |
 |---|---|---|---|---|
 | Main clock | 943 ps at SS, 0.63 V, 100 C | setup +5.7 ps at SS, met at every corner in both modes | +7.2 ps at SS, met everywhere | signoff-pass7, eco-signoff7 |
