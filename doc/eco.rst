@@ -118,9 +118,60 @@ Static IR drop, power at TT            2.40% VDD, 108.25 mW                    3
 
 The two changed registers' setup (-19.6 and -11.7 ps after the route,
 through the patch from ``intake.lookup_accepted``) was closed by 7
-threshold-voltage swaps, and the repair stage then listed no change. The
-endpoint comparison against the base is in the record; it does not yet
-show that only the ECO's fan-out moved.
+threshold-voltage swaps, and the repair stage then listed no change.
+
+Timing that stands
+------------------
+
+``make eco-slack`` compares both final databases endpoint by endpoint
+(run eco-slack, record Functional ECO among the standing wires):
+
+1. eco/eco_spef_diff.py reads both final SPEF files and classes each net
+   whose parasitics differ: *new* (only in the ECO), *rewired* (its
+   resistance differs, so its wires are new) and *coupled* (same
+   resistance, other capacitance: its wires stand, and new wires beside
+   them changed the coupling that the extraction folds into the capacitance
+   to ground).
+2. eco/eco_slack.tcl writes every endpoint's setup slack at SS and hold
+   slack at FF of each database, one corner a session, with the SPEF read
+   before the SDC, and walks the fan-out of the classed nets forward
+   through combinational cells to registers, SRAMs and outputs; through a
+   clock net it takes the registers' data pins and their outputs' fan-out.
+3. eco/eco_slack_compare.py fails if an endpoint moved by more than 1 ps
+   outside that fan-out.
+
+=========================================  ================  ================
+Figure                                     Setup at SS       Hold at FF
+=========================================  ================  ================
+Worst, base and ECO                        +5.7, +5.7 ps     +3.2, +3.2 ps
+Endpoints moved by more than 1 ps          379 of 24,240     139 of 24,240
+In the fan-out of the 1,770 classed nets   379               139
+In the fan-out of the 56 nets with new     232               89
+wires alone
+=========================================  ================  ================
+
+The 1,770 nets are 32 new, 24 rewired and 1,714 coupled. The coupled nets'
+capacitance moved by 0.002 fF at the median and 3.29 fF at most
+(``net16003``, beside ``net10543``, which the patch changes); 111 moved by more than 0.1 fF
+and 101 are clock nets, so a few registers' clock arrivals move too. With
+the 56 nets with new wires alone, 147 and 50 endpoints lie outside and the
+comparison fails, as it should.
+
+The order of reading matters: the SDC's port budgets take as reference the
+register nearest the mean clock arrival, chosen as the SDC is read. With
+the SDC read before the SPEF, that choice is made on arrivals without wire
+delays and differed between the two databases, and 2,921 and 2,663
+endpoints, nearly all port paths, moved (the record's first reading).
+
+Hold of the ECO's own endpoints: the placement step's repair takes the
+base's 10 ps margin (FLOW_HOLD_MARGIN) on the patch's nets, with 3 hold
+cells. After the route, of the 983 endpoints in the fan-out of the nets
+with new wires, one is under 10 ps at FF: ``mask_cache.fill_wait_q[1]``'s
+D pin at +9.46 ps, an input-port path from ``fill_rsp_valid``; its twin
+``fill_wait_q[0]`` is at +10.04 ps. The repair stage after the route adds
+hold cells only where hold is under 0 or another change needs a route
+(flow/route_fix.tcl), so it left them as they are. The base has 145
+endpoints under 10 ps at FF and the ECO 142.
 
 Equivalence
 -----------

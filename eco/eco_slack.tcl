@@ -10,9 +10,11 @@ foreach lib [lsort [glob $out/$folder/*.lib]] {
     read_liberty $lib
 }
 read_db $out/6_final.odb
+# The parasitics come before the SDC: the port budgets' reference register is chosen as the
+# SDC is read (at_mean_arrival), from the arrivals that the session has by then
+read_spef $out/6_final.spef
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-read_spef $out/6_final.spef
 
 # Write each endpoint's setup slack at SS or hold slack at FF, in ps
 set kind [expr {$corner eq "slow" ? "max" : "min"}]

@@ -119,11 +119,12 @@ The second threshold-voltage pass made no swap.
 Endpoint slack against the base
 -------------------------------
 
+First reading (on the databases of runs eco-inc3 and eco-inc4).
 eco/eco_slack.tcl wrote every endpoint's setup slack at SS and hold slack
 at FF on each final database with its own extraction, one corner a
-session, and eco/eco_slack_compare.py compared them, taking as the ECO's
-fan-out the endpoints reached forward from the 56 nets with new wires
-(1,267 endpoints):
+session, reading the SDC before the SPEF, and eco/eco_slack_compare.py
+compared them, taking as the ECO's fan-out the endpoints reached forward
+from the 56 nets with new wires (1,267 endpoints):
 
 =========================  ===========  ===========  =================  ==========
 Check                      Base worst   ECO worst    Moved over 1 ps    Outside
@@ -132,31 +133,64 @@ Setup at SS                +5.7 ps      +5.7 ps      2,921              2,669
 Hold at FF                 +3.2 ps      +0.3 ps      2,663              2,557
 =========================  ===========  ===========  =================  ==========
 
-Most of the endpoints that moved lie outside that fan-out. They are port
-paths: the port budgets count from the register nearest the mean clock
-arrival (``at_mean_arrival clk`` in the SDC), and with the ECO's two flops
-on the tree that register changes. For ``mask_cache.staging[0].line_q[506]``
-(fed from ``fill_rsp_data[506]``), the input delay's reference moves from
-``fetch_tracker.entries[20].stored[18]`` at 197.46 ps to
-``mask_cache.line_pending_q[130]`` at 190.26 ps at FF, and its hold from
-7.55 to 0.35 ps in this session. Counting the fan-out of every input port
-and every output port as well (13,774 endpoints):
+Nearly all of them were port paths. The port budgets count from the
+register nearest the mean clock arrival (``at_mean_arrival clk`` in the
+SDC), and that register is chosen as the SDC is read. Read before the SPEF,
+it is chosen on arrivals without wire delays, and the choice differed: for
+``mask_cache.staging[0].line_q[506]`` (fed from ``fill_rsp_data[506]``) the
+reference was ``fetch_tracker.entries[20].stored[18]`` at 197.46 ps in the
+base and ``mask_cache.line_pending_q[130]`` at 190.26 ps in the ECO, at FF,
+and its hold read 7.55 and 0.35 ps. Counting every port's fan-out as well
+left 99 and 10 endpoints outside, whose cause was then not found.
 
-=========================  =================  =====================
-Check                      Moved over 1 ps    Outside that fan-out
-=========================  =================  =====================
-Setup at SS                2,921              99
-Hold at FF                 2,663              10
-=========================  =================  =====================
+Run eco-slack (``make eco-slack`` at the commit that adds it, on the
+databases of run eco-inc4 and the rebuilt base). The session now reads the SPEF before the SDC, and
+eco/eco_spef_diff.py classes every net whose extracted parasitics differ:
 
-The 99 left are mostly ``fill_req_data`` registers (42, about +2.7 ps),
-``mask_cache.output_entry`` (21) and ``grp_mask`` (18) registers. Their
-cause was not found. Sign-off, which picks its own reference in each
-corner's session, gives +3.2 ps as the worst hold at FF of both revisions.
-The 427 re-encoded clock nets extracted slightly differently
-(``clknet_0_clk`` from 6.506 to 6.499 fF), but they are not the cause:
-with the base's wires back on them (run eco-inc4), the comparison gives
-the same counts, 99 and 10.
+.. code-block:: text
+
+    [spef] 74690 nets in the base, 74721 in the ECO, 1 only in the base
+    [spef] 32 new, 24 rewired, 1714 coupled nets written to build/eco/slack/nets.txt
+    [spef] coupled nets' capacitance change: median 0.0021 fF, largest 3.2883 fF, 111 over 0.1 fF, 4 over 1 fF, 101 clock nets
+    [slack] 1770 listed nets, 32493 nets in their fan-out, 11583 endpoints
+    [slack] setup at SS: worst 5.7 ps in the base, 5.7 ps in the ECO
+    [slack] setup at SS: 379 endpoints moved by more than 1.0 ps, 379 in the ECO's fan-out, 0 outside it
+    [slack] hold at FF: worst 3.2 ps in the base, 3.2 ps in the ECO
+    [slack] hold at FF: 139 endpoints moved by more than 1.0 ps, 139 in the ECO's fan-out, 0 outside it
+
+A coupled net keeps its wires (same resistance, to 0.01%), and new wires
+beside them changed its coupling capacitance, which the flow's extraction
+folds into the capacitance to ground; the largest is ``net16003``, 9.35 to
+6.06 fF, beside ``net10543``, a net that the patch changes. The 101 coupled clock
+nets move a few registers' clock arrivals, which is why the walk takes,
+through a clock net, the registers' data pins and their outputs' fan-out.
+The 99 endpoints left by the first reading (42 ``fill_req_data``
+registers, 21 ``mask_cache.output_entry`` and 18 ``grp_mask`` registers
+among them) lie in the fan-out of coupled nets.
+
+The same comparison seen to fail: with the 56 nets with new wires alone in
+the walk (1,267 endpoints), 147 endpoints at SS and 50 at FF lie outside,
+and eco_slack_compare.py exits with 1. With the SPEF read first, the port
+budgets need no class of their own: the 1,770 classed nets cover every
+moved endpoint.
+
+Hold of the ECO's own endpoints. The placement step's repair took the
+base's 10 ps margin (FLOW_HOLD_MARGIN) on the patch's nets and added 3
+hold cells (``RSZ-0064``: it could not reach the margin on every endpoint
+while the base cells were held). After the route, in the fan-out of the 56
+nets with new wires (983 endpoints with a hold check), the worst hold at
+FF is ``mask_cache.fill_wait_q[1]``'s D pin at +9.46 ps, an input path from
+``fill_rsp_valid``, and ``fill_wait_q[0]``'s at +10.04 ps; no other is
+under 14.7 ps. The repair stage after the route adds hold cells only where
+hold is under 0 or another change needs a route (flow/route_fix.tcl), so
+it added none. The base has 145 endpoints under 10 ps at FF, the ECO 142.
+
+Noticed: the flow's stages on the routed database (flow/route_repair.tcl,
+flow/route_vt.tcl, flow/route_fix.tcl, flow/final.tcl) read the SDC before
+the SPEF too, so their port budgets count from a reference chosen without
+wire delays. Sign-off reads its own way, and its hold at FF (+3.2 ps)
+agrees with this run's. Those scripts are shared with the base, whose
+files stay release 1.0's, so they are left as they are in this release.
 
 Sign-off (runs eco-signoff8 and eco-signoff9)
 ---------------------------------------------

@@ -729,6 +729,15 @@ taps and fill.
      - not run
      - 0 each; 209 of the L's 432 windows read
      - not recorded
+   * - eco-slack
+     - this commit, on the databases of eco-inc4 and the rebuilt base
+     - make eco-slack: endpoint slack ECO against base with the SPEF read before the SDC; 379 (SS) and 139 (FF) moved by over 1 ps, all in the fan-out of the 1,770 nets whose extraction differs
+     - +5.7
+     - 0
+     - +3.2 (FF)
+     - not run
+     - not run
+     - not recorded
    * - synth-diff
      - db87924
      - synthesis of the frozen and the patched RTL with ABC's figures after each step

@@ -226,6 +226,7 @@ nothing pending. Open: the items below.
 | `make eco-bench` | The testbench on the ECO revision's patched RTL. |
 | `make eco-flow` | The functional ECO on the routed base database, to its GDS. |
 | `make eco-signoff` | The whole sign-off run of the ECO revision. |
+| `make eco-slack` | Every endpoint's setup slack at SS and hold slack at FF, ECO against base, and the check that each endpoint that moved by more than 1 ps lies in the fan-out of a net whose extraction differs (about 2 minutes with `-j3`). |
 | `make flow-place` | The flow through placement. |
 | `make flow-final` | The flow to the final database, netlist and GDS, through the repair stages on the routed database. |
 | `make views`, `make views-eco` | The hand-off views of each revision: GDS, LEF, SS and FF Liberty (each from a session of its own), netlist, SPEF and SDC. |
