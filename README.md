@@ -154,18 +154,23 @@ nothing pending. Open: the items below.
 
 ## Open
 
-- The ECO revision of release 1.0 routed every signal net again, twice.
-  The ECO stage now routes only the changed nets among the standing wires
-  (record Functional ECO among the standing wires). Against the base,
-  2,921 endpoints moved by over 1 ps at SS and 2,663 at FF (run eco-inc4).
-  Nearly all are port paths, whose budgets count from the register
-  nearest the mean clock arrival, which the ECO's two flops changed. 99 at
-  SS and 10 at FF lie outside the fan-out of the ECO's nets and of the
-  ports, and their cause is not found. The repair stage's route of
-  changed nets (flow/route_fix_apply.tcl with FLOW_FIX_TAKE_UP other than
-  all) keeps every net's guides and the clock tree's rules, so it would
-  route every guided net again; it listed no change on this ECO and did
-  not run.
+- The ECO stage routes only the changed nets among the standing wires
+  (record Functional ECO among the standing wires). Against the base, 379
+  endpoints moved by over 1 ps at SS and 139 at FF, all in the fan-out of
+  the 1,770 nets whose extraction differs: 32 new, 24 rewired and 1,714
+  standing nets whose coupling to new wires changed (run eco-slack). The
+  ECO's own endpoints keep the 10 ps hold margin but one,
+  ``mask_cache.fill_wait_q[1]`` at +9.46 ps at FF, since the placement
+  step repairs on estimated wires and the stage after the route adds hold
+  cells only where hold is under 0. The repair stage's route of changed
+  nets (flow/route_fix_apply.tcl with FLOW_FIX_TAKE_UP other than all)
+  keeps every net's guides and the clock tree's rules, so it would route
+  every guided net again; it listed no change on this ECO and did not run.
+- The flow's stages on the routed database (flow/route_repair.tcl,
+  route_vt.tcl, route_fix.tcl and final.tcl) read the SDC before the SPEF,
+  so the port budgets' reference register is chosen on arrivals without
+  wire delays (run eco-slack). Sign-off's figures are not affected; those
+  scripts are the base's and stay as released until the next rebuild.
 - Release 1.1 (both revisions in one clean `make signoff
   SIGNOFF_ARGS=--release`) is not made. DRC draws on the rebuilt base:
   the default and seeds 2 and 3 pass and read 209 of the L's 432 windows;
