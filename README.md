@@ -169,8 +169,10 @@ nothing pending. Open: the items below.
 - The flow's stages on the routed database (flow/route_repair.tcl,
   route_vt.tcl, route_fix.tcl and final.tcl) read the SDC before the SPEF,
   so the port budgets' reference register is chosen on arrivals without
-  wire delays (run eco-slack). Sign-off's figures are not affected; those
-  scripts are the base's and stay as released until the next rebuild.
+  wire delays (run eco-slack), and their repairs judge port paths against
+  another reference than sign-off's sessions, which time the layout
+  themselves and pass. Those scripts are the base's and stay as released
+  until the next rebuild.
 - Release 1.1 (both revisions in one clean `make signoff
   SIGNOFF_ARGS=--release`) is not made. DRC draws on the rebuilt base:
   the default and seeds 2 and 3 pass and read 209 of the L's 432 windows;
