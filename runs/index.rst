@@ -738,6 +738,15 @@ taps and fill.
      - not run
      - not run
      - not recorded
+   * - release-1.1
+     - d2847ea (record Release 1.1; logs release-1.1-base.log, release-1.1-eco.log)
+     - clean clone beside the locked limits, one make signoff with --release in 4 h 7 min 51 s: SIGNOFF PASS for both (29 and 30 checks, lock passing), own checks pass; base files release 1.0's, ECO files eco-inc4's
+     - +5.7 / +5.7
+     - 0
+     - +3.2 (FF) / +3.2 (FF)
+     - 0
+     - 0 / 0 (drc default draw)
+     - 10,161 / 10,164 (all cells)
    * - synth-diff
      - db87924
      - synthesis of the frozen and the patched RTL with ABC's figures after each step
@@ -748,4 +757,4 @@ taps and fill.
      - not run
      - 60,559 and 52,853 cells
 
-Records: `Trial placement <trial_placement.rst>`_, `Placement with scan flops <scan_placement.rst>`_, `Clock tree and repair <clock_tree.rst>`_, `First routing pass <routing.rst>`_, `Functional ECO on unrouted copies <eco_dev.rst>`_, `Second routing pass <second_pass.rst>`_, `Repair on the routed database <route_repair.rst>`_, `Experiments for the next base <next_base.rst>`_, `Functional ECO on the signed-off base <eco_route.rst>`_, `Third pass: gate copies and an SLVT clock tree <third_pass.rst>`_, `Functional ECO on the rebuilt base <eco_rebuilt.rst>`_, `Release 1.0 <release.rst>`_, `Functional ECO among the standing wires <eco_incremental.rst>`_.
+Records: `Trial placement <trial_placement.rst>`_, `Placement with scan flops <scan_placement.rst>`_, `Clock tree and repair <clock_tree.rst>`_, `First routing pass <routing.rst>`_, `Functional ECO on unrouted copies <eco_dev.rst>`_, `Second routing pass <second_pass.rst>`_, `Repair on the routed database <route_repair.rst>`_, `Experiments for the next base <next_base.rst>`_, `Functional ECO on the signed-off base <eco_route.rst>`_, `Third pass: gate copies and an SLVT clock tree <third_pass.rst>`_, `Functional ECO on the rebuilt base <eco_rebuilt.rst>`_, `Release 1.0 <release.rst>`_, `Functional ECO among the standing wires <eco_incremental.rst>`_, `Release 1.1 <release_1_1.rst>`_.

@@ -13,46 +13,44 @@ The picture shows the routed base revision (run signoff-pass7, flow
 scripts of commit 689b006): the eight mask banks and the tag SRAM in the
 north-west quarter, the four return-buffer SRAMs around the crossbar
 channel in the south-east, and the notch for the texture L1's tag array in
-the north-east. The ECO revision (doc/images/routed_eco.png, run
-eco-signoff7) has the same macros, pins, clock tree and power grid.
+the north-east. The ECO revision (doc/images/routed_eco.png, written by
+flow/layout_image.py in run release-1.1) has the same macros, pins, clock
+tree, power grid and, but for 56 nets, the same wires.
 
-**Both revisions are signed off, and release 1.0 is made: a clean clone
-rebuilt both to GDS, and `make signoff SIGNOFF_ARGS=--release` at commit
-961be7e gave SIGNOFF PASS for both configurations, with the project's own
-checks passing on both (run release-3, record Release 1.0).**
+**Release 1.1 is made: one `make signoff SIGNOFF_ARGS=--release` in a
+clean clone of commit d2847ea with an empty build folder rebuilt both
+revisions and gave SIGNOFF PASS for both, lock included, with the
+project's own checks passing on both (run release-1.1, record Release 1.1,
+4 h 7 min 51 s).**
 
-- Base revision: SIGNOFF PASS (run signoff-pass7, whole run with --record,
-  28 checks passed, flow scripts of 689b006). Setup +5.7 ps at SS and hold
-  +3.2 ps at FF, the worst corners of both modes. Register skew 47.4 ps and
-  mean insertion 326.9 ps at SS, against the specification's 50 ps and
-  350 ps (section Clock tree). The project's own checks pass on the same
-  database (make own-checks): scan shift through the 16 chains, the
+- Base revision, as released in 1.0 (its 6_final.v and 6_final.def are
+  the same files): SIGNOFF PASS, 29 checks (run release-1.1; recorded run
+  signoff-pass7, flow scripts of 689b006). Setup +5.7 ps at SS and hold
+  +3.2 ps at FF, the worst corners of both modes. Register skew 47.4 ps
+  and mean insertion 326.9 ps at SS, against the specification's 50 ps
+  and 350 ps (section Clock tree). The project's own checks pass on the
+  same database (make own-checks): scan shift through the 16 chains, the
   four-state reset simulation, the SLVT share, and the floorplan check
   (outline, utilization, keep-outs, macros, pin edges and layers, bank
   density, chains, routing layers and every routed wire).
-- ECO revision: SIGNOFF PASS (run eco-signoff7, whole run with --record,
-  29 checks passed, ECO scripts of 909eab0 with the repair stage of
-  efeec1f). Setup +7.2 ps at SS, hold +5.2 ps at TT; 34 cells added, 2
-  moved, 1 removed, 128 resized (18 of them to a larger drive); the frozen
-  check passes on placement, clock tree, ports, pins, outline and V7 to M9,
-  with its except list naming the five changed objects; equivalence with
-  the resynthesized patched RTL is proved for all 10,765 registers and 777
-  outputs (the document Functional ECO, and the record Functional ECO on
-  the rebuilt base). The ECO's own checks pass on its database.
-- ECO revision, built by the new ECO stage (release 1.1 in progress, run
-  eco-signoff9 on the ECO scripts of the commit that records it): only
-  the 49 nets that the patch changes, 5 standing neighbours under the new
-  flops and 2 that the router moved get new wires, among the base's
-  standing wires. SIGNOFF PASS with --record, 29 checks: setup +5.7 ps at
-  SS, hold +3.2 ps at FF, register skew 47.4 ps, insertion 326.9 ps, 32
-  cells added, 0 moved, 1 removed, 5 resized, nets_rerouted 57 against
-  the goal of 500 (record Functional ECO among the standing wires). make
-  eco-own-checks, views-eco and check-views-eco (11 checks, 5 planted
-  faults caught) pass on the same database. Release 1.1 is not made yet
-  (section Open).
+- ECO revision, built by the ECO stage of release 1.1: only the 49 nets
+  that the patch changes, 5 standing neighbours under the new flops and 2
+  that the router moved get new wires, among the base's standing wires.
+  SIGNOFF PASS, 30 checks (run release-1.1; recorded run eco-signoff9, ECO
+  scripts of fbc5064): setup +5.7 ps at SS, hold +3.2 ps at FF, register
+  skew 47.4 ps, insertion 326.9 ps; 32 cells added, 0 moved, 1 removed, 5
+  resized; nets_rerouted 57 against the goal of 500; the frozen check
+  passes 11 of 11 with the two new flops and the removed gate as its only
+  exceptions; equivalence with the resynthesized patched RTL is proved
+  (document Functional ECO). Every endpoint whose slack moved by over
+  1 ps against the base (379 at SS, 139 at FF) lies in the fan-out of a
+  net whose extraction differs (run eco-slack). make eco-own-checks passes
+  on the same database.
 - Hand-off views: make views and make check-views pass on the base, and
   make views-eco and make check-views-eco on the ECO revision (11 checks
-  each, all 5 planted faults caught each time).
+  each, all 5 planted faults caught each time; the ECO's on run eco-inc4's
+  database, whose 6_final.v and 6_final.def release 1.1 rebuilt as the
+  same files).
 
 The base is the second pass's placement (new power grid, record Second
 routing pass) with the third pass's clock tree (record Third pass: gate
@@ -82,34 +80,53 @@ Figures name the run that made them (the run table in runs/) and the commit of i
 scripts. Base: run signoff-pass7 on the flow scripts of 689b006 (its later
 commits change the repair and threshold-voltage stages in ways that list
 the same changes on this base, checked by rerunning them). ECO: run
-eco-signoff7 on the ECO scripts of 909eab0 with the repair stage of efeec1f
-and the configuration of 155958f. The release run release-3 (commit 961be7e)
-rebuilt both from a clean clone and measured the same figures: setup,
-hold, skew, insertion, port skew, IR, power and cell counts below are equal
-in its reports.
-
-The table gives release 1.0's figures. The ECO revision that the current
-ECO scripts build is signed off in run eco-signoff9, with setup +5.7 ps,
-hold +3.2 ps at FF, skew 47.4 ps, insertion 326.9 ps, 32 cells added and 0
-moved (above).
+eco-signoff9 on the ECO scripts of fbc5064. The release run release-1.1
+(commit d2847ea) rebuilt both from a clean clone and measured the same
+figures: setup, hold, skew, insertion, port skew, IR, power and cell
+counts below are equal in its reports.
 
 | Target | Specification | Base | ECO | Runs |
 |---|---|---|---|---|
-| Main clock | 943 ps at SS, 0.63 V, 100 C | setup +5.7 ps at SS, met at every corner in both modes | +7.2 ps at SS, met everywhere | signoff-pass7, eco-signoff7 |
-| Hold | 0 ps at every corner, both modes | +3.2 ps at FF, the worst corner | +5.2 ps at TT, the worst corner | signoff-pass7, eco-signoff7 |
-| Clock tree | register skew at most 50 ps, insertion at most 350 ps, at SS | 47.4 ps, 326.9 ps | 45.2 ps, 326.9 ps | signoff-pass7, eco-signoff7 |
-| Port budgets | request 380 ps, fill and color 425 ps, sample 470 ps | in the SDC; port registers within 20.0 ps of the mean arrival at SS (limit 47 ps) | within 18.9 ps | signoff-pass7, eco-signoff7 |
-| Slew and capacitance | Liberty's limits; clock pins 60 ps at TT | no pin over (worst 306.7 ps against 320 at SS); clock pins at most 38.9 ps | no pin over; clock pins at most 41.0 ps | signoff-pass7, eco-signoff7 |
-| Scan shift | 10 ns, 16 chains | 16 chains of 672 to 673 flops; shift simulation passes; shift timing met | chain 2 holds 675 flops with the two new ones; shift simulation passes | own checks, signoff-pass7, eco-signoff7 |
-| Throughput | 8 samples a cycle on mask hits | 8.000 on RTL and both netlists | 8.000 | signoff-pass7, eco-signoff7 |
-| Hit to color fetch | at most 7 cycles | 7 on every uncontended hit the bench checks | 7 | signoff-pass7, eco-signoff7 |
-| SLVT share | at most 32% of cells | 6.6% (4,818 of 73,116) | 6.8% (4,939 of 73,149) | own checks |
-| Static IR drop | 3% per rail | 2.39% VDD, 0.96% VSS at 108.35 mW (TT) | 2.40%, 0.96% at 108.26 mW | signoff-pass7, eco-signoff7 |
+| Main clock | 943 ps at SS, 0.63 V, 100 C | setup +5.7 ps at SS, met at every corner in both modes | +5.7 ps at SS, met everywhere | signoff-pass7, eco-signoff9, release-1.1 |
+| Hold | 0 ps at every corner, both modes | +3.2 ps at FF, the worst corner | +3.2 ps at FF, the worst corner (the base's) | signoff-pass7, eco-signoff9, release-1.1 |
+| Clock tree | register skew at most 50 ps, insertion at most 350 ps, at SS | 47.4 ps, 326.9 ps | 47.4 ps, 326.9 ps | signoff-pass7, eco-signoff9, release-1.1 |
+| Port budgets | request 380 ps, fill and color 425 ps, sample 470 ps | in the SDC; port registers within 20.0 ps of the mean arrival at SS (limit 47 ps) | within 20.0 ps | signoff-pass7, eco-signoff9, release-1.1 |
+| Slew and capacitance | Liberty's limits; clock pins 60 ps at TT | no pin over (worst 306.7 ps against 320 at SS); clock pins at most 38.9 ps | no pin over (worst 306.7 ps at SS); clock pins at most 38.9 ps | signoff-pass7, eco-signoff9, release-1.1 |
+| Scan shift | 10 ns, 16 chains | 16 chains of 672 to 673 flops; shift simulation passes; shift timing met | chain 2 holds 675 flops with the two new ones; shift simulation passes | own checks, signoff-pass7, eco-signoff9 |
+| Throughput | 8 samples a cycle on mask hits | 8.000 on RTL and both netlists | 8.000 | signoff-pass7, eco-signoff9 |
+| Hit to color fetch | at most 7 cycles | 7 on every uncontended hit the bench checks | 7 | signoff-pass7, eco-signoff9 |
+| SLVT share | at most 32% of cells | 6.6% (4,818 of 73,116) | 6.6% (4,842 of 73,147) | own checks (release-1.1) |
+| Static IR drop | 3% per rail | 2.39% VDD, 0.96% VSS at 108.35 mW (TT) | 2.40%, 0.96% at 108.25 mW | signoff-pass7, eco-signoff9, release-1.1 |
 | Routing and DRC | signals M1 to M7, no DRC | M2 to M7; routing, drc and lvs pass (SRAMs as black boxes); drc passes on the default draw and seed 2, 174 of the L's 432 windows | the same; 175 windows over the same two draws | signoff-pass7, drc-pass7-seed2, eco-signoff7, drc-eco7-seed2 |
 | Outline | L-shaped, 52% starting utilization; die at most 54,925 um2 | 234.36 um box, 117.18 um notch, 52.39% at the floorplan; die 54,925 um2 | the same, frozen | signoff-pass7, own checks |
 | Pin edges and layers | request west, samples south, L1 traffic on the notch | floorplan check passes on the final database | the same, frozen | own checks |
-| Cell count | about 50,000 (estimate) | 60,559 after synthesis at TRACKER_DEPTH 24, the nearest allowed depth; 73,116 routed | 73,149 | signoff-pass7, eco-signoff7 |
-| ECO bounds | at most 150 cells added, 300 moved | | 34 added, 2 moved, 1 removed, 128 resized | eco-signoff7 |
+| Cell count | about 50,000 (estimate) | 60,559 after synthesis at TRACKER_DEPTH 24, the nearest allowed depth; 73,116 routed | 73,147 | signoff-pass7, eco-signoff9, release-1.1 |
+| ECO bounds | at most 150 cells added, 300 moved; goal of at most 500 nets routed again | | 32 added, 0 moved, 1 removed, 5 resized; 57 nets routed again | eco-signoff9, release-1.1 |
+
+## Release 1.1
+
+Made at commit **d2847ea** (run release-1.1, record Release 1.1 in runs/,
+logs runs/release-1.1-base.log and runs/release-1.1-eco.log). A fresh
+clone beside the locked limits, as CI's checkout is, with an empty build
+folder, ran one `make signoff SIGNOFF_ARGS=--release` in 4 h 7 min 51 s
+(other runs shared the machine during the base's routing):
+
+- base, signoff/sealane_tmu.toml: SIGNOFF PASS, 29 checks, lock passing,
+  record 18 of 18 within 2% of signoff-pass7; its 6_final.v and
+  6_final.def are release 1.0's files;
+- ECO, signoff/sealane_tmu_eco.toml: SIGNOFF PASS, 30 checks, lock
+  passing, frozen 11 of 11, goals 7 of 7 (nets_rerouted 57 against 500),
+  record 18 of 18 within 2% of eco-signoff9; its 6_final.v and 6_final.def
+  are those of run eco-inc4, on which make views-eco, check-views-eco and
+  eco-slack were run;
+- make own-checks and make eco-own-checks: pass.
+
+Closed in 1.1: the ECO routes only the changed nets and the neighbours it
+names among the base's standing wires, with the nets_rerouted goal; the
+router's stop on a standing pin and the markers of a changed-nets route
+(record Functional ECO among the standing wires); the endpoint comparison
+against the base (run eco-slack); the cause of the reference netlist's
+smaller cell count (run synth-diff). Open: the items below.
 
 ## Release 1.0
 
@@ -204,7 +221,8 @@ nothing pending. Open: the items below.
 - Five mutants survive the sign-off mutant run (27 of 30 and 18 of 20
   caught); none changes an output, and the specification's section
   Verification gives the reason for each.
-- On the ECO revision a sixth mutant survives (run eco-signoff7, 27 of 30
+- On the ECO revision a sixth mutant survives (runs eco-signoff7 and
+  release-1.1, 27 of 30
   and 17 of 20 caught, above the check's bars): in the patched mask cache,
   ``l_valid_q & ~l_advance`` held at 0 in ``l_valid_next``. Worked out from
   the RTL, not by a tool, it changes no output: the term counts only when a
