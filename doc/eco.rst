@@ -88,10 +88,12 @@ when its inputs change.
 Figures
 -------
 
-From the ECO's sign-off run eco-signoff9 (ECO scripts of this commit, on
-the base rebuilt at 0a24547, byte-equal to release 1.0's) and, where marked
+From the ECO's sign-off run eco-signoff9 (ECO scripts of fbc5064, on the
+base rebuilt at 0a24547, byte-equal to release 1.0's) and, where marked
 (flow), the final stage's report on the extracted database (record
-Functional ECO among the standing wires):
+Functional ECO among the standing wires). Release 1.1's run release-1.1
+(commit d2847ea) rebuilt the same 6_final.v and 6_final.def from a clean
+clone, and its sign-off gave the same figures (record Release 1.1):
 
 =====================================  ======================================  ==================
 Figure                                 Result                                  Bound
