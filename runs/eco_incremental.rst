@@ -236,13 +236,49 @@ script printing its figures after each step showed where::
 The document Functional ECO, section The reference netlist, gives the
 cell classes that differ.
 
-DRC draws on the base
----------------------
+DRC draws on both revisions (runs drc-seeds-1.1)
+-------------------------------------------------
 
-The drc check alone on the rebuilt base (each draw with its own output
-folder, 4 cores, about 25 minutes a draw) passed on the default draw and
-seeds 2 and 3, which read 116, 58 new and 35 new windows: 209 of the L's
-432 windows. Seed 4 was stopped to free the machine for the ECO's
-sign-off. On the ECO, seed 2 passed on the GDS of eco-inc3 (whose shapes
-eco-inc4 keeps), and the whole runs' default draws passed; their windows
-were not counted together.
+The drc check alone, one draw a run, each with its own output folder::
+
+    signoff run CONFIG --only drc --seed N -j 4 --out build/signoff/drc-NAME-seedN
+
+on the base's final database (release 1.0's files) and on run eco-inc4's
+ECO database (the files that run release-1.1 rebuilt). Most draws took 16
+to 24 minutes on 4 cores; seeds 5 and 6 of the base ran on 1 core beside
+the release run's detailed routes (71 and 60 minutes). Each draw reads 116
+windows; scripts/drc_windows.py places each on a 24 by 24 grid of the die
+and counts those not read by an earlier draw. The default draw is the one
+that every whole sign-off run reads, release-1.1's included.
+
+=========  ===================  ===================
+Draw       Base: new (total)    ECO: new (total)
+=========  ===================  ===================
+default    116 (116)            116 (116)
+seed 2     58 (174)             58 (174)
+seed 3     35 (209)             36 (210)
+seed 4     20 (229)             20 (230)
+seed 5     12 (241)             12 (242)
+seed 6     13 (254)             13 (255)
+seed 7     6 (260)              6 (261)
+seed 8     7 (267)              7 (268)
+seed 9     5 (272)              not run
+=========  ===================  ===================
+
+Every draw passed: 0 markers in the judged rules (each draw also counts
+about 161,000 to 171,000 markers of the 14 rules that stock blocks break,
+which sign-off does not judge). A seed reads nearly the same windows on
+both revisions. No draw added no window, so the stopping rule (draw until
+a draw adds no window) was not reached; at 5 to 7 new windows a draw it
+would take many more draws, which did not fit beside the release run.
+
+Unread windows of the L's 432, from the DEF's SRAM placements and the
+SRAM LEFs' sizes (a one-off calculation, not a committed script): on the
+base 160 after 9 draws, of which 111 lie half or more over an SRAM (only 30
+of the L's 141 such windows were read: the SRAMs are black boxes whose GDS
+holds no shapes inside, so those windows hold few wires and the draw,
+which favours windows with more wires, seldom takes them), 10 partly over
+an SRAM, and 39 with no SRAM, 30 of them within two windows of the die's
+edge or the notch's edge and the other 9 in the third row and column from
+the south-west corner. On the ECO, 164 after 8 draws: 111, 10 and 43 in
+the same classes. The 144 windows of the notch hold no layout.

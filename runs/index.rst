@@ -747,6 +747,15 @@ taps and fill.
      - 0
      - 0 / 0 (drc default draw)
      - 10,161 / 10,164 (all cells)
+   * - drc-seeds-1.1
+     - the final databases of release-1.1 (base files of release 1.0, ECO files of eco-inc4; record Functional ECO among the standing wires)
+     - the drc check alone: base default and seeds 2 to 9, ECO default and seeds 2 to 8; the last draws added 5 and 7 windows
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 0 in every draw; 272 (base) and 268 (ECO) of the L's 432 windows read
+     - not recorded
    * - synth-diff
      - db87924
      - synthesis of the frozen and the patched RTL with ABC's figures after each step

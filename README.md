@@ -97,7 +97,7 @@ counts below are equal in its reports.
 | Hit to color fetch | at most 7 cycles | 7 on every uncontended hit the bench checks | 7 | signoff-pass7, eco-signoff9 |
 | SLVT share | at most 32% of cells | 6.6% (4,818 of 73,116) | 6.6% (4,842 of 73,147) | own checks (release-1.1) |
 | Static IR drop | 3% per rail | 2.39% VDD, 0.96% VSS at 108.35 mW (TT) | 2.40%, 0.96% at 108.25 mW | signoff-pass7, eco-signoff9, release-1.1 |
-| Routing and DRC | signals M1 to M7, no DRC | M2 to M7; routing, drc and lvs pass (SRAMs as black boxes); drc passes on the default draw and seed 2, 174 of the L's 432 windows | the same; 175 windows over the same two draws | signoff-pass7, drc-pass7-seed2, eco-signoff7, drc-eco7-seed2 |
+| Routing and DRC | signals M1 to M7, no DRC | M2 to M7; routing, drc and lvs pass (SRAMs as black boxes); drc passes on the default draw and seeds 2 to 9, 272 of the L's 432 windows | the same; drc passes on the default draw and seeds 2 to 8, 268 windows | release-1.1, drc-seeds-1.1 |
 | Outline | L-shaped, 52% starting utilization; die at most 54,925 um2 | 234.36 um box, 117.18 um notch, 52.39% at the floorplan; die 54,925 um2 | the same, frozen | signoff-pass7, own checks |
 | Pin edges and layers | request west, samples south, L1 traffic on the notch | floorplan check passes on the final database | the same, frozen | own checks |
 | Cell count | about 50,000 (estimate) | 60,559 after synthesis at TRACKER_DEPTH 24, the nearest allowed depth; 73,116 routed | 73,147 | signoff-pass7, eco-signoff9, release-1.1 |
@@ -190,10 +190,6 @@ nothing pending. Open: the items below.
   another reference than sign-off's sessions, which time the layout
   themselves and pass. Those scripts are the base's and stay as released
   until the next rebuild.
-- Release 1.1 (both revisions in one clean `make signoff
-  SIGNOFF_ARGS=--release`) is not made. DRC draws on the rebuilt base:
-  the default and seeds 2 and 3 pass and read 209 of the L's 432 windows;
-  further seeds and the ECO's draws are not run.
 - The worst setup paths at SS start at the crossbar's rotate select. On
   the routed base they read -71.3 ps before the threshold-voltage pass,
   which closed them with 197 cell swaps and 8 flop swaps (run pass3-vt2),
@@ -206,24 +202,25 @@ nothing pending. Open: the items below.
   into the next SI), since the repair stage no longer adds hold cells where
   hold is met (record Third pass); register skew is met with 2.6 ps to
   spare (47.4 ps against 50 ps).
-- DRC coverage: the drc check reads 116 of the die's 576 windows a run, and
-  its draw favours windows with more wires. On the base before the third
-  pass, seven draws (the default and seeds 2 to 7, all pass) read 258 of
-  the 432 windows of the L (scripts/drc_windows.py), adding 58, 36, 18, 12,
-  12 and 6 new windows, so further seeds will not read them all; the 144
-  windows of the notch hold no layout. The unread windows are mostly over
-  the SRAMs and along the west edge of the mask cache. On the signed-off
-  base the default draw and seed 2 passed and read 174 of the 432 (runs
-  signoff-pass7, drc-pass7-seed2); on the ECO the same two draws passed and
-  read 175 (eco-signoff7, drc-eco7-seed2).
+- DRC coverage: the drc check reads 116 of the die's 576 windows a run,
+  and its draw favours windows with more wires. On the final databases of
+  release 1.1, nine draws on the base (the default and seeds 2 to 9) and
+  eight on the ECO (the default and seeds 2 to 8) all pass and read 272 and
+  268 of the 432 windows of the L; the last draws still added 5 and 7, so
+  a draw that adds none was not reached (runs drc-seeds-1.1, record
+  Functional ECO among the standing wires). Of the base's 160 unread
+  windows, 111 lie half or more over an SRAM, whose GDS holds no shapes
+  inside, 10 partly over one, and 39 elsewhere, 30 of them within two
+  windows of the die's or the notch's edge. The 144 windows of the notch
+  hold no layout.
 - The planned size is corrected to about 60,000 cells: every allowed
   TRACKER_DEPTH gives more than 50,000 (the specification's section Units).
 - Five mutants survive the sign-off mutant run (27 of 30 and 18 of 20
   caught); none changes an output, and the specification's section
   Verification gives the reason for each.
 - On the ECO revision a sixth mutant survives (runs eco-signoff7 and
-  release-1.1, 27 of 30
-  and 17 of 20 caught, above the check's bars): in the patched mask cache,
+  release-1.1, 27 of 30 and 17 of 20 caught, above the check's bars): in
+  the patched mask cache,
   ``l_valid_q & ~l_advance`` held at 0 in ``l_valid_next``. Worked out from
   the RTL, not by a tool, it changes no output: the term counts only when a
   line stays in staging, and that line's own lookup is then still in the
