@@ -253,7 +253,7 @@ nothing pending. Open: the items below.
 | `make flow-final` | The flow to the final database, netlist and GDS, through the repair stages on the routed database. |
 | `make views`, `make views-eco` | The hand-off views of each revision: GDS, LEF, SS and FF Liberty (each from a session of its own), netlist, SPEF and SDC. |
 | `make check-views`, `make check-views-eco` | The views against each other and the database, then five planted faults. |
-| `make signoff` | The flow to GDS, the base's whole sign-off run, its own checks, the ECO to GDS, its sign-off run and its own checks; `SIGNOFF_ARGS=--release` makes both sign-off runs release runs (about 4.6 hours from an empty build folder). |
+| `make signoff` | The flow to GDS, the base's whole sign-off run, its own checks, the ECO to GDS, its sign-off run and its own checks; `SIGNOFF_ARGS=--release` makes both sign-off runs release runs (4 h 8 min from an empty build folder in run release-1.1, with other runs sharing the machine). |
 
 The project needs the `signoff` command (the sign-off), OpenROAD, Yosys
 with read_slang, Verilator, Icarus Verilog, KLayout and the ASAP7 platform
