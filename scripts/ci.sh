@@ -48,5 +48,10 @@ fi
 wait "$function_pid"
 finish function $?
 
+# Run the speed grade's constraint check and its bench on the grade's RTL
+echo "[ci] speed grade bench started"
+{ make check-fast-sdc && make fast-bench FAST_CORES=4; } > build/ci/fast.log 2>&1
+finish fast $?
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

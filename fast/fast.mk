@@ -1,0 +1,110 @@
+# Sealane-TMU 1.12 GHz speed grade
+
+# The grade leaves every file of the base alone: its RTL is a patched copy of the frozen
+# RTL, its constraints are generated from the base's, and it runs the flow's own stages on
+# a folder of its own
+FAST_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+FAST_OUT := build/fast
+FAST_CONFIG := signoff/sealane_tmu_fast.toml
+FAST_LIMITS := signoff/sealane_tmu_fast.limits.toml
+FAST_SDC := constraints/func_fast.sdc
+FAST_PERIOD_PS := 892
+FAST_CORES ?= 8
+FAST_RTL := $(patsubst rtl/%,$(FAST_OUT)/rtl/%,$(sort $(wildcard rtl/*.sv)))
+FAST_ODB_PYTHON := openroad -python -no_splash -threads 1 -exit
+
+# Settings of the grade that differ from the base's
+FAST_SETTINGS :=
+
+# Every openroad stage runs through fast/stage.tcl, which reads the constraints again
+# after the extracted parasitics
+FAST_FLOW_VARS = FLOW_OUT=$(FAST_OUT) FLOW_RTL="$(FAST_RTL)" FLOW_SDC=$(FAST_SDC) \
+	FLOW_PERIOD_PS=$(FAST_PERIOD_PS) FLOW_OPENROAD=$(FAST_DIR)/openroad.sh $(FAST_SETTINGS)
+FAST_MAKE = $(MAKE) --no-print-directory $(FAST_FLOW_VARS)
+
+.PHONY: fast-rtl fast-sdc check-fast-sdc fast-synth fast-place fast-global-route fast-flow \
+	fast-trial fast-bench signoff-fast fast-own-checks fast-own-checks-faults views-fast check-views-fast
+
+# Copy the frozen RTL and patch the copy
+fast-rtl: $(FAST_OUT)/rtl.stamp
+$(FAST_OUT)/rtl.stamp: $(wildcard rtl/*.sv) $(FAST_DIR)/timing.patch
+	rm -rf $(FAST_OUT)/rtl
+	mkdir -p $(FAST_OUT)
+	cp -r rtl $(FAST_OUT)/rtl
+	patch -p1 -d $(FAST_OUT) --forward --no-backup-if-mismatch < $(FAST_DIR)/timing.patch
+	touch $@
+
+# Generate the functional constraints; the check also writes the base's from its limits
+fast-sdc: $(FAST_SDC)
+$(FAST_SDC): constraints/func.sdc $(FAST_LIMITS) $(FAST_DIR)/grade_sdc.py
+	python3 $(FAST_DIR)/grade_sdc.py constraints/func.sdc $(FAST_LIMITS) $@
+check-fast-sdc:
+	@mkdir -p $(FAST_OUT)/sdc
+	python3 $(FAST_DIR)/grade_sdc.py constraints/func.sdc $(FAST_LIMITS) $(FAST_OUT)/sdc/func_fast.sdc
+	cmp $(FAST_OUT)/sdc/func_fast.sdc $(FAST_SDC)
+	python3 $(FAST_DIR)/grade_sdc.py constraints/func.sdc signoff/sealane_tmu.limits.toml $(FAST_OUT)/sdc/func_base.sdc
+	tail -n +4 $(FAST_OUT)/sdc/func_base.sdc | cmp - constraints/func.sdc
+	@echo "check-fast-sdc: the committed constraints are the generator's, and it gives the base's from the base's limits"
+
+# Flow stages. Scan stitching leaves cells that drove the flops' old SI nets with no load
+# (place10225 in the base), so they are removed from the placed database before the tree.
+fast-synth: fast-rtl
+	$(FAST_MAKE) $(FAST_OUT)/1_synth.v
+fast-place: fast-rtl
+	$(FAST_MAKE) $(FAST_OUT)/4_place.odb
+	$(FAST_ODB_PYTHON) $(FAST_DIR)/unloaded.py $(FAST_OUT)/4_place.odb --remove | tee $(FAST_OUT)/logs/4_5_unloaded.log
+fast-global-route: fast-place
+	$(FAST_MAKE) $(FAST_OUT)/6_1_global_route.odb
+fast-flow: fast-place
+	$(FAST_MAKE) $(FAST_OUT)/6_final.gds
+
+# Trial: the frozen RTL with the grade's constraints alone, to global route
+FAST_TRIAL_OUT := build/fast-trial
+fast-trial:
+	$(MAKE) --no-print-directory FLOW_OUT=$(FAST_TRIAL_OUT) FLOW_SDC=$(FAST_SDC) FLOW_PERIOD_PS=$(FAST_PERIOD_PS) \
+		FLOW_OPENROAD=$(FAST_DIR)/openroad.sh $(FAST_SETTINGS) $(FAST_TRIAL_OUT)/6_1_global_route.odb
+
+# Run the base's eleven bench runs on the grade's RTL
+fast-bench: fast-rtl
+	signoff run $(FAST_CONFIG) --only lock,design,bench -j $(FAST_CORES) --out build/signoff/fast-bench
+
+# Sign off the grade, then run its own checks
+signoff/power_sources_fast.toml: $(FAST_OUT)/6_final.gds flow/power_sources.py
+	FLOW_OUT=$(FAST_OUT) $(FAST_ODB_PYTHON) flow/power_sources.py $(FAST_OUT)/6_final.odb $@
+signoff-fast: fast-flow signoff/power_sources_fast.toml
+	@mkdir -p build/signoff
+	@failed=0; \
+	signoff run $(FAST_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/sealane_tmu_fast $(SIGNOFF_ARGS) 2>&1 \
+		| tee build/signoff/sealane_tmu_fast.log; \
+	[ $${PIPESTATUS[0]} -eq 0 ] || failed=$$((failed + 1)); \
+	$(MAKE) fast-own-checks || failed=$$((failed + 1)); \
+	echo "[signoff] $$failed of the grade's 2 sign-off steps failed"; \
+	[ $$failed -eq 0 ]
+
+# The base's own checks on the grade's RTL, netlist, chains and database, and no cell that
+# drives nothing but the tree builder's dummy loads
+FAST_CHECKS := CHECKS_OUT=build/checks/fast CHECKS_RTL=$(FAST_OUT)/rtl CHECKS_NETLIST=$(FAST_OUT)/6_final.v \
+	CHECKS_CHAINS=$(FAST_OUT)/scan_chains.txt CHECKS_DATABASE=$(FAST_OUT)/6_final.odb \
+	CHECKS_FLOORPLAN=$(FAST_OUT)/2_floorplan.odb
+fast-own-checks: fast-rtl
+	@failed=0; \
+	$(MAKE) own-checks $(FAST_CHECKS) || failed=$$((failed + 1)); \
+	$(FAST_ODB_PYTHON) $(FAST_DIR)/unloaded.py $(FAST_OUT)/6_final.odb || failed=$$((failed + 1)); \
+	echo "fast-own-checks: $$failed of 2 check groups failed"; \
+	[ $$failed -eq 0 ]
+fast-own-checks-faults: fast-rtl
+	$(MAKE) own-checks-faults $(FAST_CHECKS) CHECKS_FAULTS=build/checks/fast/faults
+	@if $(FAST_ODB_PYTHON) $(FAST_DIR)/unloaded.py $(FLOW_OUT)/6_final.odb > build/checks/fast/unloaded_base.log 2>&1; then \
+		cat build/checks/fast/unloaded_base.log; echo "[faults] unloaded: the check passed the base, which has place10225"; exit 1; fi
+	@grep -q "^FAIL unloaded: place10225 " build/checks/fast/unloaded_base.log
+	@echo "[faults] unloaded: failed on the base's place10225 as expected"
+
+# Hand-off views of the grade, with its own functional constraints
+FAST_VIEWS := FLOW_OUT=$(FAST_OUT) FLOW_SDC=$(FAST_SDC) VIEWS_SOURCE=$(FAST_OUT) VIEWS_OUT=build/views/$(FLOW_DESIGN)_fast
+build/views/$(FLOW_DESIGN)_fast/$(FLOW_DESIGN)_func.sdc: $(FAST_SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+views-fast:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) views $(FAST_VIEWS)
+check-views-fast:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-views $(FAST_VIEWS)
