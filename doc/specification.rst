@@ -990,6 +990,99 @@ the build applies to a copy, so that the base revision still rebuilds as it
 was. It has its own sign-off configuration with the same limits and a frozen
 table, and its equivalence result is delivered with it.
 
+Speed grades
+------------
+
+The block is built in two speed grades. The 1.06 GHz grade (943 ps) is the
+base revision that the rest of this page describes. The 1.12 GHz grade
+(892 ps, level ``sealane_tmu_fast``) is for the GPU's faster bin, at the same
+SS corner (0.63 V, 100 C). Both grades have the same function, ports, cycle
+timing at every port, outline, pins, SRAMs and power grid. The faster grade
+has its own constraints, RTL timing changes, layout and sign-off, and
+neither grade is changed to help the other.
+
+Targets
+~~~~~~~
+
+Uncertainty, corners, the shift clock, the cell ceiling, the IR drop limit,
+the routing layers, the throughput target and the die-area target are the
+same in both grades. So are the clock tree's targets (50 ps of register skew
+and 350 ps of mean insertion at SS).
+
+The port budgets keep their share of the cycle. Each outside budget is the
+1.06 GHz figure scaled by 892/943 and rounded up to the next picosecond. The
+SRAM power estimates scale with the clock by 943/892 and are rounded up to
+the next 0.01 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.06 GHz grade
+     - 1.12 GHz grade
+   * - Clock period at SS
+     - 943 ps
+     - 892 ps
+   * - Request, outside the block
+     - 380 ps
+     - 360 ps
+   * - Fill and color requests out, fill and color returns in
+     - 425 ps
+     - 403 ps
+   * - Sample output
+     - 470 ps
+     - 445 ps
+   * - Reset and test ports in func
+     - 40% of the period (377.2 ps)
+     - 40% of the period (356.8 ps)
+   * - Register to sample output, inside the block
+     - 943 - 470 - 28 = 445 ps
+     - 892 - 445 - 28 = 419 ps
+   * - ``fakeram_256x64`` power estimate
+     - 2.5 mW
+     - 2.65 mW
+   * - ``fakeram7_64x256`` power estimate
+     - 4.0 mW
+     - 4.23 mW
+   * - ``fakeram7_128x64`` power estimate
+     - 1.5 mW
+     - 1.59 mW
+
+The grade's functional constraints are generated from the 1.06 GHz grade's
+by ``fast/grade_sdc.py``, which takes the period and each port's budget from
+the grade's sign-off limits and leaves every other line as it is. The shift
+mode's constraints are shared.
+
+RTL timing changes
+~~~~~~~~~~~~~~~~~~
+
+The faster grade's RTL is the frozen RTL with a patch that the build applies
+to a copy, as for the functional ECO. The patch only splits registers that
+drive hundreds of loads into copies that are loaded from the same input on
+the same clock, so that each copy drives a part of the loads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Loads in the 1.06 GHz grade
+     - Copies in the 1.12 GHz grade
+   * - Crossbar rotate select ``beat_rotate`` (4 bits)
+     - all 64 crossbar slices, about 512 loads a bit
+     - one for each group of eight slices
+   * - Stage-L set ``l_set_q`` (7 bits)
+     - line state reads and writes, queue and in-flight compares, bank
+       address, about 600 loads
+     - four: line state read, line state write, compares, bank address
+   * - Acceptance ``lookup_accepted`` (1 bit)
+     - intake's entry shift, offer select and count, about 400 loads
+     - four: entry shift, low and high halves of the offered value, offer
+       presence
+
+The copies carry a keep attribute so that synthesis does not merge them
+back. No register stage is added, so the hit pipeline keeps its seven edges
+from request to ``color_req_valid``.
+
 Verification
 ------------
 

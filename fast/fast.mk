@@ -13,8 +13,11 @@ FAST_CORES ?= 8
 FAST_RTL := $(patsubst rtl/%,$(FAST_OUT)/rtl/%,$(sort $(wildcard rtl/*.sv)))
 FAST_ODB_PYTHON := openroad -python -no_splash -threads 1 -exit
 
-# Settings of the grade that differ from the base's
-FAST_SETTINGS :=
+# Settings of the grade that differ from the base's. Setup is repaired with 20 ps of margin
+# at the tree and global route: on the base, 98% of the endpoints outside the crossbar read
+# at most 20 ps worse once routed and extracted than on the global route's estimate, where
+# the crossbar's select paths read up to 96 ps worse (run fast-correlation).
+FAST_SETTINGS := FLOW_SETUP_MARGIN=20
 
 # Every openroad stage runs through fast/stage.tcl, which reads the constraints again
 # after the extracted parasitics
@@ -108,3 +111,36 @@ views-fast:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) views $(FAST_VIEWS)
 check-views-fast:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-views $(FAST_VIEWS)
+
+# Setup slack of every register on the global route's estimate and on the detailed route's
+# extracted wires, for the base and the grade (runs fast-correlation)
+FAST_CORRELATION_OUT := build/fast-correlation
+FAST_CORRELATION = FLOW_THREADS=1 openroad -no_init -no_splash -threads 1 -exit $(FAST_DIR)/correlation.tcl
+.PHONY: fast-correlation
+$(FAST_CORRELATION_OUT)/%_gr.txt:
+	@mkdir -p $(@D)
+	FLOW_OUT=$(if $(filter base,$*),$(FLOW_OUT),$(FAST_OUT)) FLOW_SDC=$(if $(filter base,$*),$(FLOW_SDC),$(FAST_SDC)) \
+		CORRELATION_DB=$(if $(filter base,$*),$(FLOW_OUT),$(FAST_OUT))/6_1_global_route.odb CORRELATION_OUT=$@ \
+		$(FAST_CORRELATION) > $(@:.txt=.log) 2>&1 || { tail $(@:.txt=.log); exit 1; }
+$(FAST_CORRELATION_OUT)/%_routed.txt:
+	@mkdir -p $(@D)
+	FLOW_OUT=$(if $(filter base,$*),$(FLOW_OUT),$(FAST_OUT)) FLOW_SDC=$(if $(filter base,$*),$(FLOW_SDC),$(FAST_SDC)) \
+		CORRELATION_DB=$(if $(filter base,$*),$(FLOW_OUT),$(FAST_OUT))/6_2_detail_route.odb \
+		CORRELATION_SPEF=$(if $(filter base,$*),$(FLOW_OUT),$(FAST_OUT))/6_4_vt_input.spef CORRELATION_OUT=$@ \
+		$(FAST_CORRELATION) > $(@:.txt=.log) 2>&1 || { tail $(@:.txt=.log); exit 1; }
+fast-correlation: $(foreach design,base fast,$(FAST_CORRELATION_OUT)/$(design)_gr.txt $(FAST_CORRELATION_OUT)/$(design)_routed.txt)
+	python3 $(FAST_DIR)/correlation.py $(FAST_CORRELATION_OUT)/base_gr.txt $(FAST_CORRELATION_OUT)/base_routed.txt
+	python3 $(FAST_DIR)/correlation.py $(FAST_CORRELATION_OUT)/fast_gr.txt $(FAST_CORRELATION_OUT)/fast_routed.txt
+
+# Start points of the 100 worst setup paths on the trial's and the grade's placed and
+# global-routed databases (runs fast-trial and fast-gr)
+FAST_STARTS_OUT := build/fast-starts
+FAST_STARTS = FLOW_THREADS=1 FLOW_SDC=$(FAST_SDC) STARTS_COUNT=100 \
+	openroad -no_init -no_splash -threads 1 -exit $(FAST_DIR)/path_starts.tcl
+fast-starts-%:
+	@mkdir -p $(FAST_STARTS_OUT)
+	FLOW_OUT=$(if $(filter trial_%,$*),$(FAST_TRIAL_OUT),$(FAST_OUT)) \
+		STARTS_DB=$(if $(filter trial_%,$*),$(FAST_TRIAL_OUT),$(FAST_OUT))/$(if $(filter %_place,$*),4_place,6_1_global_route).odb \
+		STARTS_PARASITICS=$(if $(filter %_place,$*),placement,global_routing) \
+		$(FAST_STARTS) > $(FAST_STARTS_OUT)/$*.log 2>&1 || { tail $(FAST_STARTS_OUT)/$*.log; exit 1; }
+	@grep "^\[starts\]" $(FAST_STARTS_OUT)/$*.log | head -n 25
