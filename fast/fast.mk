@@ -144,3 +144,12 @@ fast-starts-%:
 		STARTS_PARASITICS=$(if $(filter %_place,$*),placement,global_routing) \
 		$(FAST_STARTS) > $(FAST_STARTS_OUT)/$*.log 2>&1 || { tail $(FAST_STARTS_OUT)/$*.log; exit 1; }
 	@grep "^\[starts\]" $(FAST_STARTS_OUT)/$*.log | head -n 25
+
+# Sequential equivalence of the grade's RTL with the frozen RTL, and the same proof on a
+# copy with a deliberate fault, which passes only when the proof fails
+FAST_EQUIV_OUT := build/fast-equiv
+.PHONY: fast-equiv fast-equiv-bad
+fast-equiv: fast-rtl
+	$(FAST_DIR)/equiv.sh rtl $(FAST_OUT)/rtl $(FAST_EQUIV_OUT)
+fast-equiv-bad: fast-rtl
+	$(FAST_DIR)/equiv.sh --fault rtl $(FAST_OUT)/rtl $(FAST_EQUIV_OUT)
