@@ -153,3 +153,21 @@ fast-equiv: fast-rtl
 	$(FAST_DIR)/equiv.sh rtl $(FAST_OUT)/rtl $(FAST_EQUIV_OUT)
 fast-equiv-bad: fast-rtl
 	$(FAST_DIR)/equiv.sh --fault rtl $(FAST_OUT)/rtl $(FAST_EQUIV_OUT)
+
+# Further drc draws on the grade's final database, one seed a run, then the windows that
+# the full run's draw and these read together (run fast-drc-seeds)
+FAST_DRC_SEEDS ?= 2 3 4
+FAST_DRC_JOBS ?= 4
+.PHONY: fast-drc-seeds
+fast-drc-seeds:
+	@failed=0; \
+	for seed in $(FAST_DRC_SEEDS); do \
+		echo "[drc] seed $$seed started"; \
+		signoff run $(FAST_CONFIG) --only drc --seed $$seed -j $(FAST_DRC_JOBS) --out build/signoff/fast-drc-seed$$seed \
+			> build/signoff/fast-drc-seed$$seed.log 2>&1 || failed=$$((failed + 1)); \
+		tail -n 2 build/signoff/fast-drc-seed$$seed.log; \
+	done; \
+	$(PYTHON_EXE) scripts/drc_windows.py build/signoff/sealane_tmu_fast/drc build/signoff/fast-drc-seed*/drc \
+		|| failed=$$((failed + 1)); \
+	echo "[drc] $$failed of the draws and the window count failed"; \
+	[ $$failed -eq 0 ]
