@@ -241,3 +241,21 @@ The outline, the pins and the port budgets are the same, so you can swap one
 revision for the other without changing the chip's floorplan. The ECO
 revision comes with its script and its equivalence result. Use it only once
 the L1 supports back-pressure on fill returns.
+
+Speed grades
+------------
+
+The 1.12 GHz grade (892 ps at SS, level ``sealane_tmu_fast``) has the same
+ports, pins, outline, notch, SRAM placement and power grid as the 1.06 GHz
+grade, so either grade fits the same chip floorplan. Its port budgets are
+the 1.06 GHz figures scaled to the shorter period (specification, section
+Speed grades), so a chip that meets the 1.06 GHz budgets at 943 ps must
+meet the shorter ones at 892 ps. Its layout, netlist and parasitics are its
+own, so chip timing must read the grade's own views.
+
+``make views-fast`` writes the grade's views to build/views/sealane_tmu_fast,
+with the same file names as the 1.06 GHz grade's. Its
+``sealane_tmu_func.sdc`` is the grade's functional constraints, and its
+``sealane_tmu_shift.sdc`` is the shared shift mode. ``make check-views-fast``
+holds them to each other and to the grade's database.
+

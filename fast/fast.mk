@@ -28,6 +28,23 @@ FAST_MAKE = $(MAKE) --no-print-directory $(FAST_FLOW_VARS)
 .PHONY: fast-rtl fast-sdc check-fast-sdc fast-synth fast-place fast-global-route fast-flow \
 	fast-trial fast-bench signoff-fast fast-own-checks fast-own-checks-faults views-fast check-views-fast
 
+# Copy the routed stages' scripts and patch the copies; a changed copy reruns its stages
+FAST_FLOW_SCRIPTS := flow/route_vt.tcl flow/route_fix.tcl
+export FAST_PORT_REPEATER := BUFx4_ASAP7_75t_L
+$(FAST_OUT)/flow.stamp: $(FAST_FLOW_SCRIPTS) $(FAST_DIR)/flow.patch
+	rm -rf $(FAST_OUT)/flow.new
+	mkdir -p $(FAST_OUT)/flow.new/flow
+	cp $(FAST_FLOW_SCRIPTS) $(FAST_OUT)/flow.new/flow/
+	patch -p1 -d $(FAST_OUT)/flow.new --forward --no-backup-if-mismatch < $(FAST_DIR)/flow.patch
+	@for script in $(FAST_FLOW_SCRIPTS); do \
+		! cmp -s $$script $(FAST_OUT)/flow.new/$$script || { echo "fast: the patch left $$script unchanged"; exit 1; }; done
+	diff -rq $(FAST_OUT)/flow.new/flow $(FAST_OUT)/flow > /dev/null 2>&1 || \
+		rm -f $(FAST_OUT)/stamps/vt.sha $(FAST_OUT)/stamps/fix.sha $(FAST_OUT)/stamps/vt2.sha $(FAST_OUT)/stamps/final.sha
+	rm -rf $(FAST_OUT)/flow
+	mv $(FAST_OUT)/flow.new/flow $(FAST_OUT)/flow
+	rm -rf $(FAST_OUT)/flow.new
+	touch $@
+
 # Copy the frozen RTL and patch the copy
 fast-rtl: $(FAST_OUT)/rtl.stamp
 $(FAST_OUT)/rtl.stamp: $(wildcard rtl/*.sv) $(FAST_DIR)/timing.patch
@@ -35,6 +52,7 @@ $(FAST_OUT)/rtl.stamp: $(wildcard rtl/*.sv) $(FAST_DIR)/timing.patch
 	mkdir -p $(FAST_OUT)
 	cp -r rtl $(FAST_OUT)/rtl
 	patch -p1 -d $(FAST_OUT) --forward --no-backup-if-mismatch < $(FAST_DIR)/timing.patch
+	@! diff -rq rtl $(FAST_OUT)/rtl > /dev/null || { echo "fast: the patch left the RTL unchanged"; exit 1; }
 	touch $@
 
 # Generate the functional constraints; the check also writes the base's from its limits
@@ -58,7 +76,7 @@ fast-place: fast-rtl
 	$(FAST_ODB_PYTHON) $(FAST_DIR)/unloaded.py $(FAST_OUT)/4_place.odb --remove | tee $(FAST_OUT)/logs/4_5_unloaded.log
 fast-global-route: fast-place
 	$(FAST_MAKE) $(FAST_OUT)/6_1_global_route.odb
-fast-flow: fast-place
+fast-flow: fast-place $(FAST_OUT)/flow.stamp
 	$(FAST_MAKE) $(FAST_OUT)/6_final.gds
 
 # Trial: the frozen RTL with the grade's constraints alone, to global route

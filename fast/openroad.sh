@@ -1,5 +1,12 @@
 #!/usr/bin/env bash
-# Runs one flow stage script through fast/stage.tcl, with the flow's thread count
+# Speed grade stage runner
 set -euo pipefail
 [ $# -eq 1 ] || { echo "usage: fast/openroad.sh STAGE.tcl" >&2; exit 2; }
-FAST_STAGE="$1" exec openroad -no_init -no_splash -threads "$FLOW_THREADS" -exit fast/stage.tcl
+
+# Run the grade's patched copy of a flow stage script where there is one
+stage=$1
+copy="$FLOW_OUT/flow/$(basename "$stage")"
+if [ "$(dirname "$stage")" = flow ] && [ -f "$copy" ]; then
+    stage=$copy
+fi
+FAST_STAGE="$stage" exec openroad -no_init -no_splash -threads "$FLOW_THREADS" -exit fast/stage.tcl

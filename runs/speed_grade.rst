@@ -1,0 +1,199 @@
+1.12 GHz speed grade
+====================
+
+The grade (level ``sealane_tmu_fast``) runs the flow's stages on
+``build/fast`` with its own constraints (892 ps, generated from the base's)
+and the RTL timing patch. Every figure below is the flow's own log line at
+the stage named, at SS unless marked, from the runs of commit d5739a1 to
+f0ad7b3 (the flow and the patch did not change between them).
+
+Routed against estimated slack on the base (run fast-correlation)
+------------------------------------------------------------------
+
+The base closed at global route with 10 ps of setup margin and then read
+-71.3 ps on its first extracted timing. ``make fast-correlation`` times
+every register data pin of the base's global-routed database on the global
+route's estimate, and of its detailed-routed database on the extracted
+wires::
+
+    pins                       count   loss <= 10, 20, 30, 40 ps    worst  median
+    all                        23245   94.5%  96.4%  97.5%  98.5%   -96.4     4.2
+    crossbar registers          4226   73.3%  80.6%  86.2%  91.8%   -96.4    -4.1
+    other                      19019   99.2%  99.9% 100.0% 100.0%   -31.3     5.6
+
+Outside the crossbar, routing and extraction cost at most 20 ps on 99.9% of
+the pins. The crossbar's select paths lose up to 96 ps. On the worst path
+(``beat_rotate[0]`` to ``sample_data[141]``) the clock paths agree within
+5 ps, and the data path reads 89 ps slower, 10 to 22 ps on each of the long
+buffered nets that carry the select to its 512 loads. The grade therefore
+repairs setup with a 20 ps margin at the tree and at global route
+(``FLOW_SETUP_MARGIN``), and splits the select register, which is the first
+of the RTL changes below.
+
+Trial at 892 ps (run fast-trial)
+--------------------------------
+
+The frozen RTL with the grade's constraints alone, on ``build/fast-trial``
+(``make fast-trial``, 5 threads, the base's 10 ps margin). The starts of
+the 100 worst setup paths come from ``make fast-starts-trial_place`` and
+``fast-starts-trial_global_route`` (one path an endpoint, bit indices
+merged).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (SS)
+     - Base at 943 ps
+     - Trial at 892 ps
+   * - synthesis: cells, flops
+     - 60,559, 10,763
+     - 60,559, 10,763
+   * - placement, before repair: WNS, TNS
+     - -172.0, -4,691.7 ps
+     - -198.6, -9,326.8 ps
+   * - placement, after repair: WNS; cells, SLVT
+     - -0.9 ps; 63,243, 148
+     - +0.6 ps; 65,743, 326
+   * - tree, before repair: WNS, TNS, failing endpoints
+     - -110.2, -20,463.9 ps, not logged
+     - -139.5, -25,606.6 ps, 1,051
+   * - tree, after repair: cells, area, SLVT
+     - 72,271, 10,066 um2, 2,543 (3.5%)
+     - 74,960, 10,309 um2, 3,197 (4.3%)
+   * - global route, before repair: WNS, TNS, failing endpoints
+     - -156.1, -40,386.9 ps, not logged
+     - -124.4, -14,790.8 ps, 892
+   * - global route, after the first repair round: WNS, TNS
+     - -0.1, -0.1 ps
+     - -22.2, -1,126.4 ps
+
+Starts of the 100 worst setup paths on the trial's placed database (after
+its repair, so the slacks lie within 8 ps of zero)::
+
+    [starts] 100 paths, worst -7.7 ps, 100-th 7.7 ps
+    [starts]   62  worst    -5.2 ps  intake.lookup_accepted
+    [starts]   24  worst    -7.7 ps  fetch_tracker.a_second
+    [starts]   10  worst    -4.9 ps  mask_cache.l_set_q[*]
+    [starts]    4  worst     2.9 ps  sample_crossbar.beat_rotate[*]
+
+and on its global-routed database (after repair, within 20 ps of zero)::
+
+    [starts] 100 paths, worst 6.3 ps, 100-th 19.1 ps
+    [starts]   66  worst     7.5 ps  intake.lookup_accepted
+    [starts]   23  worst     6.3 ps  fetch_tracker.a_second
+    [starts]    4  worst    15.8 ps  sample_crossbar.beat_rotate[*]
+    [starts]    3  worst    12.2 ps  mask_cache.queue_head_q[*]
+    [starts]    1  worst     9.7 ps  fetch_tracker.a_plane_stride[*]
+    [starts]    1  worst    14.5 ps  mask_cache.l_set_q[*]
+    [starts]    1  worst    14.7 ps  sample_crossbar.read_register[*]
+    [starts]    1  worst    16.9 ps  color_req_ready
+
+RTL changes, each judged at placement (run fast-rtl-steps)
+----------------------------------------------------------
+
+Each change splits one register into copies loaded from the same input on
+the same clock (specification, section Speed grades). The three were taken
+in the order that the reports give: the rotate select from the base's
+routed paths (record Experiments for the next base), and the acceptance and
+the L set from the global-route reports of run select-copies-gr and from
+the trial's placement above. Each step was synthesized and placed on a
+folder of its own at 2 threads (``build/fast-varA``, ``build/fast-varB``)
+with the RTL of the step: A is the patch's crossbar file alone, B adds the
+set copies in the mask cache, and the grade's full patch adds the
+acceptance copies. The figures are the placement stage's log lines before
+and after its repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Synthesis: cells, flops
+     - Placement, before repair: WNS, TNS
+     - After repair: WNS; cells, SLVT; wire
+   * - frozen (trial)
+     - 60,559, 10,763
+     - -198.6, -9,326.8 ps
+     - +0.6 ps; 65,743, 326; 627,060 um
+   * - A: rotate select copies
+     - 60,366, 10,791
+     - -173.6, -5,965.5 ps
+     - -7.4 ps; 65,395, 661; 618,624 um
+   * - B: A and the L-set copies
+     - 58,690, 10,812
+     - -37.4, -3,058.2 ps
+     - +1.3 ps; 63,341, 70; 590,699 um
+   * - grade: B and the acceptance copies
+     - 57,890, 10,815
+     - -40.3, -1,991.5 ps
+     - +2.6 ps; 60,336, 16; 581,393 um
+
+The set copies give the largest step: the worst path before repair moves
+by 136 ps. The acceptance copies leave the worst path where it was (within
+3 ps, a different placement) and take a third off the TNS. The crossbar
+copies gain 25 ps at placement, where the estimate does not see the
+select's routed wires, which cost up to 96 ps once routed (run
+fast-correlation). Synthesis maps each step into fewer cells, since each
+copy drives fewer loads.
+
+Starts of the 100 worst setup paths on the grade's placed database (after
+repair)::
+
+    [starts] 100 paths, worst -10.7 ps, 100-th 10.2 ps
+    [starts]   65  worst   -10.7 ps  intake.lookup_accepted[*]
+    [starts]   22  worst     5.0 ps  mask_cache.tag_memory.memory/rd_out[*]
+    [starts]   13  worst    -8.2 ps  fetch_tracker.a_second
+
+The grade through global route (run fast-gr)
+--------------------------------------------
+
+``make fast-global-route`` at 10 threads, with the 20 ps setup margin. One
+cell that drives nothing (``place10255``, a BUFx2 that served the flops'
+SI pins before scan stitching, as ``place10225`` does in the base) is
+removed from the placed database before the tree (``fast/unloaded.py``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (SS unless marked)
+     - Trial (frozen RTL, 10 ps margin)
+     - Grade (patched RTL, 20 ps margin)
+   * - tree: register skew, mean insertion
+     - 37.5, 368.3 ps
+     - 32.3, 368.9 ps
+   * - tree, before repair: WNS, TNS, failing endpoints
+     - -139.5, -25,606.6 ps, 1,051
+     - -163.6, -8,926.9 ps, 366
+   * - tree, after repair: cells, area, SLVT
+     - 74,960, 10,309 um2, 3,197 (4.3%)
+     - 69,510, 9,778 um2, 2,777 (4.0%)
+   * - global route, before repair: WNS, TNS, failing endpoints
+     - -124.4, -14,790.8 ps, 892
+     - -48.5, -5,035.9 ps, 278
+   * - global route, after repair: worst setup slack, hold at FF
+     - +6.3 ps, +10.0 ps
+     - +20.1 ps, +10.0 ps
+   * - global route, after repair: cells, area, SLVT
+     - 75,527, 10,375 um2, 10,362 (13.7%)
+     - 70,342, 9,858 um2, 4,288 (6.1%)
+   * - global route: tracks used, overflow, wire
+     - 22.25%, 0, 717,986 um
+     - 20.85%, 0, 666,897 um
+
+The grade's worst path before the tree's repair is a clock-gate enable
+(``mask_cache.tracker[1].gate``), which the repair closed. At global route
+the grade needs a third of the trial's SLVT cells and 5% less cell area,
+and meets setup with its full margin where the trial's repair stopped 4 ps
+short of its smaller one. Starts of the 100 worst setup paths on the
+grade's global-routed database::
+
+    [starts] 100 paths, worst 18.0 ps, 100-th 27.2 ps
+    [starts]   33  worst    20.1 ps  fetch_tracker.a_second
+    [starts]   32  worst    22.4 ps  intake.lookup_accepted[*]
+    [starts]   26  worst    21.3 ps  mask_cache.l_set_read_q[*]
+    [starts]    3  worst    21.6 ps  mask_cache.l_first_q
+    [starts]    3  worst    23.9 ps  fetch_tracker.issue_pointer[*]
+    [starts]    1  worst    18.0 ps  color_rsp_valid
+    [starts]    1  worst    21.4 ps  color_req_ready
+    [starts]    1  worst    26.0 ps  mask_cache.queue_head_q[*]
+
+No path of the 100 starts at a rotate-select copy.
