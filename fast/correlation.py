@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Routed against global-route setup slack
-
-Reads two files of pin slacks written by fast/correlation.tcl, on the global route's
-estimate and on the extracted routed database of one layout, and prints how much worse
-the routed slack reads, for every pin and for the pins outside the crossbar.
-
-    python3 fast/correlation.py GLOBAL_ROUTE.txt ROUTED.txt
-"""
+"""Routed against global-route setup slack"""
 
 import sys
 
@@ -23,6 +16,8 @@ def read(path):
 
 
 def summary(label, deltas):
+    if not deltas:
+        sys.exit(f"correlation: no pin in the group {label}")
     deltas = sorted(deltas)
     shares = "  ".join(f"{100.0 * sum(1 for d in deltas if d >= -m) / len(deltas):5.1f}%"
                        for m in (10, 20, 30, 40))
@@ -31,7 +26,7 @@ def summary(label, deltas):
 
 def main():
     if len(sys.argv) != 3:
-        sys.exit(__doc__)
+        sys.exit("usage: correlation.py GLOBAL_ROUTE_SLACKS.txt ROUTED_SLACKS.txt")
     estimate = read(sys.argv[1])
     routed = read(sys.argv[2])
     common = [name for name in estimate if name in routed]

@@ -1,8 +1,5 @@
 # Sealane-TMU 1.12 GHz speed grade
 
-# The grade leaves every file of the base alone: its RTL is a patched copy of the frozen
-# RTL, its constraints are generated from the base's, and it runs the flow's own stages on
-# a folder of its own
 FAST_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 FAST_OUT := build/fast
 FAST_CONFIG := signoff/sealane_tmu_fast.toml
@@ -28,22 +25,23 @@ FAST_MAKE = $(MAKE) --no-print-directory $(FAST_FLOW_VARS)
 .PHONY: fast-rtl fast-sdc check-fast-sdc fast-synth fast-place fast-global-route fast-flow \
 	fast-trial fast-bench signoff-fast fast-own-checks fast-own-checks-faults views-fast check-views-fast
 
-# Copy the routed stages' scripts and patch the copies; a changed copy reruns its stages
+# Copy the routed stages' scripts and patch the copies. The base's scripts stop on a slew
+# report that names a port. A changed copy, stage runner or setting reruns the stages.
 FAST_FLOW_SCRIPTS := flow/route_vt.tcl flow/route_fix.tcl
 export FAST_PORT_REPEATER := BUFx4_ASAP7_75t_L
-$(FAST_OUT)/flow.stamp: $(FAST_FLOW_SCRIPTS) $(FAST_DIR)/flow.patch
+$(FAST_OUT)/flow.stamp: $(FAST_FLOW_SCRIPTS) $(FAST_DIR)/flow.patch $(FAST_DIR)/stage.tcl $(FAST_DIR)/openroad.sh FLOW_FORCE
 	rm -rf $(FAST_OUT)/flow.new
 	mkdir -p $(FAST_OUT)/flow.new/flow
-	cp $(FAST_FLOW_SCRIPTS) $(FAST_OUT)/flow.new/flow/
-	patch -p1 -d $(FAST_OUT)/flow.new --forward --no-backup-if-mismatch < $(FAST_DIR)/flow.patch
+	cp $(FAST_FLOW_SCRIPTS) $(FAST_DIR)/stage.tcl $(FAST_DIR)/openroad.sh $(FAST_OUT)/flow.new/flow/
+	echo "FAST_PORT_REPEATER=$(FAST_PORT_REPEATER)" > $(FAST_OUT)/flow.new/flow/settings.txt
+	patch -p1 -d $(FAST_OUT)/flow.new --forward --no-backup-if-mismatch --fuzz=0 < $(FAST_DIR)/flow.patch
 	@for script in $(FAST_FLOW_SCRIPTS); do \
 		! cmp -s $$script $(FAST_OUT)/flow.new/$$script || { echo "fast: the patch left $$script unchanged"; exit 1; }; done
-	diff -rq $(FAST_OUT)/flow.new/flow $(FAST_OUT)/flow > /dev/null 2>&1 || \
-		rm -f $(FAST_OUT)/stamps/vt.sha $(FAST_OUT)/stamps/fix.sha $(FAST_OUT)/stamps/vt2.sha $(FAST_OUT)/stamps/final.sha
-	rm -rf $(FAST_OUT)/flow
-	mv $(FAST_OUT)/flow.new/flow $(FAST_OUT)/flow
-	rm -rf $(FAST_OUT)/flow.new
-	touch $@
+	@if ! diff -rq $(FAST_OUT)/flow.new/flow $(FAST_OUT)/flow > /dev/null 2>&1; then \
+		echo "[fast] routed stages' scripts changed: vt, fix, vt2 and final run again"; \
+		rm -f $(FAST_OUT)/stamps/vt.sha $(FAST_OUT)/stamps/fix.sha $(FAST_OUT)/stamps/vt2.sha $(FAST_OUT)/stamps/final.sha; \
+		rm -rf $(FAST_OUT)/flow; mv $(FAST_OUT)/flow.new/flow $(FAST_OUT)/flow; touch $@; fi
+	@rm -rf $(FAST_OUT)/flow.new
 
 # Copy the frozen RTL and patch the copy
 fast-rtl: $(FAST_OUT)/rtl.stamp
@@ -51,8 +49,8 @@ $(FAST_OUT)/rtl.stamp: $(wildcard rtl/*.sv) $(FAST_DIR)/timing.patch
 	rm -rf $(FAST_OUT)/rtl
 	mkdir -p $(FAST_OUT)
 	cp -r rtl $(FAST_OUT)/rtl
-	patch -p1 -d $(FAST_OUT) --forward --no-backup-if-mismatch < $(FAST_DIR)/timing.patch
-	@! diff -rq rtl $(FAST_OUT)/rtl > /dev/null || { echo "fast: the patch left the RTL unchanged"; exit 1; }
+	patch -p1 -d $(FAST_OUT) --forward --no-backup-if-mismatch --fuzz=0 < $(FAST_DIR)/timing.patch
+	@diff -rq rtl $(FAST_OUT)/rtl > /dev/null; [ $$? -eq 1 ] || { echo "fast: the patch left the RTL unchanged"; exit 1; }
 	touch $@
 
 # Generate the functional constraints; the check also writes the base's from its limits
@@ -65,7 +63,9 @@ check-fast-sdc:
 	cmp $(FAST_OUT)/sdc/func_fast.sdc $(FAST_SDC)
 	python3 $(FAST_DIR)/grade_sdc.py constraints/func.sdc signoff/sealane_tmu.limits.toml $(FAST_OUT)/sdc/func_base.sdc
 	tail -n +4 $(FAST_OUT)/sdc/func_base.sdc | cmp - constraints/func.sdc
-	@echo "check-fast-sdc: the committed constraints are the generator's, and it gives the base's from the base's limits"
+	sed 's/"req_\*"/"request_*"/' $(FAST_LIMITS) > $(FAST_OUT)/sdc/renamed.limits.toml
+	! python3 $(FAST_DIR)/grade_sdc.py constraints/func.sdc $(FAST_OUT)/sdc/renamed.limits.toml $(FAST_OUT)/sdc/renamed.sdc
+	@echo "check-fast-sdc: the committed constraints are the generator's, it gives the base's from the base's limits, and it stops on limits that budget no request port"
 
 # Flow stages. Scan stitching leaves cells that drove the flops' old SI nets with no load
 # (place10225 in the base), so they are removed from the placed database before the tree.
@@ -73,7 +73,9 @@ fast-synth: fast-rtl
 	$(FAST_MAKE) $(FAST_OUT)/1_synth.v
 fast-place: fast-rtl
 	$(FAST_MAKE) $(FAST_OUT)/4_place.odb
-	$(FAST_ODB_PYTHON) $(FAST_DIR)/unloaded.py $(FAST_OUT)/4_place.odb --remove | tee $(FAST_OUT)/logs/4_5_unloaded.log
+	$(FAST_ODB_PYTHON) $(FAST_DIR)/unloaded.py $(FAST_OUT)/4_place.odb --remove > $(FAST_OUT)/logs/4_5_unloaded.log 2>&1 \
+		|| { cat $(FAST_OUT)/logs/4_5_unloaded.log; exit 1; }
+	@grep "^\[unloaded\]" $(FAST_OUT)/logs/4_5_unloaded.log
 fast-global-route: fast-place
 	$(FAST_MAKE) $(FAST_OUT)/6_1_global_route.odb
 fast-flow: fast-place $(FAST_OUT)/flow.stamp
@@ -121,7 +123,7 @@ fast-own-checks-faults: fast-rtl
 	@echo "[faults] unloaded: failed on the base's place10225 as expected"
 
 # Hand-off views of the grade, with its own functional constraints
-FAST_VIEWS := FLOW_OUT=$(FAST_OUT) FLOW_SDC=$(FAST_SDC) VIEWS_SOURCE=$(FAST_OUT) VIEWS_OUT=build/views/$(FLOW_DESIGN)_fast
+FAST_VIEWS := FLOW_SDC=$(FAST_SDC) VIEWS_SOURCE=$(FAST_OUT) VIEWS_OUT=build/views/$(FLOW_DESIGN)_fast
 build/views/$(FLOW_DESIGN)_fast/$(FLOW_DESIGN)_func.sdc: $(FAST_SDC)
 	@mkdir -p $(@D)
 	cp $< $@
@@ -135,20 +137,27 @@ check-views-fast:
 FAST_CORRELATION_OUT := build/fast-correlation
 FAST_CORRELATION = FLOW_THREADS=1 openroad -no_init -no_splash -threads 1 -exit $(FAST_DIR)/correlation.tcl
 .PHONY: fast-correlation
-$(FAST_CORRELATION_OUT)/%_gr.txt:
-	@mkdir -p $(@D)
-	FLOW_OUT=$(if $(filter base,$*),$(FLOW_OUT),$(FAST_OUT)) FLOW_SDC=$(if $(filter base,$*),$(FLOW_SDC),$(FAST_SDC)) \
-		CORRELATION_DB=$(if $(filter base,$*),$(FLOW_OUT),$(FAST_OUT))/6_1_global_route.odb CORRELATION_OUT=$@ \
-		$(FAST_CORRELATION) > $(@:.txt=.log) 2>&1 || { tail $(@:.txt=.log); exit 1; }
-$(FAST_CORRELATION_OUT)/%_routed.txt:
-	@mkdir -p $(@D)
-	FLOW_OUT=$(if $(filter base,$*),$(FLOW_OUT),$(FAST_OUT)) FLOW_SDC=$(if $(filter base,$*),$(FLOW_SDC),$(FAST_SDC)) \
-		CORRELATION_DB=$(if $(filter base,$*),$(FLOW_OUT),$(FAST_OUT))/6_2_detail_route.odb \
-		CORRELATION_SPEF=$(if $(filter base,$*),$(FLOW_OUT),$(FAST_OUT))/6_4_vt_input.spef CORRELATION_OUT=$@ \
-		$(FAST_CORRELATION) > $(@:.txt=.log) 2>&1 || { tail $(@:.txt=.log); exit 1; }
+define fast_correlation
+$(FAST_CORRELATION_OUT)/$(1)_gr.txt: $(2)/6_1_global_route.odb $(3) $(FAST_DIR)/correlation.tcl
+	@mkdir -p $$(@D)
+	FLOW_OUT=$(2) FLOW_SDC=$(3) CORRELATION_DB=$(2)/6_1_global_route.odb CORRELATION_OUT=$$@ \
+		$$(FAST_CORRELATION) > $$(@:.txt=.log) 2>&1 || { tail $$(@:.txt=.log); exit 1; }
+$(FAST_CORRELATION_OUT)/$(1)_routed.txt: $(2)/6_2_detail_route.odb $(2)/6_4_vt_input.spef $(3) $(FAST_DIR)/correlation.tcl
+	@mkdir -p $$(@D)
+	FLOW_OUT=$(2) FLOW_SDC=$(3) CORRELATION_DB=$(2)/6_2_detail_route.odb CORRELATION_SPEF=$(2)/6_4_vt_input.spef \
+		CORRELATION_OUT=$$@ $$(FAST_CORRELATION) > $$(@:.txt=.log) 2>&1 || { tail $$(@:.txt=.log); exit 1; }
+endef
+$(eval $(call fast_correlation,base,$(FLOW_OUT),$(FLOW_SDC)))
+$(eval $(call fast_correlation,fast,$(FAST_OUT),$(FAST_SDC)))
 fast-correlation: $(foreach design,base fast,$(FAST_CORRELATION_OUT)/$(design)_gr.txt $(FAST_CORRELATION_OUT)/$(design)_routed.txt)
 	python3 $(FAST_DIR)/correlation.py $(FAST_CORRELATION_OUT)/base_gr.txt $(FAST_CORRELATION_OUT)/base_routed.txt
 	python3 $(FAST_DIR)/correlation.py $(FAST_CORRELATION_OUT)/fast_gr.txt $(FAST_CORRELATION_OUT)/fast_routed.txt
+
+# Power of the base and the grade from their sign-off runs (run fast-power)
+FAST_POWER_BASE ?= build/signoff/sealane_tmu
+.PHONY: fast-power
+fast-power:
+	python3 $(FAST_DIR)/power_compare.py base=$(FAST_POWER_BASE) grade=build/signoff/sealane_tmu_fast
 
 # Start points of the 100 worst setup paths on the trial's and the grade's placed and
 # global-routed databases (runs fast-trial and fast-gr)
@@ -178,6 +187,7 @@ FAST_DRC_SEEDS ?= 2 3 4
 FAST_DRC_JOBS ?= 4
 .PHONY: fast-drc-seeds
 fast-drc-seeds:
+	@mkdir -p build/signoff
 	@failed=0; \
 	for seed in $(FAST_DRC_SEEDS); do \
 		echo "[drc] seed $$seed started"; \
@@ -185,7 +195,8 @@ fast-drc-seeds:
 			> build/signoff/fast-drc-seed$$seed.log 2>&1 || failed=$$((failed + 1)); \
 		tail -n 2 build/signoff/fast-drc-seed$$seed.log; \
 	done; \
-	$(PYTHON_EXE) scripts/drc_windows.py build/signoff/sealane_tmu_fast/drc build/signoff/fast-drc-seed*/drc \
+	$(PYTHON_EXE) scripts/drc_windows.py build/signoff/sealane_tmu_fast/drc \
+		$(foreach seed,$(FAST_DRC_SEEDS),build/signoff/fast-drc-seed$(seed)/drc) \
 		|| failed=$$((failed + 1)); \
 	echo "[drc] $$failed of the draws and the window count failed"; \
 	[ $$failed -eq 0 ]

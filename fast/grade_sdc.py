@@ -1,15 +1,5 @@
 #!/usr/bin/env python3
-"""Write a speed grade's functional-mode constraints from the 1.06 GHz grade's.
-
-The grade keeps every constraint of constraints/func.sdc except the clock period and the
-port budgets, which come from the grade's sign-off limits: each port's -max delay is the
-budget of the first [[timing.port]] entry whose name pattern matches the port (in the
-limits file's order, so the catch-all entry, a share of the period, comes last). A line
-that sets a -max delay on ports that no entry matches, or on ports of two budgets, stops
-the script, as does a limits file without exactly one func clock.
-
-    python3 fast/grade_sdc.py constraints/func.sdc signoff/sealane_tmu_fast.limits.toml OUT
-"""
+"""Speed grade constraints"""
 
 import fnmatch
 import re
@@ -24,13 +14,18 @@ def func_period_ps(limits):
     return clocks[0]["period_ns"] * 1000.0
 
 
+# Only the reset and test ports may take the catch-all entry's share of the period
+TEST_PORTS = ["rst_n", "scan_*"]
+
+
 def budget_ps(limits, period_ps, port, direction):
-    """The -max delay in ps of the first func entry that matches the port."""
     for entry in limits["timing"]["port"]:
         if "func" not in entry["modes"]:
             continue
         if not any(fnmatch.fnmatchcase(port, pattern) for pattern in entry["name"]):
             continue
+        if entry["name"] == ["*"] and not any(fnmatch.fnmatchcase(port, test) for test in TEST_PORTS):
+            return None
         if f"{direction}_ns" in entry:
             return entry[f"{direction}_ns"][1] * 1000.0
         return entry[f"{direction}_pct"][1] / 100.0 * period_ps
@@ -44,7 +39,7 @@ def ps(value):
 
 def main():
     if len(sys.argv) != 4:
-        sys.exit(__doc__)
+        sys.exit("usage: grade_sdc.py BASE_FUNC.sdc GRADE.limits.toml OUT.sdc")
     source, limits_path, out = sys.argv[1:]
     with open(limits_path, "rb") as f:
         limits = tomllib.load(f)
@@ -56,6 +51,22 @@ def main():
         f"# The clock period and the port budgets are the grade's; all else is {source}'s.",
         "",
     ]
+
+    # Port lists held in variables
+    variables = {}
+    for line in lines:
+        match = re.match(r"set (\w+) \[get_ports \{([^}]*)\}\]", line)
+        if match:
+            variables[match.group(1)] = match.group(2).split()
+
+    # Uncertainty as the limits give it
+    clock = [c for c in limits["timing"]["clock"] if "func" in c["modes"]][0]
+    hold_ps, setup_ps = (round(value * 1000.0, 3) for value in clock["uncertainty_ns"])
+    for line in lines:
+        match = re.match(r"set_clock_uncertainty -(setup|hold) (\S+) ", line)
+        if match and float(match.group(2)) != {"setup": setup_ps, "hold": hold_ps}[match.group(1)]:
+            sys.exit(f"grade_sdc: {line} differs from the limits' uncertainty {hold_ps} and {setup_ps} ps")
+
     periods = budgets = 0
     for line in lines:
         match = re.search(r"-period (\S+)", line)
@@ -65,19 +76,18 @@ def main():
         match = re.match(r"set_(input|output)_delay .*-max (\S+) (.*)$", line)
         if match:
             direction, _, target = match.groups()
-            names = re.findall(r"[A-Za-z_][\w]*", re.sub(r"get_ports|\[\*\]", " ", target))
             if target.startswith("$"):
-                names = []
+                if target[1:] not in variables:
+                    sys.exit(f"grade_sdc: {target} is no port list set in {source}: {line}")
+                target = " ".join(variables[target[1:]])
+            names = re.findall(r"[A-Za-z_][\w]*", re.sub(r"get_ports|\[\*\]", " ", target))
+            if not names:
+                sys.exit(f"grade_sdc: no port named: {line}")
             values = set()
             for name in names:
-                # A bus named as name[*] matches the pattern name_* or name*
-                value = budget_ps(limits, period, name + "[0]", direction)
+                value = budget_ps(limits, period, name, direction)
                 if value is None:
-                    sys.exit(f"grade_sdc: no func port budget matches {name}: {line}")
-                values.add(value)
-            if not names:
-                # A port list held in a variable: the test ports, whose entry is the catch-all
-                value = budget_ps(limits, period, "rst_n", direction)
+                    sys.exit(f"grade_sdc: no func port budget of the limits matches {name}: {line}")
                 values.add(value)
             if len(values) != 1:
                 sys.exit(f"grade_sdc: the ports of one line have budgets {sorted(values)}: {line}")

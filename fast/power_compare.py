@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Power of two sign-off runs side by side
-
-Reads each run's report.json and power/instances.tsv (sign-off's power check, at its
-corner with the workload's activity) and prints the groups and the leakage by threshold
-voltage. Fails if a run lacks a figure or its instance table.
-
-    python3 fast/power_compare.py NAME=SIGNOFF_FOLDER NAME=SIGNOFF_FOLDER
-"""
+"""Power of two sign-off runs"""
 
 import csv
 import json
@@ -33,7 +26,9 @@ def threshold(cell):
         return "LVT"
     if cell.endswith("_ASAP7_75t_R"):
         return "RVT"
-    return "SRAM"
+    if cell.startswith("fakeram"):
+        return "SRAM"
+    sys.exit(f"power_compare: no threshold voltage for {cell}")
 
 
 def read_run(folder):
@@ -60,6 +55,8 @@ def read_run(folder):
     for group in leakage:
         values[f"leakage {group} (mW)"] = leakage[group]
         values[f"cells {group}"] = cells[group]
+    if "period_ns" not in figures:
+        sys.exit(f"power_compare: {folder}/report.json has no period_ns")
     values["period (ns)"] = float(figures["period_ns"])
     return values
 
@@ -69,11 +66,11 @@ def main():
     for argument in sys.argv[1:]:
         name, _, folder = argument.partition("=")
         if not folder:
-            sys.exit(__doc__)
+            sys.exit("usage: power_compare.py NAME=SIGNOFF_FOLDER NAME=SIGNOFF_FOLDER")
         print(f"[power] reading {folder}")
         runs.append((name, read_run(folder)))
     if len(runs) != 2:
-        sys.exit(__doc__)
+        sys.exit("usage: power_compare.py NAME=SIGNOFF_FOLDER NAME=SIGNOFF_FOLDER")
     (first, a), (second, b) = runs
     print(f"{'figure (mW unless noted)':32s} {first:>12s} {second:>12s} {'ratio':>8s}")
     for label in a:

@@ -1,12 +1,4 @@
-"""Cells that drive nothing
-
-Lists every standard cell whose outputs reach no pin and no port, the clock-tree builder's
-dummy loads (clkload*) aside, and fails if there is one. With --remove, removes them and
-their output nets instead, again until none is left, and writes the database back only if
-anything was removed.
-
-    openroad -python fast/unloaded.py DATABASE.odb [--remove]
-"""
+"""Cells that drive nothing"""
 
 import argparse
 import sys
@@ -14,6 +6,7 @@ import sys
 import odb
 
 
+# The tree builder's dummy loads (clkload*) drive nothing by design
 def unloaded_cells(block):
     cells = []
     for inst in block.getInsts():

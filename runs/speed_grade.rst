@@ -197,3 +197,47 @@ grade's global-routed database::
     [starts]    1  worst    26.0 ps  mask_cache.queue_head_q[*]
 
 No path of the 100 starts at a rotate-select copy.
+
+The routed grade, before the stages on it (run fast-route)
+-----------------------------------------------------------
+
+The detailed route of the grade's global route (10 threads, 3 iterations
+to 0 violations, 0 antenna violations) timed at once by the
+threshold-voltage stage, with the constraints read again on the wired
+arrivals::
+
+    [vt] slow, routed, before swaps: WNS 0.0 ps, TNS 0.0 ps, worst hold 2.9 ps
+    [vt] fast, routed, before swaps: WNS 0.0 ps, TNS 0.0 ps, worst hold -1.9 ps
+    [fix] worst setup 22.9 ps at SS: 0 cells sized up
+
+Setup at SS is met with 22.9 ps to spare before any stage on the routed
+database, where the base read -71.3 ps there and needed the
+threshold-voltage pass to close. ``make fast-correlation`` on the grade::
+
+    pins                       count   loss <= 10, 20, 30, 40 ps    worst  median
+    all                        23349   98.2%  99.3%  99.7%  99.9%   -62.7     4.5
+    crossbar registers          4282   92.5%  96.5%  98.5%  99.4%   -62.7     0.4
+    other                      19067   99.5%  99.9% 100.0% 100.0%   -32.9     5.9
+
+With the rotate select split, 96.5% of the crossbar's pins lose at most
+20 ps to routing (80.6% in the base), and the worst loss falls from 96 to
+63 ps, on pins whose estimate had room for it.
+
+The first stage on the routed database stopped on the base's script: its
+slew search names the output port ``sample_data[10]`` (340 ps at SS, over
+95% of the 320 ps limit), and the script expects only pins. The port's
+driver, the BUFx2 ``place5305``, stands at x = 123 um, 116 um from the pin
+at x = 6.6 um on the south edge, since the crossbar's output registers lie
+in the south-east channel and the sample pins span the whole south edge.
+The grade runs patched copies of the two stages' scripts
+(``fast/flow.patch``): a port's slew belongs to the driver of its net, the
+threshold-voltage stage swaps that driver to SLVT (7 drivers in all), and
+the repair stage puts a BUFx4 repeater halfway to the pin::
+
+    [fix] sample_data[10]: port sample_data[10] of place5305 (BUFx2_ASAP7_75t_SL) behind repeater slew_split_0 at 64.905 0.86
+    [fix] net9846: 32 of 64 loads of place9846 (BUFx10_ASAP7_75t_SL) moved behind slew_split_1 at 182.199 87.674
+    [fix] worst hold -1.9 ps, 0 clock pins moved, 2 nets split, 0 cells sized: hold cells at a 10 ps margin
+    [fix] changes listed in build/fast/6_5_fix_changes.txt: 171 cells added, 0 removed, 0 resized or swapped, 0 moved, 171 nets added, 0 removed, 544 pin connections; 342 nets to route again
+
+The base's own runs never named a port there, so its released scripts
+stand as they are.
