@@ -247,11 +247,21 @@ Speed grades
 
 The 1.12 GHz grade (892 ps at SS, level ``sealane_tmu_fast``) has the same
 ports, pins, outline, notch, SRAM placement and power grid as the 1.06 GHz
-grade, so either grade fits the same chip floorplan. Its port budgets are
-the 1.06 GHz figures scaled to the shorter period (specification, section
-Speed grades), so a chip that meets the 1.06 GHz budgets at 943 ps must
-meet the shorter ones at 892 ps. Its layout, netlist and parasitics are its
-own, so chip timing must read the grade's own views.
+grade, so either grade fits the same chip floorplan. Its port budgets keep
+their share of the shorter cycle (specification, section Speed grades), so
+the chip must meet these figures outside the block:
+
+========================================  =========  =========
+Interface                                 943 ps     892 ps
+========================================  =========  =========
+Request                                   380 ps     360 ps
+Fill and color requests, their returns    425 ps     403 ps
+Sample output                             470 ps     445 ps
+Reset and test ports                      377.2 ps   356.8 ps
+========================================  =========  =========
+
+Its layout, netlist and parasitics are its own, so chip timing must read
+the grade's own views.
 
 ``make views-fast`` writes the grade's views to build/views/sealane_tmu_fast,
 with the same file names as the 1.06 GHz grade's. Its

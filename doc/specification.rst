@@ -1073,7 +1073,9 @@ the same clock, so that each copy drives a part of the loads:
    * - Stage-L set ``l_set_q`` (7 bits)
      - line state reads and writes, queue and in-flight compares, bank
        address, about 600 loads
-     - four: line state read, line state write, compares, bank address
+     - four: line state read, line state write, compares, bank address;
+       ``l_set_q`` keeps the tag-write set and the wait-queue and tracker
+       lines, and synthesis merges it with one of the copies
    * - Acceptance ``lookup_accepted`` (1 bit)
      - intake's entry shift, offer select and count, about 400 loads
      - four: entry shift, low and high halves of the offered value, offer
@@ -1082,6 +1084,16 @@ the same clock, so that each copy drives a part of the loads:
 The copies carry a keep attribute so that synthesis does not merge them
 back. No register stage is added, so the hit pipeline keeps its seven edges
 from request to ``color_req_valid``.
+
+``make fast-equiv`` proves the grade's RTL equal to the frozen RTL. Both
+are cut at every register, each copy is compared with its original, and
+the SRAMs and the clock gate are black boxes with their inputs compared.
+The proof holds from every state in which each copy equals its original.
+The acceptance copies are reset with it. The set and rotate copies have no
+reset, as their originals have none, so they match from their first load,
+before which no output reads them. ``make fast-equiv-bad`` runs the same
+proof on a copy with one acceptance copy reset high, and passes only when
+the proof fails there.
 
 Verification
 ------------
