@@ -765,5 +765,41 @@ taps and fill.
      - not run
      - not run
      - 60,559 and 52,853 cells
+   * - fast-correlation
+     - f0ad7b3 (record 1.12 GHz speed grade)
+     - every register data pin of the base's global-routed and detailed-routed databases, estimate against extraction: outside the crossbar 99.9% lose at most 20 ps, the crossbar's select paths up to 96 ps; sets the grade's 20 ps margin
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not recorded
+   * - fast-trial
+     - d5739a1 (record 1.12 GHz speed grade)
+     - frozen RTL with the grade's constraints at 892 ps, to global route (5 threads, 10 ps margin)
+     - +6.3 (-124.4 before repair)
+     - 0 (-14,790.8 before repair)
+     - +10.0 (FF, estimate)
+     - 0
+     - not run
+     - 10,375 (all cells)
+   * - fast-rtl-steps
+     - d5739a1 (record 1.12 GHz speed grade)
+     - the grade's RTL changes one at a time, each synthesized and placed (2 threads): rotate-select copies, then L-set copies; the full patch is run fast-gr's
+     - -173.6 and -37.4 before repair
+     - -5,965.5 and -3,058.2 before repair
+     - not timed
+     - 0
+     - not run
+     - not recorded
+   * - fast-gr
+     - f0ad7b3 (record 1.12 GHz speed grade)
+     - the grade's patched RTL at 892 ps with a 20 ps margin, to global route (10 threads)
+     - +20.1 (-48.5 before repair)
+     - 0 (-5,035.9 before repair)
+     - +10.0 (FF, estimate)
+     - 0
+     - not run
+     - 9,858 (all cells)
 
-Records: `Trial placement <trial_placement.rst>`_, `Placement with scan flops <scan_placement.rst>`_, `Clock tree and repair <clock_tree.rst>`_, `First routing pass <routing.rst>`_, `Functional ECO on unrouted copies <eco_dev.rst>`_, `Second routing pass <second_pass.rst>`_, `Repair on the routed database <route_repair.rst>`_, `Experiments for the next base <next_base.rst>`_, `Functional ECO on the signed-off base <eco_route.rst>`_, `Third pass: gate copies and an SLVT clock tree <third_pass.rst>`_, `Functional ECO on the rebuilt base <eco_rebuilt.rst>`_, `Release 1.0 <release.rst>`_, `Functional ECO among the standing wires <eco_incremental.rst>`_, `Release 1.1 <release_1_1.rst>`_.
+Records: `Trial placement <trial_placement.rst>`_, `Placement with scan flops <scan_placement.rst>`_, `Clock tree and repair <clock_tree.rst>`_, `First routing pass <routing.rst>`_, `Functional ECO on unrouted copies <eco_dev.rst>`_, `Second routing pass <second_pass.rst>`_, `Repair on the routed database <route_repair.rst>`_, `Experiments for the next base <next_base.rst>`_, `Functional ECO on the signed-off base <eco_route.rst>`_, `Third pass: gate copies and an SLVT clock tree <third_pass.rst>`_, `Functional ECO on the rebuilt base <eco_rebuilt.rst>`_, `Release 1.0 <release.rst>`_, `Functional ECO among the standing wires <eco_incremental.rst>`_, `Release 1.1 <release_1_1.rst>`_, `1.12 GHz speed grade <speed_grade.rst>`_.
