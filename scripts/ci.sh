@@ -48,9 +48,9 @@ fi
 wait "$function_pid"
 finish function $?
 
-# Run the speed grade's constraint check and its bench on the grade's RTL
-echo "[ci] speed grade bench started"
-{ make check-fast-sdc && make fast-bench FAST_CORES=4; } > build/ci/fast.log 2>&1
+# Run the speed grade's constraint check, its bench and its equivalence proof on the grade's RTL
+echo "[ci] speed grade checks started"
+{ make check-fast-sdc && make fast-bench FAST_CORES=4 && make fast-equiv && make fast-equiv-bad; } > build/ci/fast.log 2>&1
 finish fast $?
 
 echo "$passed passed, $failed failed"
