@@ -25,22 +25,32 @@ FAST_MAKE = $(MAKE) --no-print-directory $(FAST_FLOW_VARS)
 .PHONY: fast-rtl fast-sdc check-fast-sdc fast-synth fast-place fast-global-route fast-flow \
 	fast-trial fast-bench signoff-fast fast-own-checks fast-own-checks-faults views-fast check-views-fast
 
-# Copy the routed stages' scripts and patch the copies. The base's scripts stop on a slew
-# report that names a port. A changed copy, stage runner or setting reruns the stages.
-FAST_FLOW_SCRIPTS := flow/route_vt.tcl flow/route_fix.tcl
+# Copy the stage scripts that the grade changes and patch the copies. The floorplan keeps
+# the base's outline, where the flow would size it from the grade's smaller cell area
+# (233.28 um in run fast-route1), and the routed stages handle a slew report that names a
+# port, where the base's scripts stop. A changed copy, runner or setting runs its stage
+# and every later one again.
+FAST_FLOW_SCRIPTS := flow/floorplan.tcl flow/route_vt.tcl flow/route_fix.tcl
+export FAST_DIE_WIDTH := 234.36
 export FAST_PORT_REPEATER := BUFx4_ASAP7_75t_L
+FAST_FROM_FLOORPLAN := floorplan pdn global_place place cts global_route detail_route vt fix vt2 final
+FAST_FROM_VT := vt fix vt2 final
 $(FAST_OUT)/flow.stamp: $(FAST_FLOW_SCRIPTS) $(FAST_DIR)/flow.patch $(FAST_DIR)/stage.tcl $(FAST_DIR)/openroad.sh FLOW_FORCE
-	rm -rf $(FAST_OUT)/flow.new
-	mkdir -p $(FAST_OUT)/flow.new/flow
-	cp $(FAST_FLOW_SCRIPTS) $(FAST_DIR)/stage.tcl $(FAST_DIR)/openroad.sh $(FAST_OUT)/flow.new/flow/
-	echo "FAST_PORT_REPEATER=$(FAST_PORT_REPEATER)" > $(FAST_OUT)/flow.new/flow/settings.txt
+	@rm -rf $(FAST_OUT)/flow.new
+	@mkdir -p $(FAST_OUT)/flow.new/flow $(FAST_OUT)/flow
+	@cp $(FAST_FLOW_SCRIPTS) $(FAST_DIR)/stage.tcl $(FAST_DIR)/openroad.sh $(FAST_OUT)/flow.new/flow/
+	@echo "FAST_DIE_WIDTH=$(FAST_DIE_WIDTH)" > $(FAST_OUT)/flow.new/flow/floorplan_settings.txt
+	@echo "FAST_PORT_REPEATER=$(FAST_PORT_REPEATER)" > $(FAST_OUT)/flow.new/flow/settings.txt
 	patch -p1 -d $(FAST_OUT)/flow.new --forward --no-backup-if-mismatch --fuzz=0 < $(FAST_DIR)/flow.patch
 	@for script in $(FAST_FLOW_SCRIPTS); do \
 		! cmp -s $$script $(FAST_OUT)/flow.new/$$script || { echo "fast: the patch left $$script unchanged"; exit 1; }; done
-	@if ! diff -rq $(FAST_OUT)/flow.new/flow $(FAST_OUT)/flow > /dev/null 2>&1; then \
-		echo "[fast] routed stages' scripts changed: vt, fix, vt2 and final run again"; \
-		rm -f $(FAST_OUT)/stamps/vt.sha $(FAST_OUT)/stamps/fix.sha $(FAST_OUT)/stamps/vt2.sha $(FAST_OUT)/stamps/final.sha; \
-		rm -rf $(FAST_OUT)/flow; mv $(FAST_OUT)/flow.new/flow $(FAST_OUT)/flow; touch $@; fi
+	@for file in stage.tcl openroad.sh floorplan.tcl floorplan_settings.txt route_vt.tcl route_fix.tcl settings.txt; do \
+		cmp -s $(FAST_OUT)/flow.new/flow/$$file $(FAST_OUT)/flow/$$file && continue; \
+		case $$file in route_*|settings.txt) stages="$(FAST_FROM_VT)";; *) stages="$(FAST_FROM_FLOORPLAN)";; esac; \
+		echo "[fast] $$file changed: $$stages run again"; \
+		for stage in $$stages; do rm -f $(FAST_OUT)/stamps/$$stage.sha; done; \
+		cp $(FAST_OUT)/flow.new/flow/$$file $(FAST_OUT)/flow/$$file; touch $@; \
+	done
 	@rm -rf $(FAST_OUT)/flow.new
 
 # Copy the frozen RTL and patch the copy
@@ -71,14 +81,14 @@ check-fast-sdc:
 # (place10225 in the base), so they are removed from the placed database before the tree.
 fast-synth: fast-rtl
 	$(FAST_MAKE) $(FAST_OUT)/1_synth.v
-fast-place: fast-rtl
+fast-place: fast-rtl $(FAST_OUT)/flow.stamp
 	$(FAST_MAKE) $(FAST_OUT)/4_place.odb
 	$(FAST_ODB_PYTHON) $(FAST_DIR)/unloaded.py $(FAST_OUT)/4_place.odb --remove > $(FAST_OUT)/logs/4_5_unloaded.log 2>&1 \
 		|| { cat $(FAST_OUT)/logs/4_5_unloaded.log; exit 1; }
 	@grep "^\[unloaded\]" $(FAST_OUT)/logs/4_5_unloaded.log
 fast-global-route: fast-place
 	$(FAST_MAKE) $(FAST_OUT)/6_1_global_route.odb
-fast-flow: fast-place $(FAST_OUT)/flow.stamp
+fast-flow: fast-place
 	$(FAST_MAKE) $(FAST_OUT)/6_final.gds
 
 # Trial: the frozen RTL with the grade's constraints alone, to global route
