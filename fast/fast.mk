@@ -114,16 +114,17 @@ signoff-fast: fast-flow signoff/power_sources_fast.toml
 	echo "[signoff] $$failed of the grade's 2 sign-off steps failed"; \
 	[ $$failed -eq 0 ]
 
-# The base's own checks on the grade's RTL, netlist, chains and database, and no cell that
-# drives nothing but the tree builder's dummy loads
+# The base's own checks on the grade's RTL, netlist, chains and database, the base's
+# outline, and no cell that drives nothing but the tree builder's dummy loads
 FAST_CHECKS := CHECKS_OUT=build/checks/fast CHECKS_RTL=$(FAST_OUT)/rtl CHECKS_NETLIST=$(FAST_OUT)/6_final.v \
 	CHECKS_CHAINS=$(FAST_OUT)/scan_chains.txt CHECKS_DATABASE=$(FAST_OUT)/6_final.odb \
 	CHECKS_FLOORPLAN=$(FAST_OUT)/2_floorplan.odb
 fast-own-checks: fast-rtl
 	@failed=0; \
 	$(MAKE) own-checks $(FAST_CHECKS) || failed=$$((failed + 1)); \
+	$(FAST_ODB_PYTHON) $(FAST_DIR)/outline.py $(FAST_OUT)/6_final.odb --width $(FAST_DIE_WIDTH) || failed=$$((failed + 1)); \
 	$(FAST_ODB_PYTHON) $(FAST_DIR)/unloaded.py $(FAST_OUT)/6_final.odb || failed=$$((failed + 1)); \
-	echo "fast-own-checks: $$failed of 2 check groups failed"; \
+	echo "fast-own-checks: $$failed of 3 check groups failed"; \
 	[ $$failed -eq 0 ]
 fast-own-checks-faults: fast-rtl
 	$(MAKE) own-checks-faults $(FAST_CHECKS) CHECKS_FAULTS=build/checks/fast/faults
