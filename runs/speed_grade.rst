@@ -241,3 +241,99 @@ the repair stage puts a BUFx4 repeater halfway to the pin::
 
 The base's own runs never named a port there, so its released scripts
 stand as they are.
+
+The stages on the routed database and sign-off (run fast-route1)
+----------------------------------------------------------------
+
+After the repair stage's route (every net routed again on its guides at 14
+threads, 41 minutes, 0 markers, 0 antenna violations) the second
+threshold-voltage pass found nothing to change, and the final stage read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Detailed route, before the stages
+     - Final database
+   * - WNS, TNS at SS (flow, both corners loaded)
+     - 0, 0 (worst slack +22.9 ps)
+     - 0, 0
+   * - worst hold at FF
+     - -1.9 ps (1 endpoint)
+     - +8.6 ps
+   * - cells, area, SLVT
+     - 70,342, 9,858 um2, 4,295 (6.1%)
+     - 70,513, 9,875 um2, 4,296 (6.1%)
+   * - register skew, mean insertion at SS
+     - not logged
+     - 44.1 ps, 342.5 ps
+
+``make signoff-fast SIGNOFF_ARGS=--record`` on that database::
+
+    SIGNOFF PASS sealane_tmu_fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: ... die_area_um2=54420 ... power_mw=113.88 period_ns=0.892 setup_slack_ns=0.014999 hold_slack_ns=0.00857 ...
+
+The five worst setup paths at SS in sign-off's report all start at the
+acceptance copy for the offered value's high half:
+
+=================================================  ===================================  ========
+Start                                              End                                  Slack
+=================================================  ===================================  ========
+``intake.lookup_accepted[2]``                      ``intake.line_partial_q[88]``        +15.0 ps
+``intake.lookup_accepted[2]``                      ``intake.line_partial_q[18]``        +21.5 ps
+``intake.lookup_accepted[2]``                      ``intake.line_partial_q[87]``        +21.9 ps
+``intake.lookup_accepted[2]``                      ``intake.color_partial_q[105]``      +22.8 ps
+``intake.lookup_accepted[2]``                      ``intake.color_partial_q[206]``      +23.5 ps
+=================================================  ===================================  ========
+
+On the worst, the copy selects the offered descriptor index, whose three
+buffer levels (60, 53 and 61 loads) drive the descriptor read and take
+246 ps before the partial-product logic.
+
+The grade's own checks pass on that database (``make fast-own-checks``:
+scan shift through the 16 chains, the four-state reset simulation, SLVT
+6.1%, the floorplan check, and no cell that drives nothing), and so do its
+views (``make views-fast``, ``make check-views-fast``: 11 checks, 5 of 5
+planted faults caught).
+
+The layout is not the grade that the specification asks for: the flow's
+outline step sizes the box from the synthesized cell area at 52%
+utilization, and the grade's 8,405 um2 (against the base's 8,648 um2) gave
+a 233.28 um box with a 116.64 um notch, one step of 0.54 um in the half
+width below the base's 234.36 um. Pins and macros moved with it, and the
+floorplan check, which holds the utilization to 52% within a point,
+passed. The grade now runs a patched copy of the outline step that keeps
+the base's box (``FAST_DIE_WIDTH``), which gives the base's floorplan lines
+for outline, macros and pins with 51.58% utilization, and its own checks
+hold the final database to the base's outline (``fast/outline.py``, which
+fails on this run's database). The power-source list that this run
+regenerated from its own straps has 12 fewer VSS feed points (181) than the
+base's, since its M9 strap at x = 115.08 um stops at the notch; the
+committed list is the base's.
+
+Power at TT with the workload's activity (run fast-power)
+---------------------------------------------------------
+
+``make fast-power`` on sign-off's power check of release 1.1's base and of
+this run (the SRAMs are the specification's estimates, scaled with the
+clock for the grade)::
+
+    figure (mW unless noted)                 base        grade    ratio
+    total                                 108.350      113.882    1.051
+    clock tree                             10.401       10.645    1.024
+    registers                               9.139        9.672    1.058
+    logic                                  11.827       12.390    1.048
+    SRAMs (estimates)                      76.983       81.174    1.054
+    leakage                                 1.883        1.871    0.994
+    workload energy (nJ)                  524.918      521.879    0.994
+    workload time (ns)                   4844.662     4582.650    0.946
+    leakage LVT (mW)                        0.082        0.079    0.963
+    cells LVT                              68,298       66,217    0.970
+    leakage SLVT (mW)                       0.125        0.117    0.934
+    cells SLVT                              4,818        4,296    0.892
+    leakage SRAM (mW)                       1.676        1.676    1.000
+
+Power rises with the clock (5.7% faster) by 5.1%, and the workload's energy
+falls by 0.6%: the grade has 2,603 fewer standard cells, 522 of them SLVT,
+than the base, and the clock tree grows by 2.4%. These figures are of
+run fast-route1's 233.28 um layout.

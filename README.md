@@ -5,7 +5,11 @@ unit. It takes sample-group requests from the texture address unit, reads
 each pixel's fragment mask through a 16 KB two-way mask cache, fetches the
 unique fragment colors from the texture L1 and hands eight 64-bit samples a
 cycle to the filter. It is one flat ASAP7 block with 13 SRAM macros, clocked
-at 1.06 GHz at SS, 0.63 V, 100 C, and it is placed 96 times on the chip.
+at 1.06 GHz at SS, 0.63 V, 100 C, and it is placed 96 times on the chip. A
+second speed grade at 1.12 GHz (892 ps), level `sealane_tmu_fast`, has the
+same function, ports, outline and SRAMs, with its own constraints, RTL
+timing changes and layout; it is not signed off yet (section 1.12 GHz speed
+grade).
 
 ![Routed layout](doc/images/routed.png)
 
@@ -102,6 +106,63 @@ counts below are equal in its reports.
 | Pin edges and layers | request west, samples south, L1 traffic on the notch | floorplan check passes on the final database | the same, frozen | own checks |
 | Cell count | about 50,000 (estimate) | 60,559 after synthesis at TRACKER_DEPTH 24, the nearest allowed depth; 73,116 routed | 73,147 | signoff-pass7, eco-signoff9, release-1.1 |
 | ECO bounds | at most 150 cells added, 300 moved; goal of at most 500 nets routed again | | 32 added, 0 moved, 1 removed, 5 resized; 57 nets routed again | eco-signoff9, release-1.1 |
+
+## 1.12 GHz speed grade
+
+The grade runs the flow's own stages on build/fast with constraints
+generated from the base's at 892 ps (fast/grade_sdc.py), the frozen RTL
+with a timing patch applied to a copy (fast/timing.patch: copies of the
+crossbar's rotate select, the mask cache's stage-L set and its acceptance,
+each loaded as its original), and patched copies of three stage scripts
+(fast/flow.patch). Nothing that the base or the ECO builds from is
+changed. Its record is runs/speed_grade.rst (1.12 GHz speed grade).
+
+Closed, each by its run:
+
+- Function: the locked bench passes on the grade's RTL with the base's
+  eleven runs (14 of 14, 8 samples a cycle, 7 cycles from hit to color
+  fetch; make fast-bench, also in CI), and make fast-equiv proves the
+  grade's RTL equal to the frozen RTL (15,153 of 15,153 points, from every
+  state in which each copy equals its original; make fast-equiv-bad fails
+  as it must on a planted fault).
+- Trial and RTL changes at placement and global route (runs fast-trial,
+  fast-rtl-steps, fast-gr): the frozen RTL at 892 ps reads -198.6 ps and
+  -9,326.8 ps of TNS at placement before repair; the grade's RTL reads
+  -40.3 ps and -1,991.5 ps, and -48.5 ps against the trial's -124.4 ps at
+  global route before repair, where the grade meets its 20 ps margin with
+  6.1% SLVT (the trial 13.7%).
+- The routed grade before any stage on it: setup +22.9 ps at SS, where the
+  base read -71.3 ps (run fast-route1); the threshold-voltage pass changed
+  nothing for setup.
+- Run fast-route1 (commit 2aab085 for the layout, 6c4c793 for its record):
+  SIGNOFF PASS, 28 checks, setup +15.0 ps at SS, hold +8.6 ps at FF,
+  register skew 44.1 ps and mean insertion 342.5 ps at SS, 113.88 mW at TT
+  (5.1% over the base at 5.7% more clock, run fast-power); its own checks
+  and views pass.
+
+Open:
+
+- Run fast-route1's outline is 233.28 um with a 116.64 um notch, since the
+  flow sizes the box from the grade's smaller cell area; the specification
+  asks for the base's 234.36 um. The outline step now keeps the base's box
+  (commit ca926d5), and make fast-own-checks holds the final database to
+  it. A rebuild from a clean clone of commit 6c4c793 with an empty build
+  folder, one `make signoff-fast SIGNOFF_ARGS=--release`, was started for
+  release 1.2 and had not finished when these figures were written, so the
+  grade is not signed off.
+- Release 1.2, finding 5 (drc draws on the grade's final database until a
+  draw adds no window), and the grade's power and path figures on the
+  rebuilt layout.
+- The Makefile (an include of fast/fast.mk and two help lines) and
+  eco/eco.mk (the eco-slack target, added after release 1.1) differ from
+  commit d2847ea; no recipe of a base or ECO target changed, but the
+  release rule asks for an empty difference over the files they read.
+- The base's flow scripts (flow/route_vt.tcl, flow/route_fix.tcl) stop when
+  a slew report names a port; the grade's copies handle it. The base's
+  own runs never named a port there.
+- The set and rotate copies have no reset, as their originals have none;
+  the equivalence proof covers the states in which every copy equals its
+  original, reached at the copies' first load.
 
 ## Release 1.1
 
@@ -253,6 +314,9 @@ nothing pending. Open: the items below.
 | `make flow-final` | The flow to the final database, netlist and GDS, through the repair stages on the routed database. |
 | `make views`, `make views-eco` | The hand-off views of each revision: GDS, LEF, SS and FF Liberty (each from a session of its own), netlist, SPEF and SDC. |
 | `make check-views`, `make check-views-eco` | The views against each other and the database, then five planted faults. |
+| `make fast-bench`, `make fast-equiv` | The grade's bench on its patched RTL, and its sequential equivalence with the frozen RTL. |
+| `make fast-flow`, `make signoff-fast` | The grade's flow to GDS in build/fast, and with its whole sign-off run and its own checks (`make fast-own-checks`). |
+| `make views-fast`, `make check-views-fast` | The grade's hand-off views and their check. |
 | `make signoff` | The flow to GDS, the base's whole sign-off run, its own checks, the ECO to GDS, its sign-off run and its own checks; `SIGNOFF_ARGS=--release` makes both sign-off runs release runs (4 h 8 min from an empty build folder in run release-1.1, with other runs sharing the machine). |
 
 The project needs the `signoff` command (the sign-off), OpenROAD, Yosys
@@ -274,4 +338,5 @@ of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` installs rumur.
 | scripts/ | the project's own checks |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | run table and run records |
+| fast/ | the 1.12 GHz grade: its makefile, RTL and stage patches, constraint generator and checks |
 | tests/cases/ | test inputs the project writes |
