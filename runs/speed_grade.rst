@@ -296,6 +296,9 @@ scan shift through the 16 chains, the four-state reset simulation, SLVT
 views (``make views-fast``, ``make check-views-fast``: 11 checks, 5 of 5
 planted faults caught).
 
+The final layout's picture (written by flow/layout_image.py in this run)
+is doc/images/routed_fast_route1.png.
+
 The layout is not the grade that the specification asks for: the flow's
 outline step sizes the box from the synthesized cell area at 52%
 utilization, and the grade's 8,405 um2 (against the base's 8,648 um2) gave
