@@ -801,5 +801,23 @@ taps and fill.
      - 0
      - not run
      - 9,858 (all cells)
+   * - fast-route1
+     - 2aab085 (record 1.12 GHz speed grade; sign-off figures committed in 6c4c793)
+     - the grade from run fast-gr's global route: detailed route, the stages on the routed database with the patched copies (7 slew swaps, 171 cells with a port repeater and 169 hold cells, every net routed again), final; make signoff-fast with --record: SIGNOFF PASS, 28 checks; outline 233.28 um, not the base's
+     - +15.0
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0 (drc default draw)
+     - 9,875 (all cells)
+   * - fast-power
+     - 93b3e70 (record 1.12 GHz speed grade)
+     - sign-off's power check of release 1.1's base and of run fast-route1 side by side, TT with the workload's activity: 108.35 and 113.88 mW
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not recorded
 
 Records: `Trial placement <trial_placement.rst>`_, `Placement with scan flops <scan_placement.rst>`_, `Clock tree and repair <clock_tree.rst>`_, `First routing pass <routing.rst>`_, `Functional ECO on unrouted copies <eco_dev.rst>`_, `Second routing pass <second_pass.rst>`_, `Repair on the routed database <route_repair.rst>`_, `Experiments for the next base <next_base.rst>`_, `Functional ECO on the signed-off base <eco_route.rst>`_, `Third pass: gate copies and an SLVT clock tree <third_pass.rst>`_, `Functional ECO on the rebuilt base <eco_rebuilt.rst>`_, `Release 1.0 <release.rst>`_, `Functional ECO among the standing wires <eco_incremental.rst>`_, `Release 1.1 <release_1_1.rst>`_, `1.12 GHz speed grade <speed_grade.rst>`_.

@@ -4,8 +4,9 @@
 The grade (level ``sealane_tmu_fast``) runs the flow's stages on
 ``build/fast`` with its own constraints (892 ps, generated from the base's)
 and the RTL timing patch. Every figure below is the flow's own log line at
-the stage named, at SS unless marked, from the runs of commit d5739a1 to
-f0ad7b3 (the flow and the patch did not change between them).
+the stage named, at SS unless marked, from runs of commits d5739a1 to
+2aab085. The RTL patch and the settings did not change between them; the
+patched stage scripts came in where the section on the routed grade says.
 
 Routed against estimated slack on the base (run fast-correlation)
 ------------------------------------------------------------------
