@@ -114,8 +114,9 @@ generated from the base's at 892 ps (fast/grade_sdc.py), the frozen RTL
 with a timing patch applied to a copy (fast/timing.patch: copies of the
 crossbar's rotate select, the mask cache's stage-L set and its acceptance,
 each loaded as its original), and patched copies of three stage scripts
-(fast/flow.patch). Nothing that the base or the ECO builds from is
-changed. Its record is runs/speed_grade.rst (1.12 GHz speed grade).
+(fast/flow.patch). No source, script or setting that the base or the ECO
+builds from is changed; the Makefile only includes the grade's makefile.
+Its record is runs/speed_grade.rst (1.12 GHz speed grade).
 
 Closed, each by its run:
 
