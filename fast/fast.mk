@@ -211,3 +211,9 @@ fast-drc-seeds:
 		|| failed=$$((failed + 1)); \
 	echo "[drc] $$failed of the draws and the window count failed"; \
 	[ $$failed -eq 0 ]
+
+# The base's and the ECO's make signoff against the release that stands for them
+FAST_BASE_RELEASE ?= d2847ea
+.PHONY: fast-base-unchanged
+fast-base-unchanged:
+	$(FAST_DIR)/base_unchanged.sh $(FAST_BASE_RELEASE)

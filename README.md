@@ -156,8 +156,13 @@ Open:
   rebuilt layout.
 - The Makefile (an include of fast/fast.mk and two help lines) and
   eco/eco.mk (the eco-slack target, added after release 1.1) differ from
-  commit d2847ea; no recipe of a base or ECO target changed, but the
-  release rule asks for an empty difference over the files they read.
+  commit d2847ea, so `git diff --stat d2847ea` over the files that the base
+  and the ECO read is not empty. make fast-base-unchanged shows that make
+  signoff from an empty build folder runs the same 441 command lines as at
+  d2847ea, that no source, script or setting of the base's stages differs,
+  and that the other two changed files (eco/eco_slack.tcl,
+  eco/eco_spef_diff.py) are named by none of those commands; it fails
+  against commit 689b006, whose fix stage had other settings.
 - The base's flow scripts (flow/route_vt.tcl, flow/route_fix.tcl) stop when
   a slew report names a port; the grade's copies handle it. The base's
   own runs never named a port there.
