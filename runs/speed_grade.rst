@@ -341,3 +341,46 @@ Power rises with the clock (5.7% faster) by 5.1%, and the workload's energy
 falls by 0.6%: the grade has 2,603 fewer standard cells, 522 of them SLVT,
 than the base, and the clock tree grows by 2.4%. These figures are of
 run fast-route1's 233.28 um layout.
+
+Rebuild at the base's outline for release 1.2 (run release-1.2, started)
+------------------------------------------------------------------------
+
+A fresh clone of commit 6c4c793 beside the locked limits, with an empty
+build folder of its own, runs one ``make signoff-fast SIGNOFF_ARGS=--release``
+from 22:50 UTC on 2026-12-26 (log in that build folder). Its floorplan
+gives the base's lines::
+
+    [floorplan] box 234.36 x 234.36 um, notch 117.18 x 117.18 um, L core 40186 um2, utilization 51.58%
+
+Its placement reads far worse before repair than run fast-gr's on the
+233.28 um box, with the same RTL and settings, and ends as well after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (SS)
+     - Run fast-gr (233.28 um)
+     - Run release-1.2 (234.36 um)
+   * - placement, before repair: WNS, TNS
+     - -40.3, -1,991.5 ps
+     - -144.5, -49,337.3 ps (719 endpoints)
+   * - placement, after repair: WNS; cells, SLVT; wire
+     - +2.6 ps; 60,336, 16; 581,393 um
+     - +2.7 ps; 60,706, 331; 597,384 um
+   * - tree, before repair: WNS, TNS
+     - -163.6, -8,926.9 ps
+     - -156.9, -24,152.5 ps
+   * - tree, after repair: register skew, mean insertion
+     - 32.3, 368.9 ps
+     - 35.9, 371.9 ps
+
+So the placement figures before repair differ by more between two
+placements of one netlist than between the RTL steps above, and those
+steps, one placement each, show the direction of each change rather than
+its size. On the rebuild's placed database (after repair) the starts of
+the 100 worst paths are::
+
+    [starts] 100 paths, worst -10.4 ps, 100-th 2.0 ps
+    [starts]   85  worst   -10.4 ps  mask_cache.l_set_read_q[*]
+    [starts]   12  worst    -4.9 ps  intake.lookup_accepted[*]
+    [starts]    3  worst     0.6 ps  fetch_tracker.a_second
