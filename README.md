@@ -131,7 +131,9 @@ Closed, each by its run:
   -9,326.8 ps of TNS at placement before repair; the grade's RTL reads
   -40.3 ps and -1,991.5 ps, and -48.5 ps against the trial's -124.4 ps at
   global route before repair, where the grade meets its 20 ps margin with
-  6.1% SLVT (the trial 13.7%).
+  6.1% SLVT (the trial 13.7%). The same netlist placed on the base's
+  outline (run release-1.2) read -144.5 ps before repair, so these
+  single placements give each change's direction, not its size.
 - The routed grade before any stage on it: setup +22.9 ps at SS, where the
   base read -71.3 ps (run fast-route1); the threshold-voltage pass changed
   nothing for setup.
