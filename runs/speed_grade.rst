@@ -373,6 +373,18 @@ Its placement reads far worse before repair than run fast-gr's on the
    * - tree, after repair: register skew, mean insertion
      - 32.3, 368.9 ps
      - 35.9, 371.9 ps
+   * - global route, before repair: WNS, TNS, failing endpoints
+     - -48.5, -5,035.9 ps, 278
+     - -44.7, -1,596.1 ps, 146
+   * - global route, after repair: worst setup slack, hold at FF
+     - +20.1, +10.0 ps
+     - +17.3, +10.0 ps
+   * - global route, after repair: cells, area, SLVT
+     - 70,342, 9,858 um2, 4,288 (6.1%)
+     - 70,495, 9,899 um2, 7,442 (10.6%)
+   * - global route: tracks used, overflow, wire
+     - 20.85%, 0, 666,897 um
+     - 21.10%, 0, 681,917 um
 
 So the placement figures before repair differ by more between two
 placements of one netlist than between the RTL steps above, and those
