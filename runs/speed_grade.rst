@@ -396,3 +396,11 @@ the 100 worst paths are::
     [starts]   85  worst   -10.4 ps  mask_cache.l_set_read_q[*]
     [starts]   12  worst    -4.9 ps  intake.lookup_accepted[*]
     [starts]    3  worst     0.6 ps  fetch_tracker.a_second
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit 51a1ae1 with ``env -i`` and an empty
+HOME passed 5 of 5 steps in 1,130 s while the rebuild shared the machine.
+The grade's step (``check-fast-sdc``, ``fast-bench``, ``fast-equiv``,
+``fast-equiv-bad``) took about 4 minutes of it.
