@@ -819,5 +819,14 @@ taps and fill.
      - not run
      - not run
      - not recorded
+   * - release-1.2
+     - 6c4c793 (record 1.12 GHz speed grade)
+     - clean clone beside the locked limits, one make signoff-fast with --release: the base's outline, detailed route clean, then the repair stage stopped on a tie cell's slew split (RSZ-0211), exit 2 after 1 h 50 min
+     - 0 (+17.3 at global route)
+     - 0
+     - +1.3 (FF, before the stages)
+     - 0
+     - 0 router markers
+     - 9,899 (all cells, global route)
 
 Records: `Trial placement <trial_placement.rst>`_, `Placement with scan flops <scan_placement.rst>`_, `Clock tree and repair <clock_tree.rst>`_, `First routing pass <routing.rst>`_, `Functional ECO on unrouted copies <eco_dev.rst>`_, `Second routing pass <second_pass.rst>`_, `Repair on the routed database <route_repair.rst>`_, `Experiments for the next base <next_base.rst>`_, `Functional ECO on the signed-off base <eco_route.rst>`_, `Third pass: gate copies and an SLVT clock tree <third_pass.rst>`_, `Functional ECO on the rebuilt base <eco_rebuilt.rst>`_, `Release 1.0 <release.rst>`_, `Functional ECO among the standing wires <eco_incremental.rst>`_, `Release 1.1 <release_1_1.rst>`_, `1.12 GHz speed grade <speed_grade.rst>`_.

@@ -342,8 +342,8 @@ falls by 0.6%: the grade has 2,603 fewer standard cells, 522 of them SLVT,
 than the base, and the clock tree grows by 2.4%. These figures are of
 run fast-route1's 233.28 um layout.
 
-Rebuild at the base's outline for release 1.2 (run release-1.2, started)
-------------------------------------------------------------------------
+Rebuild at the base's outline for release 1.2 (run release-1.2)
+---------------------------------------------------------------
 
 A fresh clone of commit 6c4c793 beside the locked limits, with an empty
 build folder of its own, runs one ``make signoff-fast SIGNOFF_ARGS=--release``
@@ -385,6 +385,27 @@ Its placement reads far worse before repair than run fast-gr's on the
    * - global route: tracks used, overflow, wire
      - 20.85%, 0, 666,897 um
      - 21.10%, 0, 681,917 um
+
+After the detailed route (0 markers, 0 antenna violations), before any
+stage on it, setup was met at SS and hold read +1.3 ps at FF::
+
+    [vt] slow, routed, before swaps: WNS 0.0 ps, TNS 0.0 ps, worst hold 14.9 ps
+    [vt] fast, routed, before swaps: WNS 0.0 ps, TNS 0.0 ps, worst hold 1.3 ps
+    [vt] 4 drivers swapped to SLVT for slew
+
+The repair stage then stopped, and the invocation exited 2 at 00:40 UTC
+(1 h 50 min), so release 1.2 is not made::
+
+    [fix] sample_data[5]: port sample_data[5] of _058156_ (INVx2_ASAP7_75t_SL) behind repeater slew_split_0 at 64.068 0.725
+    [ERROR RSZ-0211] TIELOx1_ASAP7_75t_SL is not a buffer.
+
+The slew split puts a net's far loads behind a new cell of the driver's own
+kind, and here the driver was a tie cell whose net reaches 22 loads at up
+to 321.5 ps at FF. The grade's copy now uses its repeater (BUFx4) behind a
+driver that is no buffer (commit ea3b7a5). The same build folder was then
+taken on from its detailed route with that commit, as
+``make signoff-fast SIGNOFF_ARGS=--record`` (run fast-route2, from 00:46
+UTC), which is not a release run; it had not finished at this writing.
 
 So the placement figures before repair differ by more between two
 placements of one netlist than between the RTL steps above, and those

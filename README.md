@@ -149,10 +149,15 @@ Open:
   flow sizes the box from the grade's smaller cell area; the specification
   asks for the base's 234.36 um. The outline step now keeps the base's box
   (commit ca926d5), and make fast-own-checks holds the final database to
-  it. A rebuild from a clean clone of commit 6c4c793 with an empty build
-  folder, one `make signoff-fast SIGNOFF_ARGS=--release`, was started for
-  release 1.2 and had not finished when these figures were written, so the
-  grade is not signed off.
+  it. The release 1.2 run, one `make signoff-fast SIGNOFF_ARGS=--release`
+  in a clean clone of commit 6c4c793 with an empty build folder, built the
+  base's outline and met setup at SS after the detailed route (hold +1.3 ps
+  at FF), then stopped in the repair stage on a tie cell's slew split
+  (RSZ-0211) after 1 h 50 min. The grade's copy of that stage now puts a
+  buffer there (commit ea3b7a5), and the same build folder was taken on
+  from its detailed route (run fast-route2, not a release run), unfinished
+  when these figures were written. The grade is not signed off at the
+  base's outline.
 - Release 1.2, finding 5 (drc draws on the grade's final database until a
   draw adds no window), and the grade's power and path figures on the
   rebuilt layout.
@@ -166,8 +171,9 @@ Open:
   eco/eco_spef_diff.py) are named by none of those commands; it fails
   against commit 689b006, whose fix stage had other settings.
 - The base's flow scripts (flow/route_vt.tcl, flow/route_fix.tcl) stop when
-  a slew report names a port; the grade's copies handle it. The base's
-  own runs never named a port there.
+  a slew report names a port, and the repair stage stops when a net to split
+  is driven by a cell that is no buffer; the grade's copies handle both. The
+  base's own runs met neither.
 - The set and rotate copies have no reset, as their originals have none;
   the equivalence proof covers the states in which every copy equals its
   original, reached at the copies' first load.
