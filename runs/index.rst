@@ -821,7 +821,7 @@ taps and fill.
      - not recorded
    * - release-1.2
      - 6c4c793 (record 1.12 GHz speed grade)
-     - clean clone beside the locked limits, one make signoff-fast with --release: the base's outline, detailed route clean, then the repair stage stopped on a tie cell's slew split (RSZ-0211), exit 2 after 1 h 50 min
+     - clean clone beside the locked limits, one make signoff-fast with --release: the base's outline, detailed route clean, then the repair stage stopped on a tie cell's slew split (RSZ-0211), exit 2 after 1 h 48 min
      - 0 (+17.3 at global route)
      - 0
      - +1.3 (FF, before the stages)

@@ -393,8 +393,8 @@ stage on it, setup was met at SS and hold read +1.3 ps at FF::
     [vt] fast, routed, before swaps: WNS 0.0 ps, TNS 0.0 ps, worst hold 1.3 ps
     [vt] 4 drivers swapped to SLVT for slew
 
-The repair stage then stopped, and the invocation exited 2 at 00:40 UTC
-(1 h 50 min), so release 1.2 is not made::
+The repair stage then stopped, and the invocation exited 2 at 00:38:46 UTC
+(1 h 48 min), so release 1.2 is not made::
 
     [fix] sample_data[5]: port sample_data[5] of _058156_ (INVx2_ASAP7_75t_SL) behind repeater slew_split_0 at 64.068 0.725
     [ERROR RSZ-0211] TIELOx1_ASAP7_75t_SL is not a buffer.
@@ -404,7 +404,7 @@ kind, and here the driver was a tie cell whose net reaches 22 loads at up
 to 321.5 ps at FF. The grade's copy now uses its repeater (BUFx4) behind a
 driver that is no buffer (commit ea3b7a5). The same build folder was then
 taken on from its detailed route with that commit, as
-``make signoff-fast SIGNOFF_ARGS=--record`` (run fast-route2, from 00:46
+``make signoff-fast SIGNOFF_ARGS=--record`` (run fast-route2, from 00:41
 UTC), which is not a release run; it had not finished at this writing.
 
 So the placement figures before repair differ by more between two

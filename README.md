@@ -153,7 +153,7 @@ Open:
   in a clean clone of commit 6c4c793 with an empty build folder, built the
   base's outline and met setup at SS after the detailed route (hold +1.3 ps
   at FF), then stopped in the repair stage on a tie cell's slew split
-  (RSZ-0211) after 1 h 50 min. The grade's copy of that stage now puts a
+  (RSZ-0211) after 1 h 48 min. The grade's copy of that stage now puts a
   buffer there (commit ea3b7a5), and the same build folder was taken on
   from its detailed route (run fast-route2, not a release run), unfinished
   when these figures were written. The grade is not signed off at the
