@@ -405,7 +405,14 @@ to 321.5 ps at FF. The grade's copy now uses its repeater (BUFx4) behind a
 driver that is no buffer (commit ea3b7a5). The same build folder was then
 taken on from its detailed route with that commit, as
 ``make signoff-fast SIGNOFF_ARGS=--record`` (run fast-route2, from 00:41
-UTC), which is not a release run; it had not finished at this writing.
+UTC), which is not a release run. Its repair stage read the routed setup
+at +30.4 ps at SS and listed the port repeater, the tie net's split and
+hold cells at the 10 ps margin, so every net is routed again; that route
+had not finished at this writing::
+
+    [fix] _053441_: 12 of 24 loads of _100371_ (TIELOx1_ASAP7_75t_SL) moved behind slew_split_1 at 117.216 115.627
+    [fix] worst setup 30.4 ps at SS: 0 cells sized up
+    [fix] changes listed in build/fast/6_5_fix_changes.txt: 241 cells added, 0 removed, 0 resized or swapped, 0 moved, 241 nets added, 0 removed, 734 pin connections; 481 nets to route again
 
 So the placement figures before repair differ by more between two
 placements of one netlist than between the RTL steps above, and those
