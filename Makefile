@@ -16,15 +16,12 @@ help:
 	@echo "make views-eco     the same for the ECO revision in build/views/sealane_tmu_eco"
 	@echo "make check-views   the views against each other and the database, then on planted faults"
 	@echo "make signoff       the flow to GDS, the whole sign-off run, then the project's own checks (hours)"
-	@echo "make fast-flow     the 1.12 GHz speed grade's flow to GDS in build/fast"
-	@echo "make signoff-fast  the grade's flow, its whole sign-off run, then its own checks (hours)"
 
 include flow/flow.mk
 include flow/views.mk
 -include murphi/model.mk
 include scripts/checks.mk
 -include eco/eco.mk
--include fast/fast.mk
 
 # Function checks on the RTL
 ci-function:

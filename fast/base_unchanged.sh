@@ -31,14 +31,33 @@ if ! diff "$work/release.commands" "$work/current.commands"; then
 fi
 echo "[unchanged] make signoff runs the same $commands command lines as at $release"
 
+# Every makefile that make reads for the base and the ECO is as released
+printf 'list-makefiles:\n\t@echo $(filter-out %%/list.mk,$(MAKEFILE_LIST))\n' > "$work/list.mk"
+makefiles=$(cd "$work/current" && make --no-print-directory -f Makefile -f "$work/list.mk" list-makefiles) || exit 2
+case " $makefiles " in *" Makefile "*) ;; *) echo "FAIL unchanged: make read no Makefile ($makefiles)"; exit 1;; esac
+for file in $makefiles; do
+    if ! git -C "$root" diff --quiet "$release" HEAD -- "$file"; then
+        echo "FAIL unchanged: $file differs, and make reads it for the base and the ECO"
+        exit 1
+    fi
+done
+echo "[unchanged] make reads the same makefiles as at $release: $makefiles"
+
+# The base's and the ECO's rows of the sign-off record, which their record check reads
+for tree in release current; do
+    grep -E '^sealane_tmu(_eco)?,' "$work/$tree/runs/signoff.csv" > "$work/$tree.record" || exit 2
+done
+if ! diff "$work/release.record" "$work/current.record"; then
+    echo "FAIL unchanged: the base's or the ECO's rows of the sign-off record differ"
+    exit 1
+fi
+echo "[unchanged] the base's and the ECO's $(grep -c . "$work/current.record") rows of the sign-off record are as released"
+
 # Files that differ, outside the grade's own files, the documents and the records
 changed=$(git -C "$root" diff --name-only "$release" HEAD -- . ':!fast' ':!signoff/*fast*' \
     ':!constraints/func_fast.sdc' ':!doc' ':!runs' ':!README.md' ':!scripts/ci.sh')
 for file in $changed; do
     case $file in
-        Makefile|*.mk)
-            echo "[unchanged] $file differs; its rules give the same commands"
-            continue;;
         flow/*|rtl/*|tb/*|sim/*|tests/*|constraints/*|scripts/*|signoff/*|design.json)
             echo "FAIL unchanged: $file differs, and the base's stages read it"
             exit 1;;
@@ -47,6 +66,6 @@ for file in $changed; do
         echo "FAIL unchanged: $file differs and make signoff names it"
         exit 1
     fi
-    echo "[unchanged] $file differs; make signoff names it in no command"
+    echo "[unchanged] $file differs; make reads it not and make signoff names it in no command"
 done
-echo "PASS unchanged: the base's and the ECO's commands and the files they name are those of $release"
+echo "PASS unchanged: the base's and the ECO's makefiles, commands, the files they name and their record rows are those of $release"

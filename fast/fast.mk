@@ -1,6 +1,12 @@
-# Sealane-TMU 1.12 GHz speed grade
+# Sealane-TMU 1.12 GHz speed grade: make -f fast/fast.mk TARGET
+#
+# The grade's rules stand beside the base's Makefile, which this file reads, so that the
+# Makefile and every file it includes stay as released and make signoff for the base and
+# the ECO reads nothing that the grade added (make -f fast/fast.mk fast-base-unchanged).
 
-FAST_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+FAST_MK := $(lastword $(MAKEFILE_LIST))
+FAST_DIR := $(patsubst %/,%,$(dir $(FAST_MK)))
+include Makefile
 FAST_OUT := build/fast
 FAST_CONFIG := signoff/sealane_tmu_fast.toml
 FAST_LIMITS := signoff/sealane_tmu_fast.limits.toml
@@ -22,8 +28,14 @@ FAST_FLOW_VARS = FLOW_OUT=$(FAST_OUT) FLOW_RTL="$(FAST_RTL)" FLOW_SDC=$(FAST_SDC
 	FLOW_PERIOD_PS=$(FAST_PERIOD_PS) FLOW_OPENROAD=$(FAST_DIR)/openroad.sh $(FAST_SETTINGS)
 FAST_MAKE = $(MAKE) --no-print-directory $(FAST_FLOW_VARS)
 
-.PHONY: fast-rtl fast-sdc check-fast-sdc fast-synth fast-place fast-global-route fast-flow \
+.PHONY: fast-help fast-rtl fast-sdc check-fast-sdc fast-synth fast-place fast-global-route fast-flow \
 	fast-trial fast-bench signoff-fast fast-own-checks fast-own-checks-faults views-fast check-views-fast
+
+fast-help:
+	@echo "make -f $(FAST_MK) fast-flow        the 1.12 GHz speed grade's flow to GDS in $(FAST_OUT)"
+	@echo "make -f $(FAST_MK) signoff-fast     the grade's flow, its whole sign-off run, then its own checks (hours)"
+	@echo "make -f $(FAST_MK) views-fast       the grade's hand-off views; check-views-fast checks them"
+	@echo "make -f $(FAST_MK) fast-bench       the locked bench on the grade's RTL; fast-equiv proves it equal to the frozen RTL"
 
 # Copy the stage scripts that the grade changes and patch the copies. The floorplan keeps
 # the base's outline, where the flow would size it from the grade's smaller cell area
@@ -110,7 +122,7 @@ signoff-fast: fast-flow signoff/power_sources_fast.toml
 	signoff run $(FAST_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/sealane_tmu_fast $(SIGNOFF_ARGS) 2>&1 \
 		| tee build/signoff/sealane_tmu_fast.log; \
 	[ $${PIPESTATUS[0]} -eq 0 ] || failed=$$((failed + 1)); \
-	$(MAKE) fast-own-checks || failed=$$((failed + 1)); \
+	$(MAKE) -f $(FAST_MK) fast-own-checks || failed=$$((failed + 1)); \
 	echo "[signoff] $$failed of the grade's 2 sign-off steps failed"; \
 	[ $$failed -eq 0 ]
 
@@ -139,9 +151,9 @@ build/views/$(FLOW_DESIGN)_fast/$(FLOW_DESIGN)_func.sdc: $(FAST_SDC)
 	@mkdir -p $(@D)
 	cp $< $@
 views-fast:
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) views $(FAST_VIEWS)
+	$(MAKE) -f $(FAST_MK) views $(FAST_VIEWS)
 check-views-fast:
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-views $(FAST_VIEWS)
+	$(MAKE) -f $(FAST_MK) check-views $(FAST_VIEWS)
 
 # Setup slack of every register on the global route's estimate and on the detailed route's
 # extracted wires, for the base and the grade (runs fast-correlation)

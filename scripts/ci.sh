@@ -50,7 +50,7 @@ finish function $?
 
 # Run the speed grade's constraint check, its bench and its equivalence proof on the grade's RTL
 echo "[ci] speed grade checks started"
-{ make check-fast-sdc && make fast-bench FAST_CORES=4 && make fast-equiv && make fast-equiv-bad; } > build/ci/fast.log 2>&1
+{ make -f fast/fast.mk check-fast-sdc && make -f fast/fast.mk fast-bench FAST_CORES=4 && make -f fast/fast.mk fast-equiv && make -f fast/fast.mk fast-equiv-bad; } > build/ci/fast.log 2>&1
 finish fast $?
 
 echo "$passed passed, $failed failed"
