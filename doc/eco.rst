@@ -125,7 +125,7 @@ threshold-voltage swaps, and the repair stage then listed no change.
 Timing that stands
 ------------------
 
-``make eco-slack`` compares both final databases endpoint by endpoint
+``make -f eco/eco_slack.mk eco-slack`` compares both final databases endpoint by endpoint
 (run eco-slack, record Functional ECO among the standing wires):
 
 1. eco/eco_spef_diff.py reads both final SPEF files and classes each net

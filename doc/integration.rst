@@ -263,9 +263,9 @@ Reset and test ports                      377.2 ps   356.8 ps
 Its layout, netlist and parasitics are its own, so chip timing must read
 the grade's own views.
 
-``make views-fast`` writes the grade's views to build/views/sealane_tmu_fast,
+``make -f fast/fast.mk views-fast`` writes the grade's views to build/views/sealane_tmu_fast,
 with the same file names as the 1.06 GHz grade's. Its
 ``sealane_tmu_func.sdc`` is the grade's functional constraints, and its
-``sealane_tmu_shift.sdc`` is the shared shift mode. ``make check-views-fast``
+``sealane_tmu_shift.sdc`` is the shared shift mode. ``make -f fast/fast.mk check-views-fast``
 holds them to each other and to the grade's database.
 

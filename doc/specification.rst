@@ -1085,13 +1085,13 @@ The copies carry a keep attribute so that synthesis does not merge them
 back. No register stage is added, so the hit pipeline keeps its seven edges
 from request to ``color_req_valid``.
 
-``make fast-equiv`` proves the grade's RTL equal to the frozen RTL. Both
+``make -f fast/fast.mk fast-equiv`` proves the grade's RTL equal to the frozen RTL. Both
 are cut at every register, each copy is compared with its original, and
 the SRAMs and the clock gate are black boxes with their inputs compared.
 The proof holds from every state in which each copy equals its original.
 The acceptance copies are reset with it. The set and rotate copies have no
 reset, as their originals have none, so they match from their first load,
-before which no output reads them. ``make fast-equiv-bad`` runs the same
+before which no output reads them. ``make -f fast/fast.mk fast-equiv-bad`` runs the same
 proof on a copy with one acceptance copy reset high, and passes only when
 the proof fails there.
 

@@ -323,14 +323,14 @@ nothing pending. Open: the items below.
 | `make eco-bench` | The testbench on the ECO revision's patched RTL. |
 | `make eco-flow` | The functional ECO on the routed base database, to its GDS. |
 | `make eco-signoff` | The whole sign-off run of the ECO revision. |
-| `make eco-slack` | Every endpoint's setup slack at SS and hold slack at FF, ECO against base, and the check that each endpoint that moved by more than 1 ps lies in the fan-out of a net whose extraction differs (about 2 minutes with `-j3`). |
+| `make -f eco/eco_slack.mk eco-slack` | Every endpoint's setup slack at SS and hold slack at FF, ECO against base, and the check that each endpoint that moved by more than 1 ps lies in the fan-out of a net whose extraction differs (about 2 minutes with `-j3`). |
 | `make flow-place` | The flow through placement. |
 | `make flow-final` | The flow to the final database, netlist and GDS, through the repair stages on the routed database. |
 | `make views`, `make views-eco` | The hand-off views of each revision: GDS, LEF, SS and FF Liberty (each from a session of its own), netlist, SPEF and SDC. |
 | `make check-views`, `make check-views-eco` | The views against each other and the database, then five planted faults. |
-| `make fast-bench`, `make fast-equiv` | The grade's bench on its patched RTL, and its sequential equivalence with the frozen RTL. |
-| `make fast-flow`, `make signoff-fast` | The grade's flow to GDS in build/fast, and with its whole sign-off run and its own checks (`make fast-own-checks`). |
-| `make views-fast`, `make check-views-fast` | The grade's hand-off views and their check. |
+| `make -f fast/fast.mk fast-bench`, `fast-equiv` | The grade's bench on its patched RTL, and its sequential equivalence with the frozen RTL. |
+| `make -f fast/fast.mk fast-flow`, `signoff-fast` | The grade's flow to GDS in build/fast, and with its whole sign-off run and its own checks (target `fast-own-checks`). fast/fast.mk reads the base's Makefile and adds the grade's rules; `fast-help` lists them. |
+| `make -f fast/fast.mk views-fast`, `check-views-fast` | The grade's hand-off views and their check. |
 | `make signoff` | The flow to GDS, the base's whole sign-off run, its own checks, the ECO to GDS, its sign-off run and its own checks; `SIGNOFF_ARGS=--release` makes both sign-off runs release runs (4 h 8 min from an empty build folder in run release-1.1, with other runs sharing the machine). |
 
 The project needs the `signoff` command (the sign-off), OpenROAD, Yosys
