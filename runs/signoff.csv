@@ -35,15 +35,15 @@ sealane_tmu_fast,bench_cycles,5137
 sealane_tmu_fast,bench_samples_per_cycle,8
 sealane_tmu_fast,bench_window_end_ns,4369
 sealane_tmu_fast,bench_window_start_ns,801
-sealane_tmu_fast,cell_area_um2,9875.35
-sealane_tmu_fast,core_area_um2,53416.5
-sealane_tmu_fast,die_area_um2,54419.6
+sealane_tmu_fast,cell_area_um2,9923.67
+sealane_tmu_fast,core_area_um2,53916.8
+sealane_tmu_fast,die_area_um2,54924.6
 sealane_tmu_fast,excepted_endpoints,0
 sealane_tmu_fast,exceptions,2
-sealane_tmu_fast,hold_slack_ns,0.00857
+sealane_tmu_fast,hold_slack_ns,0.008765
 sealane_tmu_fast,period_ns,0.892
-sealane_tmu_fast,power_mw,113.882
-sealane_tmu_fast,setup_slack_ns,0.014999
+sealane_tmu_fast,power_mw,114.138
+sealane_tmu_fast,setup_slack_ns,0.031462
 sealane_tmu_fast,synth_cells,57890
-sealane_tmu_fast,timed_endpoints,48604
-sealane_tmu_fast,wire_length_um,539937
+sealane_tmu_fast,timed_endpoints,48624
+sealane_tmu_fast,wire_length_um,553095
