@@ -829,4 +829,23 @@ taps and fill.
      - 0 router markers
      - 9,899 (all cells, global route)
 
+   * - fast-route2
+     - ea3b7a5 (record 1.12 GHz speed grade; sign-off figures committed in e51879c)
+     - run release-1.2's folder from its detailed route at the base's outline: the repair stage (port repeater, tie net split, 239 hold cells, every net routed again in 47 min), final; make signoff-fast with --record: SIGNOFF PASS, 28 checks; own checks pass
+     - +31.5 (+30.4 before the stages)
+     - 0
+     - +8.8 (FF; +1.3 before the stages)
+     - 0
+     - 0 (drc default draw)
+     - 9,924 (all cells)
+   * - fast-power2
+     - e51879c (record 1.12 GHz speed grade)
+     - sign-off's power check of release 1.1's base and of run fast-route2 side by side, TT with the workload's activity: 108.35 and 114.14 mW
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not recorded
+
 Records: `Trial placement <trial_placement.rst>`_, `Placement with scan flops <scan_placement.rst>`_, `Clock tree and repair <clock_tree.rst>`_, `First routing pass <routing.rst>`_, `Functional ECO on unrouted copies <eco_dev.rst>`_, `Second routing pass <second_pass.rst>`_, `Repair on the routed database <route_repair.rst>`_, `Experiments for the next base <next_base.rst>`_, `Functional ECO on the signed-off base <eco_route.rst>`_, `Third pass: gate copies and an SLVT clock tree <third_pass.rst>`_, `Functional ECO on the rebuilt base <eco_rebuilt.rst>`_, `Release 1.0 <release.rst>`_, `Functional ECO among the standing wires <eco_incremental.rst>`_, `Release 1.1 <release_1_1.rst>`_, `1.12 GHz speed grade <speed_grade.rst>`_.

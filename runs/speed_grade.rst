@@ -407,8 +407,7 @@ taken on from its detailed route with that commit, as
 ``make signoff-fast SIGNOFF_ARGS=--record`` (run fast-route2, from 00:41
 UTC), which is not a release run. Its repair stage read the routed setup
 at +30.4 ps at SS and listed the port repeater, the tie net's split and
-hold cells at the 10 ps margin, so every net is routed again; that route
-had not finished at this writing::
+hold cells at the 10 ps margin, so every net is routed again::
 
     [fix] _053441_: 12 of 24 loads of _100371_ (TIELOx1_ASAP7_75t_SL) moved behind slew_split_1 at 117.216 115.627
     [fix] worst setup 30.4 ps at SS: 0 cells sized up
@@ -424,6 +423,110 @@ the 100 worst paths are::
     [starts]   85  worst   -10.4 ps  mask_cache.l_set_read_q[*]
     [starts]   12  worst    -4.9 ps  intake.lookup_accepted[*]
     [starts]    3  worst     0.6 ps  fetch_tracker.a_second
+
+The stages and sign-off at the base's outline (run fast-route2)
+----------------------------------------------------------------
+
+Run fast-route2 takes run release-1.2's build folder on from its detailed
+route with commit ea3b7a5 (above). The session that ran it ended during
+the repair stage's route. The same folder was taken on again with the same
+command at 01:07 UTC on 2026-12-27; the repair stage listed the same
+changes and routed every net again::
+
+    [fix] 1697 changes made; 481 nets change; wires taken up on 72012 nets
+    [fix] detailed route took 47 min
+    [fix] 0 nets break antenna rules
+    [fix] 0 DRC markers
+
+The second threshold-voltage pass then changed nothing, and the final
+stage read::
+
+    [final] slow clock: 10815 register pins, mean 347.4 ps, 327.1 to 366.4 ps (skew 39.3 ps); 13 SRAMs 228.8 to 266.7 ps, mean 105.0 ps ahead
+    [final] fast clock: 10815 register pins, mean 224.7 ps, 211.2 to 238.4 ps (skew 27.2 ps); 13 SRAMs 142.9 to 177.0 ps, mean 69.1 ps ahead
+    [final] 70736 cells, 9924 um2, 7446 SLVT (10.5%)
+    [final] slow, routed, extracted: WNS 0.0 ps, TNS 0.0 ps, worst hold 17.2 ps
+    [final] fast, routed, extracted: WNS 0.0 ps, TNS 0.0 ps, worst hold 8.4 ps
+
+The power-source list that this run wrote from its own straps equals the
+base's (the committed list). Sign-off with ``--record`` (its last check
+ended 1,121 s after its start)::
+
+    SIGNOFF PASS sealane_tmu_fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: ... synth_cells=57890 die_area_um2=54925 core_area_um2=53917 cell_area_um2=9923.7 wire_length_um=5.5309e+05 power_mw=114.14 period_ns=0.892 setup_slack_ns=0.031462 hold_slack_ns=0.008765 timed_endpoints=48624 ...
+
+Its figures replace run fast-route1's rows for the grade in
+runs/signoff.csv (commit e51879c); the wire length is 2.4% over run
+fast-route1's, outside the record check's 2%. The grade's own checks pass
+on this database (scan shift through the 16 chains, the four-state reset
+simulation, SLVT 10.5%, the floorplan check, the base's outline, and no
+cell that drives nothing).
+
+Findings 3 at the base's outline, run fast-route2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS unless noted)
+     - Before the stages on the routed database
+     - After them (final, sign-off)
+   * - setup WNS, TNS
+     - met (0.0 ps, 0.0 ps); +30.4 ps in the repair stage's report
+     - +31.5 ps, 0 (sign-off)
+   * - hold at FF
+     - +1.3 ps
+     - +8.4 ps (final), +8.8 ps (sign-off)
+   * - SLVT cells
+     - 7,442 of 70,495 (10.6%) at global route; 4 slew swaps
+     - 7,446 of 70,736 (10.5%)
+   * - register skew, mean insertion
+     - not read
+     - 39.3 ps, 347.4 ps (flow/reports.tcl in the final stage)
+
+The five worst setup paths at SS in sign-off's report:
+
+=================================================  ===================================  ========
+Start                                              End                                  Slack
+=================================================  ===================================  ========
+``fetch_tracker.a_second``                         ``color_req_addr[124]``              +31.5 ps
+``fetch_tracker.a_second``                         ``color_req_addr[139]``              +32.4 ps
+``mask_cache.l_set_read_q[0]``                     ``mask_cache.bank[4].memory.memory`` +34.3 ps
+``intake.lookup_accepted[2]``                      ``intake.color_partial_q[16]``       +34.7 ps
+``mask_cache.l_set_read_q[0]``                     ``mask_cache.bank[7].memory.memory`` +34.9 ps
+=================================================  ===================================  ========
+
+The worst runs from the second-beat flag of the fetch tracker through the
+color address adder (about 23 gate levels, 744 ps of data path) to the
+address register, whose last AOI21 drives 17 fF at 190 ps of slew. The
+acceptance copy that bound run fast-route1 now reads +34.7 ps.
+
+The final layout's picture (written by flow/layout_image.py in this run)
+is doc/images/routed_fast_route2.png.
+
+Power of this layout at TT with the workload's activity (run fast-power2),
+``make fast-power`` with the base's release 1.1 sign-off folder as
+``FAST_POWER_BASE``::
+
+    figure (mW unless noted)                 base        grade    ratio
+    total                                 108.350      114.138    1.053
+    clock tree                             10.401       10.743    1.033
+    registers                               9.139        9.687    1.060
+    logic                                  11.827       12.510    1.058
+    SRAMs (estimates)                      76.983       81.198    1.055
+    leakage                                 1.883        1.904    1.011
+    workload energy (nJ)                  524.918      523.055    0.996
+    workload time (ns)                   4844.662     4582.650    0.946
+    leakage LVT (mW)                        0.082        0.077    0.938
+    cells LVT                           68298.000    63290.000    0.927
+    leakage SLVT (mW)                       0.125        0.152    1.210
+    cells SLVT                           4818.000     7446.000    1.545
+    leakage SRAM (mW)                       1.676        1.676    1.000
+
+Power rises by 5.3% at 5.7% more clock, and the workload's energy falls by
+0.4%. At the base's outline the grade's repair used 2,628 more SLVT cells
+than the base (7,446 against 4,818, where run fast-route1 used 522 fewer),
+so SLVT leakage rises by 21% and all leakage by 1.1%; the clock tree grows
+by 3.3%. These are the grade's power figures; run fast-route1's above are
+of a layout that is not the grade's outline.
 
 CI
 --
