@@ -484,15 +484,15 @@ Findings 3 at the base's outline, run fast-route2:
 
 The five worst setup paths at SS in sign-off's report:
 
-=================================================  ===================================  ========
-Start                                              End                                  Slack
-=================================================  ===================================  ========
-``fetch_tracker.a_second``                         ``color_req_addr[124]``              +31.5 ps
-``fetch_tracker.a_second``                         ``color_req_addr[139]``              +32.4 ps
-``mask_cache.l_set_read_q[0]``                     ``mask_cache.bank[4].memory.memory`` +34.3 ps
-``intake.lookup_accepted[2]``                      ``intake.color_partial_q[16]``       +34.7 ps
-``mask_cache.l_set_read_q[0]``                     ``mask_cache.bank[7].memory.memory`` +34.9 ps
-=================================================  ===================================  ========
+================================================== ======================================== ========
+Start                                              End                                      Slack
+================================================== ======================================== ========
+``fetch_tracker.a_second``                         ``color_req_addr[124]``                  +31.5 ps
+``fetch_tracker.a_second``                         ``color_req_addr[139]``                  +32.4 ps
+``mask_cache.l_set_read_q[0]``                     ``mask_cache.bank[4].memory.memory``     +34.3 ps
+``intake.lookup_accepted[2]``                      ``intake.color_partial_q[16]``           +34.7 ps
+``mask_cache.l_set_read_q[0]``                     ``mask_cache.bank[7].memory.memory``     +34.9 ps
+================================================== ======================================== ========
 
 The worst runs from the second-beat flag of the fetch tracker through the
 color address adder (about 23 gate levels, 744 ps of data path) to the
