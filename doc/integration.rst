@@ -263,6 +263,30 @@ Reset and test ports                      377.2 ps   356.8 ps
 Its layout, netlist and parasitics are its own, so chip timing must read
 the grade's own views.
 
+The grade's figures differ from the 1.06 GHz grade's where a chip plan
+reads them (run fast-route2, flow scripts of commit ea3b7a5, sign-off with
+SIGNOFF PASS):
+
+========================================  ===================  ===================
+Figure                                    1.06 GHz (943 ps)    1.12 GHz (892 ps)
+========================================  ===================  ===================
+Mean register clock arrival, SS and FF    326.9 ps, 213.1 ps   347.4 ps, 224.7 ps
+Register skew at SS                       47.4 ps              39.3 ps
+SRAM clock pins ahead of the registers    about 109 ps at SS   105.0 ps at SS, 69.1 ps at FF
+Port registers from the mean arrival      within 20.0 ps       within 20.3 ps
+Setup at SS, hold at FF (worst)           +5.7 ps, +3.2 ps     +31.5 ps, +8.8 ps
+Power a copy at TT, workload activity     108.35 mW            114.14 mW (about 11.0 W for 96)
+Static drop, VDD and VSS                  2.39%, 0.96%         1.58%, 1.09%
+Cells, of them SLVT                       73,116; 4,818        70,736; 7,446
+========================================  ===================  ===================
+
+The grade's SRAM power is the specification's estimate scaled with the
+clock (2.65 mW a bank, 4.23 mW a return SRAM, 1.59 mW for the tag SRAM).
+Its drop was read with the same bump plan and feed points as the 1.06 GHz
+grade's. Balance the chip's tree to the grade's insertion, which is
+20.5 ps longer at SS; its views carry it (``max_clock_tree_path`` 351.2 ps
+rising at SS).
+
 ``make -f fast/fast.mk views-fast`` writes the grade's views to build/views/sealane_tmu_fast,
 with the same file names as the 1.06 GHz grade's. Its
 ``sealane_tmu_func.sdc`` is the grade's functional constraints, and its

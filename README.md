@@ -8,7 +8,8 @@ cycle to the filter. It is one flat ASAP7 block with 13 SRAM macros, clocked
 at 1.06 GHz at SS, 0.63 V, 100 C, and it is placed 96 times on the chip. A
 second speed grade at 1.12 GHz (892 ps), level `sealane_tmu_fast`, has the
 same function, ports, outline and SRAMs, with its own constraints, RTL
-timing changes and layout; it is not signed off yet (section 1.12 GHz speed
+timing changes and layout; it has SIGNOFF PASS on its routed layout
+(run fast-route2) and its release run is open (section 1.12 GHz speed
 grade).
 
 ![Routed layout](doc/images/routed.png)
@@ -114,69 +115,79 @@ generated from the base's at 892 ps (fast/grade_sdc.py), the frozen RTL
 with a timing patch applied to a copy (fast/timing.patch: copies of the
 crossbar's rotate select, the mask cache's stage-L set and its acceptance,
 each loaded as its original), and patched copies of three stage scripts
-(fast/flow.patch). No source, script or setting that the base or the ECO
-builds from is changed; the Makefile only includes the grade's makefile.
-Its record is runs/speed_grade.rst (1.12 GHz speed grade).
+(fast/flow.patch). Its rules are in fast/fast.mk, which reads the base's
+Makefile: `make -f fast/fast.mk TARGET`. The Makefile and every makefile it
+includes are byte-equal to release 1.1's (commit d2847ea), and no source,
+script or setting that the base or the ECO builds from is changed (make -f
+fast/fast.mk fast-base-unchanged). Its record is runs/speed_grade.rst
+(1.12 GHz speed grade).
+
+![Routed 1.12 GHz grade](doc/images/routed_fast_route2.png)
+
+The grade's routed layout (run fast-route2, flow/layout_image.py): the
+base's outline, pins, macros and power grid.
 
 Closed, each by its run:
 
+- Signed off at the base's outline: run fast-route2 (flow scripts of
+  commit ea3b7a5, record rows in e51879c), `signoff run
+  signoff/sealane_tmu_fast.toml --record`: SIGNOFF PASS, 28 checks. Setup
+  +31.5 ps at SS, hold +8.8 ps at FF; register skew 39.3 ps and mean
+  insertion 347.4 ps at SS (limits 50 and 350 ps); 70,736 cells, 7,446 of
+  them SLVT (10.5%); static drop 1.58% on VDD and 1.09% on VSS at
+  114.14 mW. Its own checks pass (scan shift through the 16 chains, the
+  four-state reset simulation, the SLVT share, the floorplan check, the
+  base's 234.36 um outline, no cell that drives nothing), and so do its
+  views (make -f fast/fast.mk views-fast and check-views-fast: 11 checks,
+  5 of 5 planted faults caught).
+- Before the stages on the routed database, setup was met at SS (+30.4 ps
+  in the repair stage's report, where the base read -71.3 ps) and hold
+  read +1.3 ps at FF; the threshold-voltage pass swapped 4 drivers for
+  slew and none for setup. The five worst paths at SS run from +31.5 to
+  +34.9 ps, from the fetch tracker's second-beat flag to the color address
+  register, the stage-L set to the banks, and an acceptance copy.
+- Power at TT with the workload's activity (run fast-power2): 114.14 mW
+  against the base's 108.35 mW (+5.3% at 5.7% more clock); clock tree
+  +3.3%, registers +6.0%, logic +5.8%, SRAM estimates +5.5%, leakage
+  +1.1% (SLVT leakage +21%, with 7,446 SLVT cells against 4,818).
 - Function: the locked bench passes on the grade's RTL with the base's
   eleven runs (14 of 14, 8 samples a cycle, 7 cycles from hit to color
-  fetch; make fast-bench, also in CI), and make fast-equiv proves the
-  grade's RTL equal to the frozen RTL (15,153 of 15,153 points, from every
-  state in which each copy equals its original; make fast-equiv-bad fails
-  as it must on a planted fault).
+  fetch; fast-bench, also in CI), and fast-equiv proves the grade's RTL
+  equal to the frozen RTL (15,153 of 15,153 points, from every state in
+  which each copy equals its original; fast-equiv-bad fails as it must on
+  a planted fault).
 - Trial and RTL changes at placement and global route (runs fast-trial,
   fast-rtl-steps, fast-gr): the frozen RTL at 892 ps reads -198.6 ps and
   -9,326.8 ps of TNS at placement before repair; the grade's RTL reads
   -40.3 ps and -1,991.5 ps, and -48.5 ps against the trial's -124.4 ps at
-  global route before repair, where the grade meets its 20 ps margin with
-  6.1% SLVT (the trial 13.7%). The same netlist placed on the base's
-  outline (run release-1.2) read -144.5 ps before repair, so these
-  single placements give each change's direction, not its size.
-- The routed grade before any stage on it: setup +22.9 ps at SS, where the
-  base read -71.3 ps (run fast-route1); the threshold-voltage pass changed
-  nothing for setup.
-- Run fast-route1 (commit 2aab085 for the layout, 6c4c793 for its record):
-  SIGNOFF PASS, 28 checks, setup +15.0 ps at SS, hold +8.6 ps at FF,
-  register skew 44.1 ps and mean insertion 342.5 ps at SS, 113.88 mW at TT
-  (5.1% over the base at 5.7% more clock, run fast-power); its own checks
-  and views pass.
+  global route before repair, where the grade meets its 20 ps margin. The
+  same netlist placed on the base's outline (run release-1.2) read
+  -144.5 ps before repair, so these single placements give each change's
+  direction, not its size.
 
 Open:
 
-- Run fast-route1's outline is 233.28 um with a 116.64 um notch, since the
-  flow sizes the box from the grade's smaller cell area; the specification
-  asks for the base's 234.36 um. The outline step now keeps the base's box
-  (commit ca926d5), and make fast-own-checks holds the final database to
-  it. The release 1.2 run, one `make signoff-fast SIGNOFF_ARGS=--release`
-  in a clean clone of commit 6c4c793 with an empty build folder, built the
-  base's outline and met setup at SS after the detailed route (hold +1.3 ps
-  at FF), then stopped in the repair stage on a tie cell's slew split
-  (RSZ-0211) after 1 h 48 min. The grade's copy of that stage now puts a
-  buffer there (commit ea3b7a5), and the same build folder was taken on
-  from its detailed route (run fast-route2, not a release run), unfinished
-  when these figures were written. The grade is not signed off at the
-  base's outline.
-- Release 1.2, finding 5 (drc draws on the grade's final database until a
-  draw adds no window), and the grade's power and path figures on the
-  rebuilt layout.
-- The Makefile (an include of fast/fast.mk and two help lines) and
-  eco/eco.mk (the eco-slack target, added after release 1.1) differ from
-  commit d2847ea, so `git diff --stat d2847ea` over the files that the base
-  and the ECO read is not empty. make fast-base-unchanged shows that make
-  signoff from an empty build folder runs the same 441 command lines as at
-  d2847ea, that no source, script or setting of the base's stages differs,
-  and that the other two changed files (eco/eco_slack.tcl,
-  eco/eco_spef_diff.py) are named by none of those commands; it fails
-  against commit 689b006, whose fix stage had other settings.
+- Release 1.2 (one clean-clone `make -f fast/fast.mk signoff-fast
+  SIGNOFF_ARGS=--release`) is running at this writing; run fast-route2 is
+  a --record run that took a failed release run's folder on from its
+  detailed route, not a release.
+- Finding 5, drc draws with further seeds on the grade's final database
+  until a draw adds no window: running at this writing.
+- Run fast-route1 (a first layout whose outline was 233.28 um, since the
+  flow sized the box from the grade's smaller cell area) is superseded;
+  its figures stay in the record.
 - The base's flow scripts (flow/route_vt.tcl, flow/route_fix.tcl) stop when
-  a slew report names a port, and the repair stage stops when a net to split
-  is driven by a cell that is no buffer; the grade's copies handle both. The
-  base's own runs met neither.
+  a slew report names a port, and the repair stage stops when a net to
+  split is driven by a cell that is no buffer; the grade's copies handle
+  both. The base's own runs met neither.
 - The set and rotate copies have no reset, as their originals have none;
   the equivalence proof covers the states in which every copy equals its
   original, reached at the copies' first load.
+- The grade's own-checks-faults runs the base's planted faults with the
+  base's RTL for the four-state reset simulation, not the grade's.
+- fast/openroad.sh runs the base's script for a stage that has no patched
+  copy in the build folder; the grade's flow makes its copies first, but
+  the trial (fast-trial) uses the base's scripts throughout.
 
 ## Release 1.1
 
