@@ -528,10 +528,43 @@ so SLVT leakage rises by 21% and all leakage by 1.1%; the clock tree grows
 by 3.3%. These are the grade's power figures; run fast-route1's above are
 of a layout that is not the grade's outline.
 
+Makefiles as released (commit 741b373)
+--------------------------------------
+
+Until commit 741b373 the Makefile included fast/fast.mk and eco/eco.mk held
+the eco-slack rules added after release 1.1, so both differed from commit
+d2847ea. The grade's rules now read the Makefile from fast/fast.mk, and the
+eco-slack rules from eco/eco_slack.mk, so the commands above named ``make
+TARGET`` are now ``make -f fast/fast.mk TARGET`` (and ``make -f
+eco/eco_slack.mk eco-slack``). The Makefile, eco/eco.mk and every other
+makefile that make reads for the base and the ECO are byte-equal to
+d2847ea's. ``make -f fast/fast.mk fast-base-unchanged`` (fast/base_unchanged.sh)
+checks it::
+
+    [unchanged] make signoff runs the same 443 command lines as at d2847ea
+    [unchanged] make reads the same makefiles as at d2847ea: Makefile flow/flow.mk flow/views.mk murphi/model.mk scripts/checks.mk eco/eco.mk
+    [unchanged] the base's and the ECO's 32 rows of the sign-off record are as released
+    [unchanged] eco/eco_slack.mk differs; make reads it not and make signoff names it in no command
+    [unchanged] eco/eco_slack.tcl differs; make reads it not and make signoff names it in no command
+    [unchanged] eco/eco_spef_diff.py differs; make reads it not and make signoff names it in no command
+    PASS unchanged: the base's and the ECO's makefiles, commands, the files they name and their record rows are those of d2847ea
+
+The same script fails on commit dcf40f1 (``FAIL unchanged: Makefile
+differs, and make reads it for the base and the ECO``) and on a copy with
+one base record row changed (``FAIL unchanged: the base's or the ECO's
+rows of the sign-off record differ``). A dry run of the grade's flow from
+an empty build folder lists the same commands at ea3b7a5 (the Makefile
+including fast/fast.mk) and at 741b373, but for the generator line of the
+grade's SDC, which the inner make no longer knows; the committed SDC is
+the generator's (``check-fast-sdc``).
+
 CI
 --
 
 ``.ci/run`` on a clean clone of commit 51a1ae1 with ``env -i`` and an empty
 HOME passed 5 of 5 steps in 1,130 s while the rebuild shared the machine.
 The grade's step (``check-fast-sdc``, ``fast-bench``, ``fast-equiv``,
-``fast-equiv-bad``) took about 4 minutes of it.
+``fast-equiv-bad``) took about 4 minutes of it. At commit 786e081 (the
+grade's targets through fast/fast.mk) the same run passed 5 of 5 in
+1,081 s, beside the release 1.2 run's placement and global route and a drc
+draw.
