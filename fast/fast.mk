@@ -144,6 +144,15 @@ fast-own-checks-faults: fast-rtl
 		cat build/checks/fast/unloaded_base.log; echo "[faults] unloaded: the check passed the base, which has place10225"; exit 1; fi
 	@grep -q "^FAIL unloaded: place10225 " build/checks/fast/unloaded_base.log
 	@echo "[faults] unloaded: failed on the base's place10225 as expected"
+	@rm -rf build/checks/fast/faults_rtl && mkdir -p build/checks/fast/faults_rtl
+	cp -r $(FAST_OUT)/rtl build/checks/fast/faults_rtl/rtl
+	patch -s -d build/checks/fast/faults_rtl -p1 --fuzz=0 < tests/cases/four_state_lost_reset.patch
+	@if scripts/four_state_sim --rtl build/checks/fast/faults_rtl/rtl --no-netlist --work build/checks/fast/faults_rtl/four_state \
+		> build/checks/fast/faults_rtl/four_state.log 2>&1; then \
+		tail -n 5 build/checks/fast/faults_rtl/four_state.log; echo "[faults] four_state_lost_reset on the grade's RTL: the check passed a bad input"; exit 1; fi
+	@grep -q -E "error: RTL: a control output is unknown" build/checks/fast/faults_rtl/four_state.log \
+		|| { tail -n 20 build/checks/fast/faults_rtl/four_state.log; echo "[faults] four_state_lost_reset on the grade's RTL: failed, but not on the planted fault"; exit 1; }
+	@echo "[faults] four_state_lost_reset on the grade's RTL: failed as expected"
 
 # Hand-off views of the grade, with its own functional constraints
 FAST_VIEWS := FLOW_SDC=$(FAST_SDC) VIEWS_SOURCE=$(FAST_OUT) VIEWS_OUT=build/views/$(FLOW_DESIGN)_fast

@@ -528,6 +528,22 @@ so SLVT leakage rises by 21% and all leakage by 1.1%; the clock tree grows
 by 3.3%. These are the grade's power figures; run fast-route1's above are
 of a layout that is not the grade's outline.
 
+Own checks on planted faults
+----------------------------
+
+``make -f fast/fast.mk fast-own-checks-faults`` ran the base's planted
+faults on the grade's netlist, chains and database (scan cut, scan swap,
+lost reset, SLVT share) and the unloaded-cell check on the base's
+place10225. The lost-reset fault ran on the base's RTL only; it now also
+runs on a copy of the grade's RTL (1 min 38 s for the whole target on run
+fast-route1's build, which is where the working checkout's build folder
+stands)::
+
+    [faults] four_state_lost_reset: failed as expected
+    [faults] vt_slvt: failed as expected
+    [faults] unloaded: failed on the base's place10225 as expected
+    [faults] four_state_lost_reset on the grade's RTL: failed as expected
+
 Makefiles as released (commit 741b373)
 --------------------------------------
 

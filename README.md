@@ -139,7 +139,9 @@ Closed, each by its run:
   four-state reset simulation, the SLVT share, the floorplan check, the
   base's 234.36 um outline, no cell that drives nothing), and so do its
   views (make -f fast/fast.mk views-fast and check-views-fast: 11 checks,
-  5 of 5 planted faults caught).
+  5 of 5 planted faults caught). fast-own-checks-faults sees each own check
+  fail on its planted fault, the four-state reset simulation on both the
+  base's and the grade's RTL with a lost reset.
 - Before the stages on the routed database, setup was met at SS (+30.4 ps
   in the repair stage's report, where the base read -71.3 ps) and hold
   read +1.3 ps at FF; the threshold-voltage pass swapped 4 drivers for
@@ -183,8 +185,6 @@ Open:
 - The set and rotate copies have no reset, as their originals have none;
   the equivalence proof covers the states in which every copy equals its
   original, reached at the copies' first load.
-- The grade's own-checks-faults runs the base's planted faults with the
-  base's RTL for the four-state reset simulation, not the grade's.
 - fast/openroad.sh runs the base's script for a stage that has no patched
   copy in the build folder; the grade's flow makes its copies first, but
   the trial (fast-trial) uses the base's scripts throughout.
