@@ -535,9 +535,8 @@ Own checks on planted faults
 faults on the grade's netlist, chains and database (scan cut, scan swap,
 lost reset, SLVT share) and the unloaded-cell check on the base's
 place10225. The lost-reset fault ran on the base's RTL only; it now also
-runs on a copy of the grade's RTL (1 min 38 s for the whole target on run
-fast-route1's build, which is where the working checkout's build folder
-stands)::
+runs on a copy of the grade's RTL (1 min 38 s for the whole target, on
+run fast-route1's build folder; the RTL copy is the same in every build)::
 
     [faults] four_state_lost_reset: failed as expected
     [faults] vt_slvt: failed as expected
