@@ -233,6 +233,14 @@ fast-drc-seeds:
 	echo "[drc] $$failed of the draws and the window count failed"; \
 	[ $$failed -eq 0 ]
 
+# Classes of the windows of the L that none of those draws read, by the SRAMs under them
+# and the edges (run fast-drc-seeds); the same classes as run drc-seeds-1.1's
+FAST_SRAM_LEFS := $(foreach macro,fakeram_256x64 fakeram7_64x256 fakeram7_128x64,--lef $(FLOW_PLATFORM)/lef/$(macro).lef)
+.PHONY: fast-drc-classes
+fast-drc-classes:
+	$(PYTHON_EXE) $(FAST_DIR)/drc_classes.py --def $(FAST_OUT)/6_final.def $(FAST_SRAM_LEFS) build/signoff/sealane_tmu_fast/drc \
+		$(foreach seed,$(FAST_DRC_SEEDS),build/signoff/fast-drc-seed$(seed)/drc)
+
 # The base's and the ECO's make signoff against the release that stands for them
 FAST_BASE_RELEASE ?= d2847ea
 .PHONY: fast-base-unchanged
