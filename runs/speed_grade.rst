@@ -543,6 +543,50 @@ run fast-route1's build folder; the RTL copy is the same in every build)::
     [faults] unloaded: failed on the base's place10225 as expected
     [faults] four_state_lost_reset on the grade's RTL: failed as expected
 
+Release 1.2 (run release-1.2b)
+------------------------------
+
+A fresh clone of commit e51879c in a folder beside the locked limits, with
+a build folder of its own that was empty, ran one invocation::
+
+    make -f fast/fast.mk signoff-fast SIGNOFF_ARGS=--release
+
+from 02:26:08 to 05:28:20 UTC on 2026-12-27 (3 h 2 min 12 s; a drc draw,
+views, local CI and a check's fault run shared the machine at times). Its
+grade inputs (RTL patch, constraints, patched stage scripts, runner and
+settings) are those of commit ea3b7a5, on which run fast-route2 was built;
+the commits between change makefiles, documents and records. The stage
+times were 53 s for synthesis, 8 min 10 s for global placement, 10 min 54 s
+for the tree's repair, 18 min 26 s for global route, 65 min 13 s for the
+detailed route, and 39 min 36 s for the repair stage, which routed every
+net again. The log excerpt is runs/release-1.2-fast.log::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS sealane_tmu_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    own-checks: 0 of 4 checks failed
+    fast-own-checks: 0 of 3 check groups failed
+    [signoff] 0 of the grade's 2 sign-off steps failed
+    exit 0 2026-12-27T05:28:20Z
+
+The rebuild repeats run fast-route2 file by file: 1_synth.v, the repair
+stage's list of changes and the first threshold-voltage pass's swaps are
+the same files, and so are the final netlist and DEF::
+
+    7ecb632329cf7713c9d8440b0df527d4ad85ba4e4471d9106260542976740d5e  build/fast/6_final.v
+    3fcb7cefc290e57c98e7abc43d9de1b6ecf88a4ae79171b8fa39fd4f9cf9c49f  build/fast/6_final.def
+
+The GDS differs in its header's dates, and the layout picture is the same
+file. Every figure of sign-off's record equals run fast-route2's. So run
+fast-route2's views, power, paths and drc draws are those of the released
+files.
+
+The base and the ECO were not rebuilt: the Makefile, every makefile it
+includes, and every source, script and setting that their stages read are
+as at commit d2847ea, so release 1.1's run stands for them
+(``make -f fast/fast.mk fast-base-unchanged``, above).
+
 Makefiles as released (commit 741b373)
 --------------------------------------
 

@@ -8,8 +8,7 @@ cycle to the filter. It is one flat ASAP7 block with 13 SRAM macros, clocked
 at 1.06 GHz at SS, 0.63 V, 100 C, and it is placed 96 times on the chip. A
 second speed grade at 1.12 GHz (892 ps), level `sealane_tmu_fast`, has the
 same function, ports, outline and SRAMs, with its own constraints, RTL
-timing changes and layout; it has SIGNOFF PASS on its routed layout
-(run fast-route2) and its release run is open (section 1.12 GHz speed
+timing changes and layout, released in 1.2 (section 1.12 GHz speed
 grade).
 
 ![Routed layout](doc/images/routed.png)
@@ -129,6 +128,10 @@ base's outline, pins, macros and power grid.
 
 Closed, each by its run:
 
+- Released (section Release 1.2): one clean-clone `make -f fast/fast.mk
+  signoff-fast SIGNOFF_ARGS=--release` at commit e51879c gave SIGNOFF PASS
+  with lock and record passing, and rebuilt run fast-route2's final
+  netlist and DEF as the same files (run release-1.2b).
 - Signed off at the base's outline: run fast-route2 (flow scripts of
   commit ea3b7a5, record rows in e51879c), `signoff run
   signoff/sealane_tmu_fast.toml --record`: SIGNOFF PASS, 28 checks. Setup
@@ -169,12 +172,6 @@ Closed, each by its run:
 
 Open:
 
-- Release 1.2 (one clean-clone `make -f fast/fast.mk signoff-fast
-  SIGNOFF_ARGS=--release`) is running at this writing; run fast-route2 is
-  a --record run that took a failed release run's folder on from its
-  detailed route, not a release.
-- Finding 5, drc draws with further seeds on the grade's final database
-  until a draw adds no window: running at this writing.
 - Run fast-route1 (a first layout whose outline was 233.28 um, since the
   flow sized the box from the grade's smaller cell area) is superseded;
   its figures stay in the record.
@@ -188,6 +185,37 @@ Open:
 - fast/openroad.sh runs the base's script for a stage that has no patched
   copy in the build folder; the grade's flow makes its copies first, but
   the trial (fast-trial) uses the base's scripts throughout.
+
+## Release 1.2
+
+Made at commit **e51879c** (run release-1.2b, record 1.12 GHz speed grade
+in runs/, section Release 1.2; log excerpt runs/release-1.2-fast.log). A
+fresh clone beside the locked limits, with an empty build folder, ran one
+`make -f fast/fast.mk signoff-fast SIGNOFF_ARGS=--release` in 3 h 2 min
+12 s (other runs shared the machine at times):
+
+- 1.12 GHz grade, signoff/sealane_tmu_fast.toml: SIGNOFF PASS, 29 checks,
+  lock passing, goals 4 of 4 (skew 39.3 ps, insertion 347.4 ps, die area,
+  throughput), record 18 of 18 equal to run fast-route2's figures; setup
+  +31.5 ps at SS, hold +8.8 ps at FF, 114.14 mW at TT;
+- the grade's own checks: pass (scan shift through the 16 chains, the
+  four-state reset simulation, SLVT 10.5%, the floorplan check, the base's
+  outline, no cell that drives nothing);
+- make -f fast/fast.mk views-fast and check-views-fast in the same clone:
+  pass, 11 checks and 5 of 5 planted faults; the views equal run
+  fast-route2's but for dates.
+
+The rebuild's 6_final.v and 6_final.def are run fast-route2's files (sha256
+7ecb6323…740d5e and 3fcb7cef…f9c49f), its GDS the same but for header
+dates. The base and the ECO were not rebuilt: the Makefile and every
+makefile it includes, and every source, script and setting their stages
+read, are release 1.1's (commit d2847ea), so release 1.1's run stands for
+both (make -f fast/fast.mk fast-base-unchanged). Their hand-off views are
+release 1.1's.
+
+Closed in 1.2: the 1.12 GHz grade at the base's outline, signed off with
+its own checks and views; the makefiles back to release 1.1's. Open: the
+items of the grade's section and of the section Open below.
 
 ## Release 1.1
 
