@@ -847,5 +847,14 @@ taps and fill.
      - not run
      - not run
      - not recorded
+   * - release-1.2b
+     - e51879c (record 1.12 GHz speed grade, section Release 1.2; log excerpt release-1.2-fast.log)
+     - clean clone beside the locked limits, one make -f fast/fast.mk signoff-fast with --release in 3 h 2 min 12 s: SIGNOFF PASS, 29 checks, lock and record passing, own checks and views pass; 6_final.v and 6_final.def are run fast-route2's files
+     - +31.5
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0 (drc default draw)
+     - 9,924 (all cells)
 
 Records: `Trial placement <trial_placement.rst>`_, `Placement with scan flops <scan_placement.rst>`_, `Clock tree and repair <clock_tree.rst>`_, `First routing pass <routing.rst>`_, `Functional ECO on unrouted copies <eco_dev.rst>`_, `Second routing pass <second_pass.rst>`_, `Repair on the routed database <route_repair.rst>`_, `Experiments for the next base <next_base.rst>`_, `Functional ECO on the signed-off base <eco_route.rst>`_, `Third pass: gate copies and an SLVT clock tree <third_pass.rst>`_, `Functional ECO on the rebuilt base <eco_rebuilt.rst>`_, `Release 1.0 <release.rst>`_, `Functional ECO among the standing wires <eco_incremental.rst>`_, `Release 1.1 <release_1_1.rst>`_, `1.12 GHz speed grade <speed_grade.rst>`_.
