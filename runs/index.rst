@@ -856,5 +856,14 @@ taps and fill.
      - 0
      - 0 (drc default draw)
      - 9,924 (all cells)
+   * - fast-drc-seeds
+     - the grade's final database (run fast-route2's files, rebuilt by release-1.2b; record 1.12 GHz speed grade)
+     - the drc check alone with seeds 2 to 13 beside the default draw, then fast/drc_classes.py; the last draws added 3 to 6 windows each, so a draw that adds none was not reached
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 0 in every draw; 280 of the L's 432 windows read
+     - not recorded
 
 Records: `Trial placement <trial_placement.rst>`_, `Placement with scan flops <scan_placement.rst>`_, `Clock tree and repair <clock_tree.rst>`_, `First routing pass <routing.rst>`_, `Functional ECO on unrouted copies <eco_dev.rst>`_, `Second routing pass <second_pass.rst>`_, `Repair on the routed database <route_repair.rst>`_, `Experiments for the next base <next_base.rst>`_, `Functional ECO on the signed-off base <eco_route.rst>`_, `Third pass: gate copies and an SLVT clock tree <third_pass.rst>`_, `Functional ECO on the rebuilt base <eco_rebuilt.rst>`_, `Release 1.0 <release.rst>`_, `Functional ECO among the standing wires <eco_incremental.rst>`_, `Release 1.1 <release_1_1.rst>`_, `1.12 GHz speed grade <speed_grade.rst>`_.

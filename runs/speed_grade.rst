@@ -587,6 +587,62 @@ includes, and every source, script and setting that their stages read are
 as at commit d2847ea, so release 1.1's run stands for them
 (``make -f fast/fast.mk fast-base-unchanged``, above).
 
+DRC draws on the grade's final database (run fast-drc-seeds)
+------------------------------------------------------------
+
+The drc check alone, one draw a run, on the final database that run
+fast-route2 built and release 1.2 rebuilt as the same files: seeds 2 to 9
+with ``make fast-drc-seeds FAST_DRC_SEEDS="2 3 4 5 6 7 8 9"
+FAST_DRC_JOBS=4`` in run fast-route2's folder (commit ea3b7a5; 17 to 20
+minutes a draw, seed 8 41 minutes beside the release run's detailed route,
+all at low priority), then seeds 10 to 13, four runs of ``make -f
+fast/fast.mk fast-drc-seeds FAST_DRC_SEEDS=N FAST_DRC_JOBS=3`` side by side
+in the release clone (commit e51879c; 26 to 27 minutes). The default draw is
+the one that every whole sign-off run reads, the release's included.
+``fast/drc_classes.py`` (target ``fast-drc-classes``) ran
+scripts/drc_windows.py over all thirteen and classed the windows of the L
+that none read:
+
+=========  ================
+Draw       New (total)
+=========  ================
+default    116 (116)
+seed 2     55 (171)
+seed 3     39 (210)
+seed 4     16 (226)
+seed 5     8 (234)
+seed 6     10 (244)
+seed 7     8 (252)
+seed 8     6 (258)
+seed 9     6 (264)
+seed 10    5 (269)
+seed 11    3 (272)
+seed 12    3 (275)
+seed 13    5 (280)
+=========  ================
+
+Every draw passed: 0 markers in the judged rules (each also counts about
+161,000 to 172,000 markers of the rules that stock blocks break, which
+sign-off does not judge). No draw added no window, so the stopping rule
+(draw until a draw adds no window) was not reached in thirteen draws; the
+last five added 3 to 6 windows each. Of the L's 432 windows, 280 were read
+and 152 not::
+
+    [classes] 152 windows of the L's 432 not read; 37 of the L's 141 windows half or more over an SRAM were read
+    [classes]  104  half or more over an SRAM
+    [classes]    8  partly over an SRAM
+    [classes]   28  no SRAM, within two windows of the die's or the notch's edge
+    [classes]   12  no SRAM, elsewhere: [(2, 2), (2, 16), (2, 17), (2, 18), (2, 19), (2, 20), (2, 21), (3, 2), (6, 2), (7, 2), (9, 3), (10, 3)]
+
+These are the classes of run drc-seeds-1.1, whose one-off calculation the
+script repeats on the base's nine draws (160 unread: 111, 10, 30 and 9; 30
+of the 141 windows over an SRAM read). As there, the SRAMs are black boxes
+whose GDS holds no shapes inside, so windows over them hold few wires and
+the draw, which favours windows with more wires, seldom takes them. Of the
+12 windows over no SRAM and away from the edges, six lie in column 2, rows
+16 to 21, in the channel between the westmost banks and the next (x 17.8
+to 36.6 um), and six in rows 2 and 3 of the south-west quarter. The 144 windows of the notch hold no layout.
+
 Makefiles as released (commit 741b373)
 --------------------------------------
 

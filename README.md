@@ -172,6 +172,13 @@ Closed, each by its run:
 
 Open:
 
+- DRC coverage of the grade (run fast-drc-seeds): the default draw and
+  seeds 2 to 13 all pass and read 280 of the L's 432 windows; the last
+  five draws still added 3 to 6 windows each, so a draw that adds none was
+  not reached. Of the 152 unread windows, 104 lie half or more over an
+  SRAM (black boxes whose GDS holds no shapes inside), 8 partly over one,
+  28 within two windows of the die's or the notch's edge, and 12
+  elsewhere (fast/drc_classes.py, target fast-drc-classes).
 - Run fast-route1 (a first layout whose outline was 233.28 um, since the
   flow sized the box from the grade's smaller cell area) is superseded;
   its figures stay in the record.
