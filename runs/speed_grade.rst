@@ -577,8 +577,9 @@ the same files, and so are the final netlist and DEF::
     7ecb632329cf7713c9d8440b0df527d4ad85ba4e4471d9106260542976740d5e  build/fast/6_final.v
     3fcb7cefc290e57c98e7abc43d9de1b6ecf88a4ae79171b8fa39fd4f9cf9c49f  build/fast/6_final.def
 
-The GDS differs in its header's dates, and the layout picture is the same
-file. Every figure of sign-off's record equals run fast-route2's. So run
+KLayout's layout comparison (``LayoutDiff.compare``, 146 cells each) finds
+the two GDS files equal; as files they differ in 864 bytes, the first in
+the library header's dates. The layout picture is the same file. Every figure of sign-off's record equals run fast-route2's. So run
 fast-route2's views, power, paths and drc draws are those of the released
 files.
 

@@ -213,8 +213,9 @@ fresh clone beside the locked limits, with an empty build folder, ran one
   fast-route2's but for dates.
 
 The rebuild's 6_final.v and 6_final.def are run fast-route2's files (sha256
-7ecb6323…740d5e and 3fcb7cef…f9c49f), its GDS the same but for header
-dates. The base and the ECO were not rebuilt: the Makefile and every
+7ecb6323…740d5e and 3fcb7cef…f9c49f); KLayout's layout comparison finds
+its GDS equal to run fast-route2's (the files differ in 864 bytes, from
+the first structure's header on). The base and the ECO were not rebuilt: the Makefile and every
 makefile it includes, and every source, script and setting their stages
 read, are release 1.1's (commit d2847ea), so release 1.1's run stands for
 both (make -f fast/fast.mk fast-base-unchanged). Their hand-off views are
