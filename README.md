@@ -27,6 +27,13 @@ revisions and gave SIGNOFF PASS for both, lock included, with the
 project's own checks passing on both (run release-1.1, record Release 1.1,
 4 h 7 min 51 s).**
 
+**Release 1.2 is made: one `make -f fast/fast.mk signoff-fast
+SIGNOFF_ARGS=--release` in a clean clone of commit e51879c with an empty
+build folder built the 1.12 GHz grade and gave SIGNOFF PASS, lock and
+record included, with its own checks passing (run release-1.2b, 3 h 2 min
+12 s; section Release 1.2). The base and the ECO stand as released in
+1.1.**
+
 - Base revision, as released in 1.0 (its 6_final.v and 6_final.def are
   the same files): SIGNOFF PASS, 29 checks (run release-1.1; recorded run
   signoff-pass7, flow scripts of 689b006). Setup +5.7 ps at SS and hold
