@@ -225,8 +225,11 @@ its GDS equal to run fast-route2's (the files differ in 864 bytes, from
 the first structure's header on). The base and the ECO were not rebuilt: the Makefile and every
 makefile it includes, and every source, script and setting their stages
 read, are release 1.1's (commit d2847ea), so release 1.1's run stands for
-both (make -f fast/fast.mk fast-base-unchanged). Their hand-off views are
-release 1.1's.
+both (make -f fast/fast.mk fast-base-unchanged). The one file they read
+that differs is the sign-off record runs/signoff.csv, whose base and ECO
+rows, the only ones their record checks read, are byte-equal to release
+1.1's; the grade's rows were added. Their hand-off views are release
+1.1's.
 
 Closed in 1.2: the 1.12 GHz grade at the base's outline, signed off with
 its own checks and views; the makefiles back to release 1.1's. Open: the
