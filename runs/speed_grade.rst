@@ -684,3 +684,6 @@ The grade's step (``check-fast-sdc``, ``fast-bench``, ``fast-equiv``,
 grade's targets through fast/fast.mk) the same run passed 5 of 5 in
 1,081 s, beside the release 1.2 run's placement and global route and a drc
 draw.
+At commit da30650 (after the release, with the drc classes and the
+grade's lost-reset fault) it passed 5 of 5 in 951 s with the machine
+otherwise idle.
