@@ -160,9 +160,9 @@ four fills are outstanding.
 
 Which lookups miss, and so which fills are sent, follows from the cache's
 geometry and victim rule. The specification gives both (Sealane-TMU
-specification, section Mask cache). While no set sees more than two tiles
-between invalidations, the fills follow from the request order alone. Past
-that, the victim also depends on timing.
+specification, section Mask cache). The fills follow from the request order
+alone: a miss whose LRU way is still in use stalls until that way is free,
+and then takes it.
 
 The L1 returns fills in the order of their requests, one 512-bit beat each,
 laid out as the line in memory (``fill_rsp_data[8i+7:8i]`` is byte ``i``).
@@ -225,8 +225,9 @@ A hit that meets no contention raises ``color_req_valid`` at the seventh
 rising edge after the request's transfer edge, so that its first color
 fetch can transfer at the eighth. Contention here means an earlier group
 still waiting for its fill or its color fetch, an earlier group of more
-than four pairs in mask decode, a full color-fetch tracker, a wait queue
-that has not yet drained after a miss, or ``color_req_ready`` low.
+than four pairs in mask decode, an earlier request still waiting in
+intake, a full color-fetch tracker, a wait queue that has not yet drained
+after a miss, or ``color_req_ready`` low.
 
 A fetch is outstanding from its transfer until its beat arrives. The
 block raises ``color_req_valid`` for a new fetch only while no more than
@@ -246,7 +247,8 @@ Reset
 
 ``rst_n`` is synchronous and active low. It is shared with the texture L1,
 the texture address unit and the filter, so no transfer is in flight across
-a reset. Hold it low for at least 4 rising edges of ``clk``.
+a reset. Hold it low for at least 4 rising edges of ``clk``. Between two
+pulses, hold it high for at least 3 rising edges.
 
 From the third rising edge at which ``rst_n`` is sampled low until the
 third rising edge at which it is sampled high, every ready and valid output

@@ -692,7 +692,8 @@ second sampled high         the unit stages go high
 third sampled high          the units leave reset and ``req_ready`` rises
 ==========================  ===============================================
 
-The minimum length is 4 rising edges (the interface specification's). A unit
+The minimum length is 4 rising edges, and between two pulses ``rst_n`` stays
+high for at least 3 (the interface specification's). A unit
 sees the pulse for as many edges as the pin, and one edge at the units clears
 the control state, so the minimum has three edges of margin. Control
 registers are never behind a clock gate whose enable can be low in reset, so
@@ -1155,11 +1156,10 @@ Reference model
 
 The reference model is an order-level Python model of the interface
 specification. It takes the requests in order and gives the fill requests,
-color fetches and sample beats, with a two-way LRU model of the mask cache.
-Its fill requests are exact while no set sees a third tile between
-invalidations, because beyond that the block's victim also depends on
-timing. ``python3 -m model.sealane_tmu --self-test`` checks it against
-hand-worked cases.
+color fetches and sample beats, with a two-way LRU model of the mask cache
+that takes its victims in request order, as the block does (section Misses
+and the victim rule). ``python3 -m model.sealane_tmu --self-test`` checks it
+against hand-worked cases.
 
 ``python3 -m model.sealane_tmu --case basic --seed 1`` writes the case files
 in ``tests/cases``, which the case run replays. The basic case has 401

@@ -168,8 +168,8 @@ class SealaneTmu:
     memory maps a line address to its 512-bit line; colors maps an aligned 64-bit
     word address to its word, by default the testbench's hash of the address.
 
-    Fill requests are exact while no set sees a third tile between invalidations;
-    past that the block's choice of victim also depends on timing.
+    Victims are taken by LRU in request order, as the block takes them, so the fill
+    requests follow from the request order alone.
     """
 
     def __init__(self, memory, salt=0, colors=None):
