@@ -15,7 +15,7 @@ The outline is an L, fixed at RTL freeze: a 234.36 x 234.36 um bounding box
 with a 117.18 x 117.18 um notch in the north-east quarter. The L covers
 41,193.5 um2, and its core 40,186 um2. It was planned at about 222 um at 52%
 utilization for 50,000 cells; the block has about 60,000 cells after
-synthesis (73,280 after routing), which grew the box. The 96 copies take
+synthesis (73,116 after routing, run signoff-pass7), which grew the box. The 96 copies take
 about 3.95 mm2, the notches included 5.27 mm2. Both revisions have the same
 outline and pins, and the LEF view carries the outline with the place of
 each pin.
@@ -69,7 +69,8 @@ Reset
 ``rst_n`` is synchronous and active low. It is shared with the texture L1,
 the texture address unit and the filter, and you must reset them together,
 so that no transfer is in flight across a reset. Hold ``rst_n`` low for at
-least 4 rising edges of ``clk``. The block registers it at the pin and again
+least 4 rising edges of ``clk``, and between two pulses hold it high for at
+least 3. The block registers it at the pin and again
 in each unit. Its ready and valid outputs are low from the third edge at
 which ``rst_n`` is sampled low, and ``req_ready`` rises at the third edge at
 which it is sampled high. Color beats that arrive in that time are dropped.
@@ -231,12 +232,12 @@ ECO        reads keep the banks until fill staging is full, a fill has waited fo
 The ECO revision is built from the frozen base database by a script (see
 Functional ECO). Its macros, clock tree, pins, outline and M8 and M9 power
 mesh are those of the base revision, as sign-off's frozen check holds them.
-It adds 76 cells and moves none (the bounds are 150 and 300): the patch's 30
-near the bank control logic (2 flops, 27 gates and a buffer of its own
-repair), a buffer that splits one net of the crossbar's rotate select, and
-45 hold cells. Every net is routed again, so its SPEF and
-timing views differ from the base's, and chip timing must read the ECO
-revision's own views.
+It adds 32 cells and moves none (the bounds are 150 and 300): the patch's 2
+flops and 27 gates near the bank control logic, and 3 hold cells of its
+repair. It removes one dead gate and swaps the threshold voltage of 5 cells.
+It routes 57 nets again among the base's standing wires (runs eco-signoff9
+and release-1.1). Its SPEF and timing views still differ from the base's,
+so chip timing must read the ECO revision's own views.
 The outline, the pins and the port budgets are the same, so you can swap one
 revision for the other without changing the chip's floorplan. The ECO
 revision comes with its script and its equivalence result. Use it only once

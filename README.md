@@ -73,8 +73,9 @@ database): threshold-voltage swaps (flops too), which change no wire; a
 repair with new cells, which on this base found hold met and nothing to
 change, so the routed wires stand (record Third pass, section Repair stage
 without a route); and a second swap pass. The ECO runs the same stages
-after its own route; there the repair sized 18 cells up for setup and
-routed every net again.
+after its route among the base's standing wires; there the first swap pass
+made 7 swaps, and the repair and the second pass changed nothing (run
+release-1.1).
 
 ## RTL freeze
 
@@ -373,7 +374,7 @@ nothing pending. Open: the items below.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs: lock, design, bench, coverage and mutants on the RTL; the flow through placement with the floorplan checks; early sign-off on the placed database. |
+| `make ci` | The test command that CI runs: lock, design, bench, coverage and mutants on the RTL and on the ECO revision's patched RTL and testbench; the flow through placement with the floorplan checks; early sign-off on the base's placed database and on the ECO revision's and the grade's synthesized netlists; the grade's constraint check, bench and equivalence proof. |
 | `make model` | The protocol models of the mask cache (rumur), both revisions and their broken variants; about 17 minutes. |
 | `make own-checks` | Scan shift simulation, four-state reset simulation, SLVT share and the floorplan check on the base's final netlist and database. |
 | `make eco-own-checks` | The same on the ECO revision, with its patched RTL and new chain order. |
