@@ -6,8 +6,8 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Shift mode holds scan_en high, which also opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is free in shift mode, so that its paths to every scan flop's SE pin and every
+# clock gate's test enable are timed at both corners against the shift budget below.
 
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4f_ASAP7_75t_L -pin Y [all_inputs]

@@ -40,9 +40,11 @@ proc flow_read_sdc {} {
         }
     }
 
-    # Leave scan_en free in the flow, so that shift paths get hold repair and its tree
-    # is sized. Sign-off holds it in each mode by case analysis. It changes only in shift
-    # mode, at 10 ns, so its setup at this period is no path.
+    # Sign-off holds scan_en at 0 in func mode and times it in shift mode, at 10 ns. The
+    # flow has the func clock alone, so it leaves scan_en free: its tree is sized and its
+    # hold is repaired, a check that is the same in both modes (zero minimum input delay,
+    # 8 ps of uncertainty). Its setup is cut, since at the func period it would be held to the
+    # func budget, on a path that func mode does not have; sign-off checks it in shift mode.
     unset_case_analysis [get_ports scan_en]
     set_false_path -setup -from [get_ports scan_en]
 }
