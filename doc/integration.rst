@@ -98,7 +98,9 @@ All ports in shift mode                  40% of 10 ns      5,972 ps
 =======================================  ================  ==================
 
 A budget holds for each signal of an interface in both directions, so a
-ready input or output is held to its interface's figure. The block's ports
+ready input or output is held to its interface's figure. ``scan_en`` is held
+at 0 in func mode, so its paths to every scan flop and clock gate are timed
+against the shift mode's budget alone. The block's ports
 were timed with ``BUFx4f_ASAP7_75t_L`` as driver and a 4 fF load. The
 minimum input and output delays are zero. Skew of the port registers against
 the mean arrival is checked at sign-off.

@@ -619,7 +619,8 @@ There is one clock, ``clk``, rising edge only, and two modes.
 Mode     Period  Use
 =======  ======  ==========================================================
 func     943 ps  normal operation, ``scan_en`` low
-shift    10 ns   scan shift at 100 MHz, ``scan_en`` held at 1
+shift    10 ns   scan shift at 100 MHz, and ``scan_en`` to every scan flop
+                 and clock gate
 =======  ======  ==========================================================
 
 Uncertainty is 28 ps for setup and 8 ps for hold in both modes. Timing uses
@@ -945,8 +946,9 @@ ready is held to its interface's figure. Ports are driven by
      - 40% of the period
      - 10,000 x 0.6 - 28 = 5,972 ps
 
-The minimum input and output delays are zero, so port hold is checked with
-no help from outside.
+Func mode holds ``scan_en`` at 0, so its paths to the scan flops' SE pins and
+the clock gates' test enables are timed in shift mode alone. The minimum input
+and output delays are zero, so port hold is checked with no help from outside.
 
 Other paths
 ~~~~~~~~~~~
