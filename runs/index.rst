@@ -865,5 +865,14 @@ taps and fill.
      - not run
      - 0 in every draw; 280 of the L's 432 windows read
      - not recorded
+   * - signoff-shift
+     - 6e14488 (record Scan enable timed in shift mode)
+     - the base rebuilt from an empty build folder (4 h 45 min of stages; 6_final.v and 6_final.def are release 1.0's files), then signoff with --record and scan_en timed in shift mode: SIGNOFF PASS, 28 checks; scan_en setup +2,081.6 ps at SS, hold +29.4 ps at FF; own checks pass
+     - +5.7 (+2,081.8 in shift, from scan_en)
+     - 0
+     - +3.2 (FF)
+     - 0
+     - 0 (drc default draw)
+     - 10,161 (all cells)
 
-Records: `Trial placement <trial_placement.rst>`_, `Placement with scan flops <scan_placement.rst>`_, `Clock tree and repair <clock_tree.rst>`_, `First routing pass <routing.rst>`_, `Functional ECO on unrouted copies <eco_dev.rst>`_, `Second routing pass <second_pass.rst>`_, `Repair on the routed database <route_repair.rst>`_, `Experiments for the next base <next_base.rst>`_, `Functional ECO on the signed-off base <eco_route.rst>`_, `Third pass: gate copies and an SLVT clock tree <third_pass.rst>`_, `Functional ECO on the rebuilt base <eco_rebuilt.rst>`_, `Release 1.0 <release.rst>`_, `Functional ECO among the standing wires <eco_incremental.rst>`_, `Release 1.1 <release_1_1.rst>`_, `1.12 GHz speed grade <speed_grade.rst>`_.
+Records: `Trial placement <trial_placement.rst>`_, `Placement with scan flops <scan_placement.rst>`_, `Clock tree and repair <clock_tree.rst>`_, `First routing pass <routing.rst>`_, `Functional ECO on unrouted copies <eco_dev.rst>`_, `Second routing pass <second_pass.rst>`_, `Repair on the routed database <route_repair.rst>`_, `Experiments for the next base <next_base.rst>`_, `Functional ECO on the signed-off base <eco_route.rst>`_, `Third pass: gate copies and an SLVT clock tree <third_pass.rst>`_, `Functional ECO on the rebuilt base <eco_rebuilt.rst>`_, `Release 1.0 <release.rst>`_, `Functional ECO among the standing wires <eco_incremental.rst>`_, `Release 1.1 <release_1_1.rst>`_, `1.12 GHz speed grade <speed_grade.rst>`_, `Scan enable timed in shift mode <scan_en_shift.rst>`_.

@@ -7,13 +7,13 @@ sealane_tmu,cell_area_um2,10160.9
 sealane_tmu,core_area_um2,53916.8
 sealane_tmu,die_area_um2,54924.6
 sealane_tmu,excepted_endpoints,0
-sealane_tmu,exceptions,2
+sealane_tmu,exceptions,1
 sealane_tmu,hold_slack_ns,0.003182
 sealane_tmu,period_ns,0.943
 sealane_tmu,power_mw,108.35
 sealane_tmu,setup_slack_ns,0.005674
 sealane_tmu,synth_cells,60559
-sealane_tmu,timed_endpoints,48480
+sealane_tmu,timed_endpoints,59467
 sealane_tmu,wire_length_um,590363
 sealane_tmu_eco,bench_cycles,5161
 sealane_tmu_eco,bench_samples_per_cycle,8

@@ -89,9 +89,12 @@ patch in eco/ applied to a copy, and a script on the routed database.
 ## Targets and results
 
 Figures name the run that made them (the run table in runs/) and the commit of its
-scripts. Base: run signoff-pass7 on the flow scripts of 689b006 (its later
-commits change the repair and threshold-voltage stages in ways that list
-the same changes on this base, checked by rerunning them). ECO: run
+scripts. Base: run signoff-shift (commit 6e14488), which rebuilt the
+layout of run signoff-pass7 as the same files and signed it off with
+`scan_en` timed in shift mode. That layout comes from the flow scripts of
+689b006; their later commits change the repair and threshold-voltage
+stages in ways that list the same changes on this base, checked by
+rerunning them. ECO: run
 eco-signoff9 on the ECO scripts of fbc5064. The release run release-1.1
 (commit d2847ea) rebuilt both from a clean clone and measured the same
 figures: setup, hold, skew, insertion, port skew, IR, power and cell
@@ -99,21 +102,54 @@ counts below are equal in its reports.
 
 | Target | Specification | Base | ECO | Runs |
 |---|---|---|---|---|
-| Main clock | 943 ps at SS, 0.63 V, 100 C | setup +5.7 ps at SS, met at every corner in both modes | +5.7 ps at SS, met everywhere | signoff-pass7, eco-signoff9, release-1.1 |
-| Hold | 0 ps at every corner, both modes | +3.2 ps at FF, the worst corner | +3.2 ps at FF, the worst corner (the base's) | signoff-pass7, eco-signoff9, release-1.1 |
-| Clock tree | register skew at most 50 ps, insertion at most 350 ps, at SS | 47.4 ps, 326.9 ps | 47.4 ps, 326.9 ps | signoff-pass7, eco-signoff9, release-1.1 |
-| Port budgets | request 380 ps, fill and color 425 ps, sample 470 ps | in the SDC; port registers within 20.0 ps of the mean arrival at SS (limit 47 ps) | within 20.0 ps | signoff-pass7, eco-signoff9, release-1.1 |
-| Slew and capacitance | Liberty's limits; clock pins 60 ps at TT | no pin over (worst 306.7 ps against 320 at SS); clock pins at most 38.9 ps | no pin over (worst 306.7 ps at SS); clock pins at most 38.9 ps | signoff-pass7, eco-signoff9, release-1.1 |
-| Scan shift | 10 ns, 16 chains | 16 chains of 672 to 673 flops; shift simulation passes; shift timing met | chain 2 holds 675 flops with the two new ones; shift simulation passes | own checks, signoff-pass7, eco-signoff9 |
+| Main clock | 943 ps at SS, 0.63 V, 100 C | setup +5.7 ps at SS, met at every corner in both modes | +5.7 ps at SS, met everywhere | signoff-shift, eco-signoff9, release-1.1 |
+| Hold | 0 ps at every corner, both modes | +3.2 ps at FF, the worst corner | +3.2 ps at FF, the worst corner (the base's) | signoff-shift, eco-signoff9, release-1.1 |
+| Clock tree | register skew at most 50 ps, insertion at most 350 ps, at SS | 47.4 ps, 326.9 ps | 47.4 ps, 326.9 ps | signoff-shift, eco-signoff9, release-1.1 |
+| Port budgets | request 380 ps, fill and color 425 ps, sample 470 ps; reset and test ports 40% of the period; every port 40% in shift | in the SDC; port registers within 24.6 ps of the mean arrival (limit 47 ps), `scan_en` and its 10,871 scan flops included | within 20.0 ps, `scan_en` not yet timed | signoff-shift, eco-signoff9, release-1.1 |
+| Slew and capacitance | Liberty's limits; clock pins 60 ps at TT | no pin over (worst 306.7 ps against 320 at SS); clock pins at most 38.9 ps | no pin over (worst 306.7 ps at SS); clock pins at most 38.9 ps | signoff-shift, eco-signoff9, release-1.1 |
+| Scan shift | 10 ns, 16 chains | 16 chains of 672 to 673 flops; shift simulation passes; shift timing met, `scan_en` included: setup +2,081.6 ps at SS, hold +29.4 ps at FF | chain 2 holds 675 flops with the two new ones; shift simulation passes; `scan_en` not yet timed | own checks, signoff-shift, eco-signoff9 |
 | Throughput | 8 samples a cycle on mask hits | 8.000 on RTL and both netlists | 8.000 | signoff-pass7, eco-signoff9 |
 | Hit to color fetch | at most 7 cycles | 7 on every uncontended hit the bench checks | 7 | signoff-pass7, eco-signoff9 |
 | SLVT share | at most 32% of cells | 6.6% (4,818 of 73,116) | 6.6% (4,842 of 73,147) | own checks (release-1.1) |
-| Static IR drop | 3% per rail | 2.39% VDD, 0.96% VSS at 108.35 mW (TT) | 2.40%, 0.96% at 108.25 mW | signoff-pass7, eco-signoff9, release-1.1 |
+| Static IR drop | 3% per rail | 2.39% VDD, 0.96% VSS at 108.35 mW (TT) | 2.40%, 0.96% at 108.25 mW | signoff-shift, eco-signoff9, release-1.1 |
 | Routing and DRC | signals M1 to M7, no DRC | M2 to M7; routing, drc and lvs pass (SRAMs as black boxes); drc passes on the default draw and seeds 2 to 9, 272 of the L's 432 windows | the same; drc passes on the default draw and seeds 2 to 8, 268 windows | release-1.1, drc-seeds-1.1 |
 | Outline | L-shaped, 52% starting utilization; die at most 54,925 um2 | 234.36 um box, 117.18 um notch, 52.39% at the floorplan; die 54,925 um2 | the same, frozen | signoff-pass7, own checks |
 | Pin edges and layers | request west, samples south, L1 traffic on the notch | floorplan check passes on the final database | the same, frozen | own checks |
-| Cell count | about 50,000 (estimate) | 60,559 after synthesis at TRACKER_DEPTH 24, the nearest allowed depth; 73,116 routed | 73,147 | signoff-pass7, eco-signoff9, release-1.1 |
+| Cell count | about 50,000 (estimate) | 60,559 after synthesis at TRACKER_DEPTH 24, the nearest allowed depth; 73,116 routed | 73,147 | signoff-shift, eco-signoff9, release-1.1 |
 | ECO bounds | at most 150 cells added, 300 moved; goal of at most 500 nets routed again | | 32 added, 0 moved, 1 removed, 5 resized; 57 nets routed again | eco-signoff9, release-1.1 |
+
+## Scan enable in shift mode
+
+The shift-mode constraints no longer hold `scan_en` at 1 by case
+analysis (commit 523594c), so sign-off times it in shift mode, at SS and
+FF, from the pin to the SE pins of the 10,871 scan flops and to the test
+enables of the clock gates, against the shift budget of 5,972 ps inside
+the block. Func mode holds it at 0. Before the change no mode timed these
+paths. The flow's exception (setup cut, hold repaired) is unchanged in
+effect, and its comment gives the reason. The record is runs/scan_en_shift.rst
+(Scan enable timed in shift mode).
+
+- Base: rebuilt from an empty build folder at commit 6e14488 (4 h 45 min
+  of stages on this machine; its 6_final.v and 6_final.def are release
+  1.0's files) and signed off again with `--record`: SIGNOFF PASS, 28 checks, record figures written (run
+  signoff-shift). From `scan_en` in shift mode: setup +2,081.6 ps at SS
+  (sign-off's shift-mode setup report, whose five worst paths all start at
+  `scan_en`) and hold +29.4 ps at FF (scripts/scan_en_paths.tcl on the
+  run's extracted SPEF). The clocks check, which holds the registers on
+  port paths to the mean arrival, passes in both modes.
+- ECO revision: ECO_STATUS
+- 1.12 GHz grade: not rebuilt or signed off again in this round, so its
+  sign-off with `scan_en` timed in shift mode is open. Its early sign-off
+  on the synthesized netlist passes with the new constraints (CI). On its
+  global-routed database, with wires estimated from placement and not by
+  sign-off, the same script reads setup +2,341.4 ps at SS and hold
+  +12.8 ps at FF from `scan_en`.
+
+CI now also runs the ECO revision's lock, design, bench, coverage and
+mutant checks on its patched RTL and testbench, and early sign-off on the
+ECO revision's and the grade's synthesized netlists. A clean clone at
+commit 6e14488, run as CI runs it (env -i, empty HOME), passed 9 of 9
+steps in 1,691 s beside the base's detailed route at nice 19.
 
 ## 1.12 GHz speed grade
 
@@ -124,10 +160,13 @@ crossbar's rotate select, the mask cache's stage-L set and its acceptance,
 each loaded as its original), and patched copies of three stage scripts
 (fast/flow.patch). Its rules are in fast/fast.mk, which reads the base's
 Makefile: `make -f fast/fast.mk TARGET`. The Makefile and every makefile it
-includes are byte-equal to release 1.1's (commit d2847ea), and no source,
-script or setting that the base or the ECO builds from is changed (make -f
-fast/fast.mk fast-base-unchanged). Its record is runs/speed_grade.rst
-(1.12 GHz speed grade).
+includes are byte-equal to release 1.1's (commit d2847ea). Up to release
+1.2 no source, script or setting that the base or the ECO builds from was
+changed (make -f fast/fast.mk fast-base-unchanged, which passes at commit
+4b0ea23). The shift-mode constraints and a comment in flow/setup.tcl
+changed after that (section Scan enable in shift mode), so the check now
+fails, as it must. Its record is runs/speed_grade.rst (1.12 GHz speed
+grade).
 
 ![Routed 1.12 GHz grade](doc/images/routed_fast_route2.png)
 
