@@ -874,5 +874,23 @@ taps and fill.
      - 0
      - 0 (drc default draw)
      - 10,161 (all cells)
+   * - eco-shift
+     - 6e14488 (record Scan enable timed in shift mode)
+     - the ECO's stages on the rebuilt base: its route among the standing wires was stopped by the out-of-memory killer (30.4 GB beside the base's sign-off), started again, and was stopped before sign-off
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not recorded
+   * - fast-shift
+     - 6e14488 (record Scan enable timed in shift mode)
+     - the grade's stages to global route beside the base's, then its detailed route, stopped by hand at 18:40 to free memory for the ECO; scripts/scan_en_paths.tcl on the global-routed database with placement estimates: scan_en setup +2,339.3 ps at SS, hold +11.6 ps at FF
+     - 0.0 (global route, after repair)
+     - 0
+     - +10.0 (FF, global route)
+     - 0
+     - not run
+     - 9,899 (all cells, global route)
 
 Records: `Trial placement <trial_placement.rst>`_, `Placement with scan flops <scan_placement.rst>`_, `Clock tree and repair <clock_tree.rst>`_, `First routing pass <routing.rst>`_, `Functional ECO on unrouted copies <eco_dev.rst>`_, `Second routing pass <second_pass.rst>`_, `Repair on the routed database <route_repair.rst>`_, `Experiments for the next base <next_base.rst>`_, `Functional ECO on the signed-off base <eco_route.rst>`_, `Third pass: gate copies and an SLVT clock tree <third_pass.rst>`_, `Functional ECO on the rebuilt base <eco_rebuilt.rst>`_, `Release 1.0 <release.rst>`_, `Functional ECO among the standing wires <eco_incremental.rst>`_, `Release 1.1 <release_1_1.rst>`_, `1.12 GHz speed grade <speed_grade.rst>`_, `Scan enable timed in shift mode <scan_en_shift.rst>`_.

@@ -23,9 +23,9 @@ sign-off checks setup in shift mode. The comment changes no stage's result.
 Before and after
 ----------------
 
-On the base's final database, an OpenSTA session of the project's own
-(the kit's SS and FF Liberty, shift-mode constraints, propagated clocks)
-reports for paths from ``scan_en``::
+On the base's final database, scripts/scan_en_paths.tcl (the kit's SS
+and FF Liberty, sign-off's extracted SPEF of run signoff-shift, propagated
+clocks) reports for paths from ``scan_en``::
 
     shift constraints of 4b0ea23 (case analysis 1), SS and FF, setup and hold
     No paths found.
@@ -54,16 +54,19 @@ Hold, to a scan flop's SE          +59.9 ps                         +29.4 ps
 Hold, to a clock gate's enable     +303.8 ps (``intake.entry[2]``)  +198.0 ps
 =================================  ===============================  ==============================
 
-The tree that the flow's design repair built for the 10,871 pins is a
-chain of about 17 buffers at its far end, so the farthest SE pin sees
-``scan_en`` about 3.7 ns after the pin at SS. That is well inside the
-shift budget and would be far outside the func budget of 538 ps, which
-func mode does not apply because it holds ``scan_en`` at 0.
+The worst setup path in sign-off's report passes 43 buffers after the
+port: the flow's design repair built the fan-out to the 10,871 pins as a
+chain, each buffer driving about 50 pins and the next buffer. The
+farthest SE pin therefore sees ``scan_en`` 3.8 ns after the pin at SS
+(4.350 to 8.145 ns in the report). That is well inside the shift budget
+and far outside the func budget of 538 ps, which func mode does not apply
+because it holds ``scan_en`` at 0. A test that switches ``scan_en`` within
+one func-mode cycle is therefore not supported by this layout.
 
 The grade's database was not rebuilt in this round (section Not
 checked). On its global-routed database, with placement estimates and not
-by sign-off, the same session read setup +2,341.4 ps at SS and hold
-+12.8 ps at FF from ``scan_en``, and no path under the old constraints.
+by sign-off, the same session read setup +2,339.3 ps at SS and hold
++11.6 ps at FF from ``scan_en`` (scripts/scan_en_paths.tcl), and no path under the old constraints.
 
 Rebuild and sign-off
 --------------------
@@ -106,7 +109,9 @@ The port register skew now takes in the registers that ``scan_en``
 reaches in shift mode, and stays within the 47.15 ps limit. The record's
 rows for the base changed only in ``exceptions`` and ``timed_endpoints``,
 written by this run. make own-checks passes (4 of 4) on the same
-database.
+database, and make views and check-views pass on it (11 checks, 5 of 5
+planted faults caught), so the base's hand-off views carry the new
+shift-mode SDC.
 
 CI
 --
@@ -142,6 +147,15 @@ Faults, each in a scratch clone:
 Not checked
 -----------
 
+- The ECO revision is not signed off again in this round. Its stages ran
+  on the rebuilt base from 18:34 beside the base's sign-off; the kernel's
+  out-of-memory killer stopped its route among the standing wires at 40%
+  of the first iteration (``Killed process ... openroad.bin ...
+  anon-rss:30397648kB``). The route started again at 19:05 and had not
+  reached the ECO's sign-off when it was stopped, so run eco-signoff9
+  stands for its layout figures and ``scan_en`` is untimed on it at
+  sign-off. Its early sign-off on the synthesized netlist passes with the
+  new constraints.
 - The 1.12 GHz grade was not rebuilt to its routed database in this
   round, so it is not signed off again with ``scan_en`` timed. Its
   detailed route was started after the base's and stopped at 18:40, when

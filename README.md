@@ -27,6 +27,11 @@ revisions and gave SIGNOFF PASS for both, lock included, with the
 project's own checks passing on both (run release-1.1, record Release 1.1,
 4 h 7 min 51 s).**
 
+**Scan enable in shift mode: the shift-mode constraints now time
+`scan_en`, and the base is signed off again with them (run signoff-shift,
+SIGNOFF PASS). The ECO revision's and the grade's sign-off with them is
+open (section Scan enable in shift mode).**
+
 **Release 1.2 is made: one `make -f fast/fast.mk signoff-fast
 SIGNOFF_ARGS=--release` in a clean clone of commit e51879c with an empty
 build folder built the 1.12 GHz grade and gave SIGNOFF PASS, lock and
@@ -131,19 +136,27 @@ effect, and its comment gives the reason. The record is runs/scan_en_shift.rst
 
 - Base: rebuilt from an empty build folder at commit 6e14488 (4 h 45 min
   of stages on this machine; its 6_final.v and 6_final.def are release
-  1.0's files) and signed off again with `--record`: SIGNOFF PASS, 28 checks, record figures written (run
-  signoff-shift). From `scan_en` in shift mode: setup +2,081.6 ps at SS
+  1.0's files) and signed off again with `--record`: SIGNOFF PASS, 28
+  checks (run signoff-shift). From `scan_en` in shift mode: setup +2,081.6 ps at SS
   (sign-off's shift-mode setup report, whose five worst paths all start at
   `scan_en`) and hold +29.4 ps at FF (scripts/scan_en_paths.tcl on the
   run's extracted SPEF). The clocks check, which holds the registers on
-  port paths to the mean arrival, passes in both modes.
-- ECO revision: ECO_STATUS
+  port paths to the mean arrival, passes in both modes. make own-checks
+  passes, and make views and check-views on the rebuilt base pass (11
+  checks, 5 of 5 planted faults caught).
+- ECO revision: not signed off again in this round, so its sign-off with
+  `scan_en` timed in shift mode is open. Its stages were rebuilt on the new
+  base up to its route among the standing wires, which the kernel's
+  out-of-memory killer stopped once (30.4 GB beside the base's sign-off);
+  the second run was stopped before sign-off. Its
+  lock, design, bench, coverage and mutant checks and its early sign-off
+  on the synthesized netlist pass with the new constraints (CI).
 - 1.12 GHz grade: not rebuilt or signed off again in this round, so its
   sign-off with `scan_en` timed in shift mode is open. Its early sign-off
   on the synthesized netlist passes with the new constraints (CI). On its
   global-routed database, with wires estimated from placement and not by
-  sign-off, the same script reads setup +2,341.4 ps at SS and hold
-  +12.8 ps at FF from `scan_en`.
+  sign-off, the same script reads setup +2,339.3 ps at SS and hold
+  +11.6 ps at FF from `scan_en`.
 
 CI now also runs the ECO revision's lock, design, bench, coverage and
 mutant checks on its patched RTL and testbench, and early sign-off on the
@@ -343,6 +356,18 @@ nothing pending. Open: the items below.
 
 ## Open
 
+- Sign-off with `scan_en` timed in shift mode is open for the ECO
+  revision and the 1.12 GHz grade (section Scan enable in shift mode);
+  their released databases were signed off with `scan_en` held at 1 in
+  shift mode, so sign-off has not timed these paths on them. The base is signed off
+  with them (run signoff-shift).
+- The fan-out of `scan_en` is a chain of up to 43 buffers, so the farthest
+  scan flop sees it 3.8 ns after the pin at SS (run signoff-shift). Shift
+  mode's budget holds it; a test that switches `scan_en` within one func
+  cycle is not supported by this layout.
+- eco/eco.mk applies the ECO's patches with patch's default fuzz, so a
+  changed context line of a patched file can pass its patch step
+  (record Scan enable timed in shift mode).
 - The ECO stage routes only the changed nets among the standing wires
   (record Functional ECO among the standing wires). Against the base, 379
   endpoints moved by over 1 ps at SS and 139 at FF, all in the fan-out of
