@@ -892,5 +892,23 @@ taps and fill.
      - 0
      - not run
      - 9,899 (all cells, global route)
+   * - eco-shift2
+     - d44e4f1 (record Scan enable timed in shift mode)
+     - the ECO's stages from its first threshold-voltage pass on the rebuilt base (7 swaps, no repair change, no second-pass swap; 6_final.v and 6_final.def are run eco-inc4's files), then signoff with --record and scan_en timed in shift mode: SIGNOFF PASS, 29 checks; scan_en setup +2,082.0 ps at SS, hold +29.4 ps at FF; own checks and views pass
+     - +5.7 (+2,082.0 in shift, from scan_en)
+     - 0
+     - +3.2 (FF)
+     - 0
+     - 0 (drc default draw)
+     - 10,164 (all cells)
+   * - fast-shift2
+     - d44e4f1 (record Scan enable timed in shift mode)
+     - the grade's stages from its detailed route (6_final.v and 6_final.def are run fast-route2's files), then signoff with --record and scan_en timed in shift mode: SIGNOFF PASS, 28 checks; scan_en setup +2,099.3 ps at SS, hold +21.5 ps at FF; own checks and views pass
+     - +31.5 (+2,099.3 in shift, from scan_en)
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0 (drc default draw)
+     - 9,924 (all cells)
 
 Records: `Trial placement <trial_placement.rst>`_, `Placement with scan flops <scan_placement.rst>`_, `Clock tree and repair <clock_tree.rst>`_, `First routing pass <routing.rst>`_, `Functional ECO on unrouted copies <eco_dev.rst>`_, `Second routing pass <second_pass.rst>`_, `Repair on the routed database <route_repair.rst>`_, `Experiments for the next base <next_base.rst>`_, `Functional ECO on the signed-off base <eco_route.rst>`_, `Third pass: gate copies and an SLVT clock tree <third_pass.rst>`_, `Functional ECO on the rebuilt base <eco_rebuilt.rst>`_, `Release 1.0 <release.rst>`_, `Functional ECO among the standing wires <eco_incremental.rst>`_, `Release 1.1 <release_1_1.rst>`_, `1.12 GHz speed grade <speed_grade.rst>`_, `Scan enable timed in shift mode <scan_en_shift.rst>`_.

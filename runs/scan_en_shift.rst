@@ -54,19 +54,15 @@ Hold, to a scan flop's SE          +59.9 ps                         +29.4 ps
 Hold, to a clock gate's enable     +303.8 ps (``intake.entry[2]``)  +198.0 ps
 =================================  ===============================  ==============================
 
-The worst setup path in sign-off's report passes 43 buffers after the
-port: the flow's design repair built the fan-out to the 10,871 pins as a
-chain, each buffer driving about 50 pins and the next buffer. The
-farthest SE pin therefore sees ``scan_en`` 3.8 ns after the pin at SS
+The worst setup path in sign-off's report passes 33 cells after the port:
+a hold buffer, the input buffer and 31 buffers that the flow's design
+repair built into a chain to the 10,871 pins, most of them driving 30 to
+64 loads, the next buffer among them. (An earlier count of 43 took in the
+clock path's buffers of the same report.) The farthest SE pin therefore sees ``scan_en`` 3.8 ns after the pin at SS
 (4.350 to 8.145 ns in the report). That is well inside the shift budget
 and far outside the func budget of 538 ps, which func mode does not apply
 because it holds ``scan_en`` at 0. A test that switches ``scan_en`` within
 one func-mode cycle is therefore not supported by this layout.
-
-The grade's database was not rebuilt in this round (section Not
-checked). On its global-routed database, with placement estimates and not
-by sign-off, the same session read setup +2,339.3 ps at SS and hold
-+11.6 ps at FF from ``scan_en`` (scripts/scan_en_paths.tcl), and no path under the old constraints.
 
 Rebuild and sign-off
 --------------------
@@ -99,14 +95,17 @@ Hold at FF (both modes)    +3.182 ps            +3.182 ps
 Setup at SS (shift)        scan_en not timed    +2,081.8 ps, from
                                                 ``scan_en``
 Register skew, insertion   47.43, 326.87 ps     47.43, 326.87 ps
-Port register skew         19.97 ps             24.55 ps
+Port register skew, func   19.97 ps             19.97 ps
+Port register skew, shift  at most 19.97 ps     24.55 ps
 Static IR drop, power      2.39%, 108.35 mW     2.39%, 108.35 mW
 exceptions                 2                    1
 timed_endpoints            48,480               59,467
 =========================  ===================  ===================
 
-The port register skew now takes in the registers that ``scan_en``
-reaches in shift mode, and stays within the 47.15 ps limit. The record's
+The shift-mode port register skew now takes in the registers that
+``scan_en`` reaches, 24.55 ps at SS against that mode's limit of 500 ps.
+Func mode, which holds ``scan_en`` at 0, keeps 19.97 ps against its limit
+of 47.15 ps. The record's
 rows for the base changed only in ``exceptions`` and ``timed_endpoints``,
 written by this run. make own-checks passes (4 of 4) on the same
 database, and make views and check-views pass on it (11 checks, 5 of 5
@@ -144,24 +143,128 @@ Faults, each in a scratch clone:
   constraints/shift.sdc: the ECO revision's early run gives ``FAIL sdc 19
   of 20 items passed`` and ``SIGNOFF FAIL``, exit 1.
 
+ECO revision and grade
+----------------------
+
+Both were rebuilt in the next session at commit d44e4f1 from the build
+folder that the machine gave back: the base's final database and the
+ECO's stages up to its route among the standing wires (done before the
+stop), and the grade's stages up to global route. The make rules' content
+stamps found those stages up to date, so each level ran only its
+remaining stages: the ECO from its first threshold-voltage pass, the grade
+from its detailed route. One detailed route at a time fits in the
+machine's 47 GB, so the two sign-off runs waited for the grade's routes
+(its detailed route, 7,194 s in seven iterations from 17,097 violations
+to 0, and its repair stage's route of every net, 92 minutes, from 16,915
+to 0) and then ran side by side.
+
+- ECO revision: the first threshold-voltage pass made the same 7 swaps
+  as in release 1.1, the repair stage listed no change (so no wire was
+  routed again), and the second pass made no swap. Its 6_final.v and
+  6_final.def are run eco-inc4's files (sha256 1fb2d5a7... and
+  4dee5ee6...).
+- Grade: the threshold-voltage pass swapped 4 drivers for slew, the
+  repair stage added 241 cells (2 nets split for slew, hold cells at the
+  10 ps margin) and routed every net again, as in release 1.2. Its
+  6_final.v and 6_final.def are run fast-route2's files (sha256
+  7ecb6323... and 3fcb7cef...).
+
+Two sign-off runs at the same time, at ``-j 4`` and ``-j 5``: ``make
+eco-signoff ECO_CORES=4 SIGNOFF_ARGS=--record`` (run eco-shift2) and
+``make -f fast/fast.mk signoff-fast SIGNOFF_JOBS=5 SIGNOFF_ARGS=--record``
+(run fast-shift2, logs in runs/eco-shift2.log and runs/fast-shift2.log)::
+
+    PASS  slack        36 of 36 items passed, 714 s
+    PASS  exceptions   3 of 3 items passed, 2424 s
+    PASS  constrained  19 of 19 items passed, 2426 s
+    PASS  clocks       10 of 10 items passed, 2426 s
+    PASS  sdc          20 of 20 items passed, 2434 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF PASS sealane_tmu_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+    PASS  slack        36 of 36 items passed, 583 s
+    PASS  exceptions   3 of 3 items passed, 2584 s
+    PASS  constrained  19 of 19 items passed, 2585 s
+    PASS  clocks       10 of 10 items passed, 2585 s
+    PASS  sdc          20 of 20 items passed, 2588 s
+    SIGNOFF PASS sealane_tmu_fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Two earlier starts of the ECO's sign-off beside the grade's detailed
+route were stopped by a watchdog that ends the sign-off when the
+machine's free memory falls under 1.5 GB (the route held 29 to 31 GB, the
+sign-off over 15 GB at ``-j 3``); neither reached a verdict.
+
+=================================  ==============================  ==============================
+From ``scan_en``, shift mode       ECO revision (eco-shift2)       Grade (fast-shift2)
+=================================  ==============================  ==============================
+Setup at SS, sign-off's report     +2,082.0 ps                     +2,099.3 ps
+                                   (``skid_data[475]``)            (``sample_data[503]``)
+Setup to a scan flop's SE, SS      +2,081.6 ps                     +2,096.9 ps
+Setup to a scan flop's SE, FF      +3,545.5 ps                     +3,536.0 ps
+Setup to a clock gate's enable     +3,403.2 ps SS, +4,322.8 ps FF  +3,212.4 ps SS, +4,243.5 ps FF
+Hold to a scan flop's SE, SS       +59.9 ps                        +39.4 ps
+Hold to a scan flop's SE, FF       +29.4 ps                        +21.5 ps
+                                   (``cache_reset.rst_n_in``)      (``queue_entry[0].stored_q[41]``)
+Hold to a clock gate's enable      +303.8 ps SS, +198.0 ps FF      +358.0 ps SS, +219.0 ps FF
+Clock-gate test enables            224                             192
+Cells on the worst setup path      33                              32
+=================================  ==============================  ==============================
+
+All rows but the first come from scripts/scan_en_paths.tcl on each
+level's final database with the run's extracted SPEF. On the grade it
+reads the worst setup 2.4 ps below sign-off's report (8,154.9 ps of
+arrival against 8,152.4 ps); the cause of the difference was not looked
+for. The ECO's
+figures equal the base's, since the ECO keeps the base's ``scan_en``
+tree.
+
+=========================  ========================  ========================
+Figure                     eco-signoff9 (ECO)        eco-shift2 (ECO)
+=========================  ========================  ========================
+Setup at SS (func)         +5.674 ps                 +5.674 ps
+Hold at FF (both modes)    +3.182 ps                 +3.182 ps
+Setup at SS (shift)        scan_en not timed         +2,082.0 ps, from
+                                                     ``scan_en``
+Register skew, insertion   47.4, 326.9 ps            47.43, 326.88 ps
+Port register skew, func   19.9 ps                   19.96 ps (limit 47.15)
+Port register skew, shift  at most 19.9 ps           24.54 ps (limit 500)
+Static IR drop, power      2.40% VDD, 108.25 mW      2.40% VDD, 0.96% VSS,
+                                                     108.25 mW
+Cells added, moved, nets   32, 0, 57                 32, 0, 57
+exceptions                 2                         1
+timed_endpoints            48,488                    59,477
+=========================  ========================  ========================
+
+=========================  ========================  ========================
+Figure                     fast-route2 (grade)       fast-shift2 (grade)
+=========================  ========================  ========================
+Setup at SS (func)         +31.462 ps                +31.462 ps
+Hold at FF (both modes)    +8.765 ps                 +8.765 ps
+Setup at SS (shift)        scan_en not timed         +2,099.3 ps, from
+                                                     ``scan_en``
+Register skew, insertion   39.3, 347.4 ps            39.27, 347.40 ps
+Port register skew, func   20.3 ps                   20.28 ps (limit 44.6)
+Static IR drop, power      1.58%, 114.14 mW          1.58%, 114.14 mW
+exceptions                 2                         1
+timed_endpoints            48,624                    59,631
+=========================  ========================  ========================
+
+The record's rows changed only in ``exceptions`` and ``timed_endpoints``
+for both levels. make eco-own-checks passes (4 of 4), and the grade's own
+checks pass (3 of 3 groups) in its sign-off target. make views-eco and
+check-views-eco, and make -f fast/fast.mk views-fast and
+check-views-fast, pass (11 checks and 5 of 5 planted faults caught each),
+so both levels' hand-off views carry the new shift-mode SDC.
+
 Not checked
 -----------
 
-- The ECO revision is not signed off again in this round. Its stages ran
-  on the rebuilt base from 18:34 beside the base's sign-off; the kernel's
-  out-of-memory killer stopped its route among the standing wires at 40%
-  of the first iteration (``Killed process ... openroad.bin ...
-  anon-rss:30397648kB``). The route started again at 19:05 and had not
-  reached the ECO's sign-off when it was stopped, so run eco-signoff9
-  stands for its layout figures and ``scan_en`` is untimed on it at
-  sign-off. Its early sign-off on the synthesized netlist passes with the
-  new constraints.
-- The 1.12 GHz grade was not rebuilt to its routed database in this
-  round, so it is not signed off again with ``scan_en`` timed. Its
-  detailed route was started after the base's and stopped at 18:40, when
-  the ECO revision's route needed the memory (one detailed route at a time
-  fits in 47 GB). Its figures above come from its global-routed database
-  with placement estimates, not from sign-off.
+- The drc check read only its default draw in runs eco-shift2 and
+  fast-shift2; the seed draws of runs drc-seeds-1.1 and fast-drc-seeds
+  were not run again, since both layouts are the same files as there.
+  make -f eco/eco_slack.mk eco-slack was not run again either.
+- The 2.4 ps by which scripts/scan_en_paths.tcl reads the grade's worst
+  setup from ``scan_en`` below sign-off's report has no found cause.
 - eco/eco.mk applies the ECO's patches with patch's default fuzz: a
   changed context line in tb/tmu_tb_bench.svh applied at fuzz 1 and the
   step passed. A deeper change fails it, as above. The makefile was left

@@ -23,13 +23,13 @@ sealane_tmu_eco,cell_area_um2,10164.5
 sealane_tmu_eco,core_area_um2,53916.8
 sealane_tmu_eco,die_area_um2,54924.6
 sealane_tmu_eco,excepted_endpoints,0
-sealane_tmu_eco,exceptions,2
+sealane_tmu_eco,exceptions,1
 sealane_tmu_eco,hold_slack_ns,0.003182
 sealane_tmu_eco,period_ns,0.943
 sealane_tmu_eco,power_mw,108.25
 sealane_tmu_eco,setup_slack_ns,0.005674
 sealane_tmu_eco,synth_cells,52853
-sealane_tmu_eco,timed_endpoints,48488
+sealane_tmu_eco,timed_endpoints,59477
 sealane_tmu_eco,wire_length_um,590653
 sealane_tmu_fast,bench_cycles,5137
 sealane_tmu_fast,bench_samples_per_cycle,8
@@ -39,11 +39,11 @@ sealane_tmu_fast,cell_area_um2,9923.67
 sealane_tmu_fast,core_area_um2,53916.8
 sealane_tmu_fast,die_area_um2,54924.6
 sealane_tmu_fast,excepted_endpoints,0
-sealane_tmu_fast,exceptions,2
+sealane_tmu_fast,exceptions,1
 sealane_tmu_fast,hold_slack_ns,0.008765
 sealane_tmu_fast,period_ns,0.892
 sealane_tmu_fast,power_mw,114.138
 sealane_tmu_fast,setup_slack_ns,0.031462
 sealane_tmu_fast,synth_cells,57890
-sealane_tmu_fast,timed_endpoints,48624
+sealane_tmu_fast,timed_endpoints,59631
 sealane_tmu_fast,wire_length_um,553095
