@@ -52,7 +52,7 @@ uncertainty, with 5% OCV on cells and nets and 10% on the SRAMs.
 From the ``clk`` pin, the registers' mean clock arrival is 326.9 ps at SS
 and 213.1 ps at FF, with 47.4 ps of register skew at SS (run
 signoff-shift); the ECO revision's is 326.9 ps at SS, with 47.4 ps (run
-eco-signoff9). Balance the chip's tree to the block's pin with that
+eco-shift2). Balance the chip's tree to the block's pin with that
 insertion in mind; the timing views that make views writes from the final
 database carry it.
 
@@ -142,7 +142,8 @@ All flops are scan flops, in 16 chains of about 700 flops that run from
 at 1. ``scan_en`` is also the test enable of the block's clock gates, so all
 gated clocks run during shift. Hold ``scan_en`` low in func mode.
 ``scan_en`` reaches its farthest scan flop about 3.8 ns after the pin at SS
-(run signoff-shift), so change it only within the shift mode's budget. The chains
+in both revisions and both grades (runs signoff-shift, eco-shift2 and fast-shift2), so
+change it only within the shift mode's budget. The chains
 are built from ``SDFH`` cells, which have only a ``QN`` output, so each chain
 inverts from stage to stage. The hand-off netlist contains the stitched chains
 for pattern generation.
@@ -161,7 +162,7 @@ The block's static drop limit is 3% (21 mV at 0.7 V) on each rail, from the
 pads to the cells, at TT on the workload's activity. The base revision's
 sign-off (run signoff-shift) measured 2.39% on VDD and 0.96% on VSS at
 108.35 mW a copy (about 10.4 W for all 96 copies; the ECO revision 2.40%
-on VDD at 108.25 mW, run eco-signoff9), with each SRAM taken at the
+on VDD and 0.96% on VSS at 108.25 mW, run eco-shift2), with each SRAM taken at the
 specification's estimate (1.5 mW for the tag SRAM, 2.5 mW for a bank,
 4.0 mW for a return SRAM), since their views carry no power. The drop
 above the pads, in the package and the chip's own grid, adds to the

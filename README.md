@@ -28,9 +28,11 @@ project's own checks passing on both (run release-1.1, record Release 1.1,
 4 h 7 min 51 s).**
 
 **Scan enable in shift mode: the shift-mode constraints now time
-`scan_en`, and the base is signed off again with them (run signoff-shift,
-SIGNOFF PASS). The ECO revision's and the grade's sign-off with them is
-open (section Scan enable in shift mode).**
+`scan_en`, and all three levels are signed off again with them, each
+with SIGNOFF PASS: the base (run signoff-shift), the ECO revision (run
+eco-shift2) and the 1.12 GHz grade (run fast-shift2), each on the same
+final netlist and DEF as its release (section Scan enable in shift
+mode).**
 
 **Release 1.2 is made: one `make -f fast/fast.mk signoff-fast
 SIGNOFF_ARGS=--release` in a clean clone of commit e51879c with an empty
@@ -48,7 +50,8 @@ record included, with its own checks passing (run release-1.2b, 3 h 2 min
   same database (make own-checks): scan shift through the 16 chains, the
   four-state reset simulation, the SLVT share, and the floorplan check
   (outline, utilization, keep-outs, macros, pin edges and layers, bank
-  density, chains, routing layers and every routed wire).
+  density, chains, routing layers and every routed wire). Signed off
+  again with `scan_en` timed in shift mode in run signoff-shift.
 - ECO revision, built by the ECO stage of release 1.1: only the 49 nets
   that the patch changes, 5 standing neighbours under the new flops and 2
   that the router moved get new wires, among the base's standing wires.
@@ -61,12 +64,15 @@ record included, with its own checks passing (run release-1.2b, 3 h 2 min
   (document Functional ECO). Every endpoint whose slack moved by over
   1 ps against the base (379 at SS, 139 at FF) lies in the fan-out of a
   net whose extraction differs (run eco-slack). make eco-own-checks passes
-  on the same database.
+  on the same database. Signed off again with `scan_en` timed in shift
+  mode in run eco-shift2.
 - Hand-off views: make views and make check-views pass on the base, and
   make views-eco and make check-views-eco on the ECO revision (11 checks
   each, all 5 planted faults caught each time; the ECO's on run eco-inc4's
   database, whose 6_final.v and 6_final.def release 1.1 rebuilt as the
-  same files).
+  same files). All three levels' views were written again with the new
+  shift-mode SDC and pass their checks (section Scan enable in shift
+  mode).
 
 The base is the second pass's placement (new power grid, record Second
 routing pass) with the third pass's clock tree (record Third pass: gate
@@ -99,29 +105,31 @@ layout of run signoff-pass7 as the same files and signed it off with
 `scan_en` timed in shift mode. That layout comes from the flow scripts of
 689b006; their later commits change the repair and threshold-voltage
 stages in ways that list the same changes on this base, checked by
-rerunning them. ECO: run
-eco-signoff9 on the ECO scripts of fbc5064. The release run release-1.1
-(commit d2847ea) rebuilt both from a clean clone and measured the same
-figures: setup, hold, skew, insertion, port skew, IR, power and cell
-counts below are equal in its reports.
+rerunning them. ECO: run eco-shift2 (commit d44e4f1), which rebuilt the
+layout of run eco-inc4 (ECO scripts of fbc5064, signed off in run
+eco-signoff9) as the same files and signed it off with `scan_en` timed in
+shift mode. The release run release-1.1 (commit d2847ea) rebuilt both
+from a clean clone and measured the same func-mode figures: setup, hold,
+skew, insertion, func port skew, IR, power and cell counts below are equal
+in its reports.
 
 | Target | Specification | Base | ECO | Runs |
 |---|---|---|---|---|
-| Main clock | 943 ps at SS, 0.63 V, 100 C | setup +5.7 ps at SS, met at every corner in both modes | +5.7 ps at SS, met everywhere | signoff-shift, eco-signoff9, release-1.1 |
-| Hold | 0 ps at every corner, both modes | +3.2 ps at FF, the worst corner | +3.2 ps at FF, the worst corner (the base's) | signoff-shift, eco-signoff9, release-1.1 |
-| Clock tree | register skew at most 50 ps, insertion at most 350 ps, at SS | 47.4 ps, 326.9 ps | 47.4 ps, 326.9 ps | signoff-shift, eco-signoff9, release-1.1 |
-| Port budgets | request 380 ps, fill and color 425 ps, sample 470 ps; reset and test ports 40% of the period; every port 40% in shift | in the SDC; port registers within 24.6 ps of the mean arrival (limit 47 ps), `scan_en` and its 10,871 scan flops included | within 20.0 ps, `scan_en` not yet timed | signoff-shift, eco-signoff9, release-1.1 |
-| Slew and capacitance | Liberty's limits; clock pins 60 ps at TT | no pin over (worst 306.7 ps against 320 at SS); clock pins at most 38.9 ps | no pin over (worst 306.7 ps at SS); clock pins at most 38.9 ps | signoff-shift, eco-signoff9, release-1.1 |
-| Scan shift | 10 ns, 16 chains | 16 chains of 672 to 673 flops; shift simulation passes; shift timing met, `scan_en` included: setup +2,081.6 ps at SS, hold +29.4 ps at FF | chain 2 holds 675 flops with the two new ones; shift simulation passes; `scan_en` not yet timed | own checks, signoff-shift, eco-signoff9 |
+| Main clock | 943 ps at SS, 0.63 V, 100 C | setup +5.7 ps at SS, met at every corner in both modes | +5.7 ps at SS, met everywhere | signoff-shift, eco-shift2, release-1.1 |
+| Hold | 0 ps at every corner, both modes | +3.2 ps at FF, the worst corner | +3.2 ps at FF, the worst corner (the base's) | signoff-shift, eco-shift2, release-1.1 |
+| Clock tree | register skew at most 50 ps, insertion at most 350 ps, at SS | 47.4 ps, 326.9 ps | 47.4 ps, 326.9 ps | signoff-shift, eco-shift2, release-1.1 |
+| Port budgets | request 380 ps, fill and color 425 ps, sample 470 ps; reset and test ports 40% of the period; every port 40% in shift | in the SDC; port registers within 20.0 ps of the mean arrival in func mode (limit 47 ps) and 24.6 ps in shift mode, `scan_en` and its 10,871 scan flops included (limit 500 ps) | 20.0 ps and 24.5 ps, `scan_en` included | signoff-shift, eco-shift2, release-1.1 |
+| Slew and capacitance | Liberty's limits; clock pins 60 ps at TT | no pin over (worst 306.7 ps against 320 at SS); clock pins at most 38.9 ps | no pin over (worst 306.7 ps at SS); clock pins at most 38.9 ps | signoff-shift, eco-shift2, release-1.1 |
+| Scan shift | 10 ns, 16 chains | 16 chains of 672 to 673 flops; shift simulation passes; shift timing met, `scan_en` included: setup +2,081.8 ps at SS, hold +29.4 ps at FF | chain 2 holds 675 flops with the two new ones; shift simulation passes; shift timing met, `scan_en` included: setup +2,082.0 ps at SS, hold +29.4 ps at FF | own checks, signoff-shift, eco-shift2 |
 | Throughput | 8 samples a cycle on mask hits | 8.000 on RTL and both netlists | 8.000 | signoff-pass7, eco-signoff9 |
 | Hit to color fetch | at most 7 cycles | 7 on every uncontended hit the bench checks | 7 | signoff-pass7, eco-signoff9 |
 | SLVT share | at most 32% of cells | 6.6% (4,818 of 73,116) | 6.6% (4,842 of 73,147) | own checks (release-1.1) |
-| Static IR drop | 3% per rail | 2.39% VDD, 0.96% VSS at 108.35 mW (TT) | 2.40%, 0.96% at 108.25 mW | signoff-shift, eco-signoff9, release-1.1 |
+| Static IR drop | 3% per rail | 2.39% VDD, 0.96% VSS at 108.35 mW (TT) | 2.40%, 0.96% at 108.25 mW | signoff-shift, eco-shift2, release-1.1 |
 | Routing and DRC | signals M1 to M7, no DRC | M2 to M7; routing, drc and lvs pass (SRAMs as black boxes); drc passes on the default draw and seeds 2 to 9, 272 of the L's 432 windows | the same; drc passes on the default draw and seeds 2 to 8, 268 windows | release-1.1, drc-seeds-1.1 |
 | Outline | L-shaped, 52% starting utilization; die at most 54,925 um2 | 234.36 um box, 117.18 um notch, 52.39% at the floorplan; die 54,925 um2 | the same, frozen | signoff-pass7, own checks |
 | Pin edges and layers | request west, samples south, L1 traffic on the notch | floorplan check passes on the final database | the same, frozen | own checks |
-| Cell count | about 50,000 (estimate) | 60,559 after synthesis at TRACKER_DEPTH 24, the nearest allowed depth; 73,116 routed | 73,147 | signoff-shift, eco-signoff9, release-1.1 |
-| ECO bounds | at most 150 cells added, 300 moved; goal of at most 500 nets routed again | | 32 added, 0 moved, 1 removed, 5 resized; 57 nets routed again | eco-signoff9, release-1.1 |
+| Cell count | about 50,000 (estimate) | 60,559 after synthesis at TRACKER_DEPTH 24, the nearest allowed depth; 73,116 routed | 73,147 | signoff-shift, eco-shift2, release-1.1 |
+| ECO bounds | at most 150 cells added, 300 moved; goal of at most 500 nets routed again | | 32 added, 0 moved, 1 removed, 5 resized; 57 nets routed again | eco-shift2, release-1.1 |
 
 ## Scan enable in shift mode
 
@@ -137,26 +145,37 @@ effect, and its comment gives the reason. The record is runs/scan_en_shift.rst
 - Base: rebuilt from an empty build folder at commit 6e14488 (4 h 45 min
   of stages on this machine; its 6_final.v and 6_final.def are release
   1.0's files) and signed off again with `--record`: SIGNOFF PASS, 28
-  checks (run signoff-shift). From `scan_en` in shift mode: setup +2,081.6 ps at SS
-  (sign-off's shift-mode setup report, whose five worst paths all start at
-  `scan_en`) and hold +29.4 ps at FF (scripts/scan_en_paths.tcl on the
-  run's extracted SPEF). The clocks check, which holds the registers on
-  port paths to the mean arrival, passes in both modes. make own-checks
-  passes, and make views and check-views on the rebuilt base pass (11
-  checks, 5 of 5 planted faults caught).
-- ECO revision: not signed off again in this round, so its sign-off with
-  `scan_en` timed in shift mode is open. Its stages were rebuilt on the new
-  base up to its route among the standing wires, which the kernel's
-  out-of-memory killer stopped once (30.4 GB beside the base's sign-off);
-  the second run was stopped before sign-off. Its
-  lock, design, bench, coverage and mutant checks and its early sign-off
-  on the synthesized netlist pass with the new constraints (CI).
-- 1.12 GHz grade: not rebuilt or signed off again in this round, so its
-  sign-off with `scan_en` timed in shift mode is open. Its early sign-off
-  on the synthesized netlist passes with the new constraints (CI). On its
-  global-routed database, with wires estimated from placement and not by
-  sign-off, the same script reads setup +2,339.3 ps at SS and hold
-  +11.6 ps at FF from `scan_en`.
+  checks (run signoff-shift). From `scan_en` in shift mode: setup
+  +2,081.8 ps at SS (sign-off's shift-mode setup report, whose five worst
+  paths all start at `scan_en`; scripts/scan_en_paths.tcl reads
+  +2,081.6 ps on the run's extracted SPEF) and hold +29.4 ps at FF
+  (scripts/scan_en_paths.tcl). Port register skew 19.97 ps in func mode
+  (limit 47.15 ps) and 24.55 ps in shift mode (limit 500 ps). make
+  own-checks passes, and make views and check-views on the rebuilt base
+  pass (11 checks, 5 of 5 planted faults caught).
+- ECO revision: its remaining stages on the rebuilt base (make eco-flow,
+  commit d44e4f1, from its first threshold-voltage pass) gave run
+  eco-inc4's 6_final.v and 6_final.def again (sha256 1fb2d5a7... and
+  4dee5ee6...), with the same 7 threshold-voltage swaps, no repair change
+  and no second-pass swap as in release 1.1. Signed off again with
+  `--record` (run eco-shift2): SIGNOFF PASS, 29 checks (the record check
+  compares only in a release run), frozen 11 of 11, goals 7 of 7. From
+  `scan_en` in shift mode: setup +2,082.0 ps at SS (sign-off's report)
+  and hold +29.4 ps at FF (scripts/scan_en_paths.tcl), since the ECO
+  keeps the base's `scan_en` tree. Port register skew 19.96 ps in func
+  mode and 24.54 ps in shift mode. make eco-own-checks, make views-eco and
+  check-views-eco pass on the same database (11 checks, 5 of 5 planted
+  faults caught).
+- 1.12 GHz grade: its remaining stages from its global-routed database
+  (make -f fast/fast.mk fast-flow, commit d44e4f1) gave run fast-route2's
+  6_final.v and 6_final.def again (sha256 7ecb6323... and 3fcb7cef...).
+  Signed off again with `--record` (run fast-shift2): SIGNOFF PASS, 28
+  checks, its own checks passing. From `scan_en` in shift mode: setup
+  +2,099.3 ps at SS (sign-off's report; scripts/scan_en_paths.tcl reads
+  +2,096.9 ps, a difference whose cause was not found) and hold +21.5 ps
+  at FF (scripts/scan_en_paths.tcl). Port register skew 20.28 ps in both
+  modes (limits 44.6 ps and 500 ps). make -f fast/fast.mk views-fast and
+  check-views-fast pass (11 checks, 5 of 5 planted faults caught).
 
 CI now also runs the ECO revision's lock, design, bench, coverage and
 mutant checks on its patched RTL and testbench, and early sign-off on the
@@ -188,6 +207,11 @@ base's outline, pins, macros and power grid.
 
 Closed, each by its run:
 
+- Signed off again with `scan_en` timed in shift mode (run fast-shift2,
+  commit d44e4f1; section Scan enable in shift mode): SIGNOFF PASS, 28
+  checks, on run fast-route2's final netlist and DEF rebuilt as the same
+  files; setup +2,099.3 ps at SS and hold +21.5 ps at FF from `scan_en`.
+  Every other figure below is unchanged.
 - Released (section Release 1.2): one clean-clone `make -f fast/fast.mk
   signoff-fast SIGNOFF_ARGS=--release` at commit e51879c gave SIGNOFF PASS
   with lock and record passing, and rebuilt run fast-route2's final
@@ -356,15 +380,12 @@ nothing pending. Open: the items below.
 
 ## Open
 
-- Sign-off with `scan_en` timed in shift mode is open for the ECO
-  revision and the 1.12 GHz grade (section Scan enable in shift mode);
-  their released databases were signed off with `scan_en` held at 1 in
-  shift mode, so sign-off has not timed these paths on them. The base is signed off
-  with them (run signoff-shift).
-- The fan-out of `scan_en` is a chain of up to 43 buffers, so the farthest
-  scan flop sees it 3.8 ns after the pin at SS (run signoff-shift). Shift
-  mode's budget holds it; a test that switches `scan_en` within one func
-  cycle is not supported by this layout.
+- The fan-out of `scan_en` is a chain: the worst path passes a hold
+  buffer, the input buffer and 31 buffers on the base and the ECO (30 on
+  the grade), so the farthest scan flop sees it 3.8 ns after the pin at SS
+  (runs signoff-shift, eco-shift2, fast-shift2). Shift mode's budget
+  holds it; a test that switches `scan_en` within one func cycle is not
+  supported by this layout.
 - eco/eco.mk applies the ECO's patches with patch's default fuzz, so a
   changed context line of a patched file can pass its patch step
   (record Scan enable timed in shift mode).
